@@ -1,0 +1,503 @@
+Wels-RTE specification
+======================
+
+Wels-RTE is the FCIP tunnel retransmit engine of a SAN extension switch. The
+switch has four of them, one for each 100 GbE tunnel port. The engine takes
+Fibre Channel frames from the switching core, checks their CRC-32, puts the
+28-byte FCIP header in front of each and hands the result to the TCP engine. It
+keeps a copy of every frame in the DRAM frame store and records the frame in
+the frame index. When the TCP engine reports SACK blocks, the engine finds the
+holes they reveal, looks up the frames that cover each hole, reads them back
+from the frame store and resends them between new frames. A frame's buffer
+credit goes back to its source port once the cumulative ack has passed it.
+
+The block is one flat level on ASAP7, about 82,000 standard cells and 18 SRAM
+macros, signed off at 1.45 GHz on the yield-approved cell list. The ports,
+registers and their timing are in the Wels-RTE interface document, which you
+should read first. This document gives the design behind them.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock ``core_clk``
+     - 690 ps (1.45 GHz) at SS, 0.63 V, 100 C, with 5% OCV; hold also at FF;
+       uncertainty 20 ps setup, 10 ps hold
+   * - register clock ``reg_clk``
+     - 4 ns, asynchronous to the core; uncertainty 100 ps setup, 10 ps hold
+   * - modes
+     - ``func``, and ``shift`` (scan shift at 200 MHz, both clocks at 5 ns in
+       phase from the tester)
+   * - scan
+     - full scan in 16 chains balanced within one flop
+   * - clock insertion
+     - at most 380 ps to every flop and macro clock pin, skew at most 60 ps
+   * - port budgets
+     - east (``tcp_``) 280 ps, west (``fc_``) 345 ps, south (``fs_``) 310 ps,
+       north (``cfg_``) 1.6 ns
+   * - throughput
+     - one 16-byte beat a cycle on each of the new and resend paths, one SACK
+       block every two cycles
+   * - first resend
+     - within 13 cycles of the ACK's arrival, lookup idle
+   * - outline
+     - rectangle 3:2 wider than tall, 62% starting utilization
+   * - layers
+     - signals on M1 to M7; M8 and M9 carry the top's power
+   * - static IR drop
+     - 2% per rail, with 2.5 mW for each macro
+   * - cell list
+     - no instance outside the approved list; SLVT at most 32% of instances
+
+Frame ring
+----------
+
+The engine keeps up to 8,192 frames in flight. That is about 1.4 ms of round
+trip at 100 Gb/s with frames of typical size. Each frame has a number ``fn``
+of 14 bits, counted from the core reset. Its low 13 bits are its ring
+position, which names its slot in the frame store, its frame index entry and
+its buffer pointer. The top bit tells one lap of the ring from the next.
+
+Three counters bound the live frames:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - kept by
+     - meaning
+   * - ``new_count``
+     - ingest
+     - number of the next frame to be indexed
+   * - ``write_done_count``
+     - ingest
+     - every frame below it has all its frame store writes answered
+   * - ``free_count``
+     - credit return
+     - the oldest live frame; every frame below it has had its credit
+
+A frame is live from its index write until its credit, so the live frames are
+``free_count <= fn < new_count``. Ingest stops (``fc_rx_ready`` low) while
+``new_count - free_count`` is 8,192, which is the normal state of a loaded
+tunnel.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+A frame occupies the TCP sequence range ``[seq_start, seq_start + 28 +
+length)``. The first frame after a core reset starts at ``ISN``, and each new
+frame starts where the previous one ended. The largest encapsulated frame is
+2,176 bytes, so all live frames lie within 8,192 x 2,176 = 17.8 MB, less than
+2^25 bytes. Two live sequence numbers therefore compare correctly by serial
+arithmetic on their low 26 bits, and every compare between live values uses
+26 bits. The cumulative ack and the SACK edges come from outside and are first
+checked against ``snd_una`` and ``snd_nxt`` on all 32 bits, so that no value
+outside the live range reaches a 26-bit compare.
+
+Frame index entry
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - ``seq_start``
+   * - 43:32
+     - ``length``, FC frame bytes, 36 to 2,148
+   * - 56:44
+     - ``buffer_pointer``, the ring position
+   * - 63:57
+     - ``source_port``
+
+A resend descriptor is a copy of the entry.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``ingest``
+     - CRC-32 check at one beat a cycle, FCIP header and time stamp, 12-byte
+       realignment, sequence assignment, fork to the transmit merge and to
+       the frame store writes, index and group-start writes, write response
+       tracking
+   * - ``frame_index``
+     - 16 banks with per-bank port arbitration, the even-entry register, the
+       32 compares of a row next to the banks
+   * - ``hole_scoreboard``
+     - ACK input, window check, lowest new hole of the whole ACK, the
+       scoreboard loop, hole selection for the lookup
+   * - ``hole_lookup``
+     - summary compare, group-start table, row search, frame walk,
+       descriptor enqueue
+   * - ``resend_queue``
+     - FIFO of 256 descriptors with a flop prefetch
+   * - ``resend_builder``
+     - drops passed descriptors, waits for the frame's writes, reads the
+       frame back, checks its CRC again
+   * - ``tx_merge``
+     - merges new and resend frames at frame boundaries
+   * - ``credit_return``
+     - walks the ring from the oldest frame and returns credits
+   * - ``cfg_regs``
+     - register port on ``reg_clk``, configuration copy and status snapshot
+       crossings, status counters
+
+Every SRAM is behind a wrapper (``sram_256x128``, ``sram_64x256``,
+``sram_256x64``) and every synchronizer behind ``sync_bit`` or
+``reset_sync``. Clock gates are inferred by synthesis from register enables,
+with the ASAP7 ICG cell, and their test enable is tied to ``scan_en`` in the
+layout.
+
+Ingest
+~~~~~~
+
+The FCIP header is 28 bytes, one beat and 12 bytes, so frame byte ``j`` goes
+to stream byte ``28 + j``. The frame's SOF therefore lies in stream bytes 28 to
+31 and its FC header starts at stream byte 32, at the start of the third beat.
+The CRC-32 is checked on the realigned stream, beat aligned, by the same
+``stream_crc`` unit that the resend builder uses. The EOF is always wholly in
+the last stream beat, so ingest holds the last beat back until the CRC result
+is known and replaces the EOF code by EOFni if the check failed.
+
+The stream forks to the transmit merge and to the frame store write channel.
+A beat is taken from ``fc_rx`` only when both branches have room. The writes
+use bursts of at most 16 beats inside the frame's 4 KB slot, and each frame's
+last burst is marked in a small FIFO so that the in-order B responses advance
+``write_done_count`` frame by frame.
+
+The index entry is complete at SOF, because ``fc_rx_len`` and ``fc_rx_port``
+come with the first beat, and ingest writes it to the frame index then. The
+first frame of each group of 32 is also sent to the lookup for the group-start
+table.
+
+Frame index
+~~~~~~~~~~~
+
+Frame ``f`` sits in bank ``f[4:1]``, word ``f[12:5]``, and in the low half of
+the word if ``f`` is even. A row, one word in each of the 16 banks, is a group
+of 32 frames. The macros have no write mask, and a word of the new lap shares
+its word with a live frame of the old lap, so every word is written whole. An
+even frame's entry waits in a register until its odd partner arrives, and
+searches and the credit walk read it there. Each bank serves, in order of
+priority, a row read of the lookup, a write from ingest, and a read of the
+credit walk.
+
+A search compares a sequence number with the 32 live entries of a row, next
+to the banks, and returns the live frame with the greatest ``seq_start`` not
+above it.
+
+Group-start table and summary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The group-start table (one 64x256 macro) holds the first entry of each of the
+256 groups, four to a word. The summary, 64 entries in flops, holds the
+``seq_start`` of the first group of each group-start word. A lookup compares
+the hole's start with the summary to find the word, reads the word and
+compares its four groups to find the row, and searches the row for the frame.
+
+When the first group of a word starts on a new lap, its other three groups may
+still hold live frames of the old lap. The lookup therefore reads the word
+once when the new lap enters it, replaces the group's entry in flops and
+rewrites the word whole, and does the same for the word's later groups. The
+summary entry displaced by the new lap is kept in a register until the old
+lap's last frame in that word has been credited, and searches use both. Every
+search is bounded by the oldest and newest live frames, which also hides SRAM
+words that were never written.
+
+Hole scoreboard
+~~~~~~~~~~~~~~~
+
+The scoreboard holds ``SB_ENTRIES`` holes, each with start, end, a valid bit
+and a walk state, and the highest SACKed byte ``H``. Each SACK block takes two
+cycles. In the first, its two edges, registered and replicated so that each
+copy drives at most ten entries, are compared with every hole (four 26-bit
+compares an entry), and the overlap is classified as none, whole, head, tail
+or split. A priority encoder finds a free entry in the same cycle. In the
+second cycle every entry updates and a split takes the free entry. The next
+block is compared only after that update, so no bypass is needed. The
+cumulative ack trims the holes in the slot of the first block, with two
+compares an entry, so an ACK with four blocks takes eight cycles.
+
+``H`` is raised to the cumulative ack whenever the ack passes it. Without that,
+a long loss-free stretch would leave ``H`` more than 2^25 bytes behind and a
+later block would fall outside the 26-bit compare. Free entries are masked by
+their valid bit.
+
+A block beyond ``H`` appends the hole between ``H`` and its left edge. When no
+entry is free, a split keeps the whole hole, and an append extends the highest
+hole up to the block's left edge and marks it to be walked again. The
+scoreboard then resends more than needed but never loses a hole. On a
+timeout every hole is replaced by one hole from ``snd_una`` to ``snd_nxt`` and
+``H`` is set to ``snd_nxt``.
+
+The scoreboard offers one unwalked hole at a time to the lookup, the lowest
+entry index first, and marks it walked when the lookup takes it. The pieces of
+a split keep the walk state of the hole they came from.
+
+Scoreboard depth is the main area lever. One entry costs roughly 900 cells.
+``SB_ENTRIES`` is set from the first synthesis within the accepted range of 12
+to 48 (see the run records).
+
+First resend within 13 cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lowest new hole of the whole ACK is found from all four blocks at once, so
+the lookup starts in the same cycle whichever block reveals the hole, while
+the scoreboard applies the blocks in order at its own rate. Every SRAM address
+and write bus gets a cycle of its own, because the macros' 50 ps hold at every
+corner needs three or four buffers of padding on each input, and the x1 rule
+removes the delay cells. With the lookup idle the pipeline runs as follows,
+cycle 0 being the cycle in which the ACK is accepted at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 1
+     - ACK register
+   * - 2
+     - window check of the four blocks, their compares with ``H``, the
+       cumulative ack and each other
+   * - 3
+     - lowest new hole into the lookup request register
+   * - 4
+     - hole start against the 64 summary entries, into 64 result flops
+   * - 5
+     - circular priority encode, group-start address to the table
+   * - 6
+     - group-start read and the four compares, row address registered
+   * - 7
+     - row address across the array to the banks
+   * - 8
+     - row read and the 32 compares next to the banks, results registered
+   * - 9
+     - priority encode and gather of the selected entry
+   * - 10
+     - descriptor written into the resend queue
+
+That is 10 cycles, and leaves 3 for register stages across the index array.
+
+Resend path
+~~~~~~~~~~~
+
+The lookup walks a hole from the frame that holds its first byte to the last
+frame that starts before its end, and queues one descriptor a frame. The
+resend builder drops a descriptor whose frame the cumulative ack has already
+passed. Otherwise it waits until ``write_done_count`` has passed the frame,
+because AXI4 does not order a read behind a write whose response is
+outstanding, and a read issued earlier could return the slot's previous
+occupant. It then reads the frame's beats from its slot, with up to 8 frames
+or 64 beats outstanding, so that one beat a cycle is sustained against a read
+latency of 30 to 60 cycles. ``fs_rready`` follows the room on the resend
+stream, so no large read buffer is needed.
+
+The stored image is the encapsulated frame as first sent, header and time
+stamp included, and a resend sends it unchanged. A hole can start inside a
+header, because TCP segments do not follow frame boundaries, and a receiver
+that already holds part of the header keeps its own bytes. A rebuilt header
+with a new time stamp would mix two time stamps there, so the header is never
+rebuilt. The builder checks the CRC of the frame it read back, and if it fails
+on a frame stored with a valid EOF, the resend goes out with EOFni.
+
+Transmit merge
+~~~~~~~~~~~~~~
+
+The merge offers a waiting resend first at every frame boundary. After
+``MERGE_LIMIT`` resends in a row while a new frame waits and the window
+allows it, a new frame goes next. It starts a new frame only if
+``tcp_tx_new_ok`` was high in the previous cycle. ``tcp_tx_ready`` only paces
+beats, so a new frame that the window cannot take never blocks a resend, which
+may be the one that opens the window. The window rule in the interface
+document makes the engine allow for the frame in progress, so that the
+one-cycle sampling never lets a maximum-size frame start without room.
+``snd_nxt`` is the end of the last new frame whose last beat was taken, so a
+timeout hole never reaches past a frame that has not left.
+
+Credit return
+~~~~~~~~~~~~~
+
+The credit walk reads the oldest frame's entry and returns its credit once the
+cumulative ack has reached the frame's end, all its writes are answered and
+no resend read of it is in flight. The slot is reused only after that, so a
+frame's slot belongs to the ring from its first ingest beat until then.
+
+Ownership and order
+-------------------
+
+The ordering and replay rules of the ACK and resend protocol are the block's
+main job. They were model-checked in Murphi before the scoreboard and lookup
+RTL was written, and the Wels-RTE protocol models document gives the models,
+what they leave out and what they found. New frames leave in sequence order,
+and resends go out whole between them.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - organisation
+     - written by
+     - read by
+   * - frame index
+     - fakeram_256x128
+     - 16
+     - frame ``f`` in bank ``f[4:1]``, word ``f[12:5]``, low half if even
+     - ingest, one write for two frames
+     - lookup (rows), credit walk
+   * - group-start table
+     - fakeram7_64x256
+     - 1
+     - four 64-bit entries a word, one a group
+     - lookup, one read and up to four writes a word per lap
+     - lookup
+   * - resend queue
+     - fakeram_256x64
+     - 1
+     - FIFO of 256 descriptors
+     - lookup
+     - resend builder
+
+The kit's fakeram models OR their writes into the word and fakeram7_64x256
+ships no model, so the project has its own models of all three, which write
+the whole word. The macros have one typical timing view, used at every
+corner with a 10% derate: 218 ps clock to read data, 50 ps setup and hold.
+
+Clocks and resets
+-----------------
+
+``core_clk`` clocks everything but the register block, which ``reg_clk``
+clocks. Configuration reaches the core as a held copy through a four-phase
+handshake of level signals, each through a two-flop synchronizer, and status
+comes back the same way. A four-phase handshake of levels, unlike a toggle,
+stays consistent when either side is reset alone: the side that was not reset
+sees the other's signals return to idle and completes or restarts its own
+phase.
+
+Each reset asserts asynchronously and deasserts through a two-flop
+synchronizer in its own domain. The synchronizer flops are the only flops with
+an asynchronous reset, are kept out of the scan chains, and are bypassed in
+test mode. All other flops are plain D flops with a synchronous reset. Every
+valid, ready and acknowledge output is gated by the asynchronously asserted
+reset, so no port completes a handshake while the logic behind it is in
+reset. Clock gates are enabled during reset, because the reset joins the
+register's enable, so synchronous resets reach gated registers.
+
+The minimum reset length is four cycles of the reset's own clock. The
+synchronizer holds the internal reset for two more edges after release, so
+every register sees at least three reset edges, and no handshake with the
+other domain needs the reset to last longer, because the four-phase crossing
+recovers by itself.
+
+Outstanding frame store transactions at a core reset are settled by the AXI
+rule that ARESETn resets master and slave together: the frame store port of
+the interconnect is reset by ``core_rst_n``. Write data owed after an accepted
+address is not sent, and no response is expected for a transaction from
+before the reset.
+
+Test
+----
+
+The design has full scan in 16 chains balanced within one flop, shifted at
+200 MHz. Synthesis maps flops to plain D flops with synchronous reset
+(``DFFHQNx*``), and after the floorplan each one is swapped for the scan flop
+``SDFHx*``. The chains invert, because SDFH has only QN. The reset
+synchronizer flops stay out of the chains. A chain that passes from
+``reg_clk`` flops to ``core_clk`` flops gets a DLLx1 lockup latch. Clock gates
+are ICG cells with their test enable on ``scan_en``. Scan ports stand in the
+RTL, with ``scan_out`` tied low there, and the chains are stitched by
+location after the first global placement.
+
+Cell list
+---------
+
+Manufacturing restricts the product to the yield-approved cell list, which
+``scripts/cell_list.tcl`` builds from the installed ASAP7 Liberty:
+
+- no logic cell below x1 drive (the ``xp`` sizes)
+- no AOI or OAI gate of more than four inputs, read as covering the AO and OA
+  forms, which are the same stacks with an output inverter
+- no full adder, half adder or majority cell
+- SLVT only on inverters, buffers and two-input NAND and NOR
+
+Clock gates and scan flops stay. Synthesis and every repair step of the layout
+use only the list. The same script reports instances by cell and Vt on the
+final netlist and fails on any instance outside the list or on an SLVT share
+above 32%.
+
+Floorplan
+---------
+
+Data flows from west to east along the south half: frames arrive on the west
+edge, ingest writes the frame store on the south edge, and the merge sends to
+the TCP engine on the east edge, where the ACKs come from. The index array
+sits in the middle of the north half between ingest, which writes it, and the
+lookup, which reads it.
+
+::
+
+             north: cfg_, scan_, test_mode, core_clk (centre), reg_clk, resets
+      +------------+--------------------------------------+-----------------+
+      | cfg_regs   |  frame index array, 16 banks          | group-start     |
+      | crossings  |  four column pairs, two banks high,   | table, lookup   |
+    W |            |  facing pins share a channel that     | summary,        | E
+   fc_| ingest     |  holds the row registers and compares | hole_scoreboard | tcp_
+      | CRC,header |                                       | ACK input       |
+      | credits    +--------------------------------------+ resend queue    |
+      | AXI write            resend_builder, AXI read       tx_merge        |
+      +---------------------------------------------------------------------+
+             south: fs_ (write channels west half, read channels east half)
+
+The fakerams have all their pins on the west edge, on M4, and block M1 to M4.
+In a column pair the left column is mirrored (MY), so both pin edges face one
+channel, which holds the row registers and the compares. Signals cross the
+array on M5 to M7.
+
+Sizes. The macros alone are 16 x 1,404 + 1,556 + 702 = 24,730 um2. With about
+12,000 um2 of standard cells the core at 62% utilization is near 60,000 um2,
+about 300 x 200 um. The outline is computed by the floorplan script from the
+first synthesized netlist and then frozen; the run records give it.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 straps cross the macros, since M5 is the only
+layer that crosses their horizontal M4 supply pins, and M6 and M7 straps
+carry the current across the block. M8 and M9 straps at the top's pitch carry
+the top's power over the block. The top feeds the block from its bump sites on
+M9, one 16 um pad for each rail every 50 um, and the sign-off configuration
+places the sources there. Static IR drop is held to 2% of each rail at the
+sign-off workload with 2.5 mW added for each macro. The chip's drop adds to the
+block's, so the top must keep its own share within its budget.
+
+Clock tree
+----------
+
+``core_clk`` enters at the centre of the north edge. The tree is built by the
+stock builder over the whole net, with clock wires estimated on M5 and SLVT
+buffers, because a hand-built trunk with leaf trees below it leaves gated
+branches unbalanced. Clock gates are placed near the registers they drive.
+The macro clock pins are taken off the tree before it is built and hung on
+the register tree afterwards.
+
+Both neighbors time flop to flop against a tree balanced to the 380 ps cap.
+Sign-off counts port budgets from the mean clock arrival at the block's
+registers, so a tree much earlier than 380 ps would leave the neighbors with
+a hold margin that the block's own timing does not show. The tree therefore
+aims at a mean insertion of 350 to 370 ps at the slow corner with the port
+registers within 30 ps of the mean, and the project's clock script reports the
+port registers' arrival against the cap as well as insertion and skew.
