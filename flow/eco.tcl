@@ -1,0 +1,95 @@
+# Engineering change
+
+set ::clock_tree_built 1
+set input_db 6_route.odb
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# Read the sign-off parasitics, or extract them
+# ECO_SPEF_DIR names a folder with slow.spef and fast.spef from the sign-off run.
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+report_stage eco-before
+
+# Note each cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Edit and repair
+# ECO_EDITS names a script of hand edits, which runs ahead of the repair.
+remove_fillers
+global_route -start_incremental
+if {[info exists ::env(ECO_EDITS)]} {
+  puts "Sourcing $::env(ECO_EDITS)"
+  source $::env(ECO_EDITS)
+}
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+
+# Legalize the new and resized cells alone
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO: [llength $changed] new or resized cells"
+
+# Take the wires off every net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+# Route the touched nets and fill
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $flow_dir/7_eco_drc.rpt -verbose 1
+check_antennas
+filler_placement FILLER*
+global_connect
+check_placement
+
+# Report timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage eco
+
+# Save the changed design and its netlist
+write_db $flow_dir/7_eco.odb
+write_def $flow_dir/7_eco.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $flow_dir/7_eco.v
+exit

@@ -1,0 +1,79 @@
+# Layout flow
+
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= build/synth/wels_rte.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_DONT_USE ?= build/cells/dont_use.txt
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  DONT_USE_FILE=$(FLOW_DONT_USE) NUM_CORES=$(FLOW_THREADS)
+FLOW_SETUP = flow/setup.tcl $(FLOW_SDC) $(FLOW_DONT_USE)
+
+.PHONY: floorplan pdn place cts grt route finish eco check-floorplan check-floorplan-bad
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_grt.odb
+route: $(FLOW_DIR)/6_route.odb
+finish: $(FLOW_DIR)/wels_rte.gds $(FLOW_DIR)/wels_rte.png
+eco: $(FLOW_DIR)/7_eco.odb
+
+# Run one stage, keep its log, and fail unless it wrote its database
+define flow_stage
+	mkdir -p $(FLOW_DIR)
+	rm -f $@
+	set -o pipefail; $(FLOW_ENV) $(2) $(PNR) $(1) 2>&1 | tee $(basename $@).log
+	test -f $@
+endef
+
+# Size the outline once, from the first netlist
+flow/outline.tcl: | $(FLOW_NETLIST) $(FLOW_DONT_USE)
+	mkdir -p $(FLOW_DIR)
+	set -o pipefail; $(FLOW_ENV) OUTLINE_ONLY=1 $(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/outline.log
+	test -f $@
+
+$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl flow/outline.tcl $(FLOW_NETLIST) $(FLOW_SETUP)
+	$(call flow_stage,flow/floorplan.tcl)
+
+$(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_SETUP)
+	$(call flow_stage,flow/pdn.tcl)
+
+$(FLOW_DIR)/3_place.odb: flow/place.tcl flow/scan.tcl $(FLOW_DIR)/2_pdn.odb $(FLOW_SETUP)
+	$(call flow_stage,flow/place.tcl)
+
+$(FLOW_DIR)/4_cts.odb: flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SETUP)
+	$(call flow_stage,flow/cts.tcl)
+
+$(FLOW_DIR)/5_grt.odb: flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SETUP)
+	$(call flow_stage,flow/route.tcl,ROUTE_STEP=global)
+
+$(FLOW_DIR)/6_route.odb: flow/route.tcl $(FLOW_DIR)/5_grt.odb $(FLOW_SETUP)
+	$(call flow_stage,flow/route.tcl,ROUTE_STEP=detailed)
+
+$(FLOW_DIR)/7_eco.odb: flow/eco.tcl $(FLOW_DIR)/6_route.odb $(FLOW_SETUP)
+	$(call flow_stage,flow/eco.tcl)
+
+# Merge the GDS and draw the layout with the open tools
+$(FLOW_DIR)/wels_rte.gds: flow/finish.py $(FLOW_DIR)/6_route.odb
+	$(KLAYOUT) -zz -r flow/finish.py -rd def_file=$(FLOW_DIR)/6_route.def -rd gds_file=$@
+
+$(FLOW_DIR)/wels_rte.png: flow/finish.tcl $(FLOW_DIR)/6_route.odb
+	QT_QPA_PLATFORM=offscreen FINISH_DEF=$(FLOW_DIR)/6_route.def FINISH_PNG=$@ $(OPENROAD) -no_splash flow/finish.tcl
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# See the check fail on a pin placed on the wrong edge
+check-floorplan-bad:
+	mkdir -p $(FLOW_DIR)
+	! CHECK_DEF=tests/cases/floorplan_pin_wrong_side.def CHECK_CHAINS=/dev/null \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1
+	grep "MISS: fc_rx_valid .* on the east edge, wanted west" $(FLOW_DIR)/check_floorplan_bad.log
+	@echo "check_floorplan failed on the bad case, as it should"

@@ -1,0 +1,48 @@
+# Power grid
+
+set input_db 1_floorplan.odb
+source flow/setup.tcl
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Lay the core grid
+# M5 is the only layer that crosses the macros' horizontal M4 supply pins, so its straps run over
+# the macros as well. M8 and M9 carry the top's straps: each rail has one every 50 um, centred
+# under the top's 16 um pads, VDD 25 um from the core's lower-left corner and VSS 25 um further.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
+
+# Connect the layers
+# The cut pitches keep the via arrays above M6 within the deck's spacing rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Connect the macros
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Check each rail
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Save the stage
+write_db $flow_dir/2_pdn.odb
+write_def $flow_dir/2_pdn.def
+exit

@@ -1,0 +1,103 @@
+# Layout setup
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram_256x64}
+set site asap7sc7p5t
+
+# Pin the thread count
+set threads 8
+if {[info exists ::env(NUM_CORES)]} {
+  set threads $::env(NUM_CORES)
+}
+set_thread_count $threads
+
+# Read both corners' Liberty
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# Read the design
+if {[info exists input_db]} {
+  puts "Reading $flow_dir/$input_db"
+  read_db $flow_dir/$input_db
+  set_routing_layers -signal M2-M7 -clock M4-M7
+} else {
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $lef_dir/$macro.lef
+  }
+  puts "Reading $::env(NETLIST)"
+  read_verilog $::env(NETLIST)
+  link_design wels_rte
+}
+
+# Read the constraints
+puts "Reading $::env(SDC_FILE)"
+read_sdc $::env(SDC_FILE)
+
+# Set layer and wire parasitics
+# M8 and M9 get the extraction rules' resistance, which the platform leaves out, and M7's capacitance.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers {M3 M4}
+
+# Bar unapproved cells
+set dont_use_file build/cells/dont_use.txt
+if {[info exists ::env(DONT_USE_FILE)]} {
+  set dont_use_file $::env(DONT_USE_FILE)
+}
+set dont_use_stream [open $dont_use_file]
+set dont_use_names [string trim [read $dont_use_stream]]
+close $dont_use_stream
+set_dont_use [get_lib_cells -quiet $dont_use_names]
+puts "Barred [llength $dont_use_names] cells from $dont_use_file"
+
+# Report slack and utilization
+proc report_stage {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {corner delay} {slow max fast min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set endpoint [get_full_name [get_property $path endpoint]]
+      }
+    }
+    set total [total_negative_slack -$delay -corner $corner]
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    puts [format "%s: worst %s slack at %s %.1f ps (%s), total negative %.1f ps" \
+      $stage $check $corner $worst $endpoint $total]
+  }
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  puts [format "%s: %d instances, utilization %.1f%% (cells, taps and macros over the core)" \
+    $stage [llength [$block getInsts]] [expr {100.0 * $area / $core_area}]]
+}
