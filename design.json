@@ -56,14 +56,31 @@
   "bench": {
     "top": "wels_rte_tb",
     "files": [
+      "tb/wels_tb_pkg.sv",
+      "tb/ref_model.sv",
+      "tb/tb_fc_source.sv",
+      "tb/tb_frame_store.sv",
+      "tb/tb_tcp_engine.sv",
+      "tb/tb_reg_driver.sv",
       "tb/wels_rte_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
-    ]
+      "+test=workload +seed=1",
+      "+test=frames +seed=2",
+      "+test=ring +seed=3",
+      "+test=far_ack +seed=4",
+      "+test=losses +seed=5",
+      "+test=timeout +seed=6",
+      "+test=window +seed=7",
+      "+test=resets +seed=8",
+      "+test=stress +seed=9",
+      "+test=stress +seed=10",
+      "+test=stress +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/ref_model.sv",

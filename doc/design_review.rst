@@ -37,7 +37,7 @@ named as in the verification document.
      - ``H`` is raised to the cumulative ack whenever the ack passes it.
        Free entries are masked by their valid bit.
      - Scoreboard unit bench (ack in 2 MB steps to 40 MB, then a loss);
-       bench run ``test=losses``.
+       bench run ``test=far_ack``.
    * - R3
      - With every entry in use, a block beyond ``H`` has nowhere to put its
        hole, ``H`` moves past the hole and the data is never resent.
@@ -138,7 +138,8 @@ named as in the verification document.
      - high
      - No resend read before ``write_done_count`` has passed the frame, and
        no credit before it either; ``snd_nxt`` ends at the last frame sent.
-     - Bench run ``test=timeout`` with long write responses.
+     - Bench run ``test=ring`` (second-lap resend with write responses held
+       3,000 cycles).
    * - S2
      - ``tcp_tx_new_ok`` seen one cycle late lets a maximum-size frame start
        after a short one without room, and it then blocks every resend.

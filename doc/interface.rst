@@ -389,7 +389,11 @@ First resend latency. Count cycle 0 as the cycle in which a descriptor is
 accepted. When the descriptor reveals a new hole (a block with
 ``left > max(H, cum)``) and the lookup is idle, the descriptor for the frame
 that holds the first byte of the lowest new hole is written into the resend
-queue by cycle 13, whichever block revealed it.
+queue by cycle 13, whichever block revealed it. The queue write is not seen
+at the ports: with the queue and the resend builder idle and the frame's
+writes answered, the first ``fs_arvalid`` for the descriptor follows its queue
+write by at least 6 cycles, so an ``fs_arvalid`` in cycle 19 or earlier shows
+that the latency was met.
 
 Frame store, AXI4 master (south)
 --------------------------------

@@ -1,0 +1,416 @@
+Wels-RTE verification
+=====================
+
+The block is verified by one self-checking testbench, ``wels_rte_tb``, written
+from the port and register description in *Wels-RTE interface* without
+reference to the RTL units. The bench instantiates ``wels_rte`` as ``dut``
+with its default parameters and drives it only through its ports. Around it
+sit an FC frame source, a TCP engine model, an AXI4 frame-store slave and a
+register-port driver, all of which report to one reference model. Every frame
+that leaves on ``tcp_tx``, every credit, every register read and every AXI
+transfer is checked against that model as it happens. A run ends with the
+line ``BENCH PASS``, or with ``BENCH FAIL`` and the reason as soon as a check
+fails.
+
+Running the bench
+-----------------
+
+The bench builds with Verilator and runs once for each run below:
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module wels_rte_tb -Wno-fatal \
+       tb/wels_tb_pkg.sv tb/ref_model.sv tb/tb_fc_source.sv tb/tb_frame_store.sv \
+       tb/tb_tcp_engine.sv tb/tb_reg_driver.sv tb/wels_rte_tb.sv \
+       rtl/*.v tb/models/*.v
+   obj_dir/Vwels_rte_tb +test=workload +seed=1 +period_ns=0.69
+
+The bench modules carry ``timescale 1ns/1ps`` and the RTL carries none, so
+Verilator warns about the mix (TIMESCALEMOD). You can give
+``--timescale 1ns/1ps`` to silence it. The packages must come first, in the order above. The team's
+simulator runs the same file list, and tools/ gives its command.
+
+``+test=NAME`` selects the run and ``+seed=N`` seeds the bench's random
+choices. ``+period_ns`` sets the ``core_clk`` period and should come last.
+``reg_clk`` runs at 4 ns with a random phase, so the two clocks have no fixed
+relation. The bench writes no files, uses no DPI and overrides no parameter.
+A watchdog ends a run that passes its cycle limit, or that sees no transfer on
+any port for 40,000 cycles while work is outstanding.
+
+Bench components
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - file
+     - unit
+     - job
+   * - ``tb/wels_tb_pkg.sv``
+     - package ``wels_tb_pkg``
+     - Register map and defaults, the FC frame class (SOF, header, payload,
+       CRC-32, EOF), frame generation with a correct or a wrong CRC, and the
+       length mixes.
+   * - ``tb/ref_model.sv``
+     - package ``ref_model_pkg``
+     - Reference model: sequence numbers, FCIP header, time stamp, frame
+       image, hole scoreboard, resend grants, credits, configuration copies
+       and status values.
+   * - ``tb/tb_fc_source.sv``
+     - ``tb_fc_source``
+     - Drives ``fc_rx`` with whole frames, optional idle cycles between beats
+       and noise in the bytes and fields that the block must ignore.
+   * - ``tb/tb_tcp_engine.sv``
+     - ``tb_tcp_engine``
+     - Takes ``tcp_tx`` with a chosen share of ready cycles, keeps the window
+       and drives ``tcp_tx_new_ok`` by the window rule, loses chosen frames,
+       resends or byte ranges, reassembles the byte stream after a delay, and
+       sends ACK descriptors with up to four SACK blocks and the RTO flag.
+   * - ``tb/tb_frame_store.sv``
+     - ``tb_frame_store``
+     - AXI4 slave holding one 4 KB slot per ring position, with random or
+       fixed latency, back-pressure, held write responses, error responses
+       and a corrupted read on request. It is reset with ``core_rst_n``.
+   * - ``tb/tb_reg_driver.sv``
+     - ``tb_reg_driver``
+     - Four-phase accesses on ``reg_clk``, a model of the register contents,
+       and the acknowledge timing checks.
+   * - ``tb/wels_rte_tb.sv``
+     - ``wels_rte_tb``
+     - Clocks, resets, port monitors, the watchdog and the runs.
+
+Reference model
+---------------
+
+The model follows *Wels-RTE interface* and is updated at the cycle in which
+each transfer takes place.
+
+Frames. Each frame accepted on ``fc_rx`` gets the next sequence number, the
+first after a core reset getting ``ISN``. Its expected encapsulation is the
+28-byte header followed by the frame bytes, with EOFni in place of the EOF
+when the source gave it a wrong CRC, and zeros in the unused bytes of the last
+beat. The header fields come from the configuration copy in force, and the
+time stamp from the core's time at the frame's SOF.
+
+Configuration copies. Every register write makes a new copy, which the model
+treats as certainly applied 12 ``reg_clk`` cycles plus 14 ``core_clk``
+cycles after ``cfg_ack`` rose, the specification's bound plus 6 cycles of
+margin, and later while another copy is in flight. A
+frame may carry any copy from the last certainly applied one to the newest
+written, but never an older one than a frame before it, so the model tracks
+which copy the core has reached. After a core reset the core holds the
+register contents. A copy cut by a register reset may arrive or not.
+
+Time stamp. The time advances by ``TS_INC`` each ``core_clk`` cycle. After a
+core reset the origin is not specified, so the first frame sets the
+reference, and every later frame must carry exactly the reference plus
+``TS_INC`` times the cycles between their SOF transfers. Across a copy that
+loads ``TS_SEC`` or changes ``TS_INC``, the model accepts a change in any
+cycle of that copy's window.
+
+Scoreboard and resends. The model applies each accepted descriptor exactly as
+the specification orders it (cumulative ack, RTO, then the blocks) and keeps
+``snd_una``, ``snd_nxt``, the highest SACKed byte and the holes. Each hole
+that is created, and the one hole an RTO creates, grants one resend to every
+frame that holds a byte of it. A split that cuts through a frame grants that
+frame once more, because each piece may walk it. A resend without a grant
+fails. The hole table is exact while no more than 12 holes are open, the
+smallest scoreboard the design accepts. Beyond that the design may keep whole
+holes and walk an extended hole again, so the model then allows a resend of
+any frame below the highest SACKed byte reached, until the cumulative ack
+reaches that byte or an RTO replaces the holes.
+
+Credits. Credits must come in arrival order, to each frame's source port, and
+only after all three of these: an accepted cumulative ack has passed the
+frame's last byte, every write burst of the frame has had its response, and
+no read of the frame is in flight.
+
+Status registers. The model keeps the values each status register held over
+time. ``STAT_FRAMES_IN`` and ``STAT_LIVE`` may count a frame from its SOF or
+its EOF, and ``STAT_CRC_ERR_IN`` from its EOF on ``fc_rx`` or on ``tcp_tx``.
+A read must return a value held within the snapshot age (24 ``reg_clk``
+cycles plus 16 ``core_clk`` cycles, plus 16 cycles of margin). After a
+register reset a read may also return 0 until the next snapshot. Once the
+core has been idle for that age, every status read must be exact.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - interface
+     - checks
+   * - ``tcp_tx``
+     - New frames in arrival order with consecutive sequence numbers. Header,
+       time stamp, frame bytes, EOFni, ``tcp_tx_bytes`` and zero padding byte
+       for byte. Each resend byte for byte equal to the frame as first sent.
+       Whole frames only, so no SOF inside a frame and no beat outside one. An
+       offered beat held unchanged until taken. A new frame started only after
+       ``tcp_tx_new_ok`` was high in the cycle before, and the new bytes in
+       flight never above the window. At most ``MERGE_LIMIT`` resends in a
+       row (0 acting as 1) while a new frame has waited 48 cycles with
+       ``tcp_tx_new_ok`` high.
+   * - ``fc_rx`` and credits
+     - No SOF accepted while 8,192 frames are live. Credit order, port and
+       the three conditions above. No credit for a frame lost in a core
+       reset.
+   * - ``fs_aw``, ``fs_w``, ``fs_b``
+     - ID 0, INCR, 16-byte beats, the burst split of the specification, each
+       frame in the next slot of the ring inside the ``FS_BASE`` region, a
+       slot rewritten only after its previous frame was credited, ``wstrb``
+       and ``wlast`` on every beat, requests held until taken, W beats before
+       their AW allowed. The stored image must equal the frame as first sent.
+   * - ``fs_ar``, ``fs_r``
+     - A read only of a live, uncredited frame whose writes have all been
+       answered, from its start and in the same burst split.
+   * - ``tcp_ack``
+     - Descriptors are held until accepted, and their effect is judged
+       through the resends and credits that follow.
+   * - Register port
+     - ``cfg_ack`` rises exactly one ``reg_clk`` cycle after ``cfg_req`` is
+       sampled high and falls one cycle after it is sampled low.
+       ``cfg_rdata`` is stable while ``cfg_ack`` is high. Read values
+       include ``ID``, defaults, write masks, ignored address bits 1:0,
+       read-only and unmapped addresses.
+   * - Resets
+     - While a reset is asserted and for the first two rising edges after
+       its release, every valid, ready and acknowledge output of its domain
+       is low. ``fc_rx_ready`` and ``tcp_ack_ready`` return within 12
+       ``reg_clk`` cycles plus 8 ``core_clk`` cycles (plus the synchronizer
+       and 4 cycles of margin) once both domains are out of reset. A
+       request raised in the first cycle after a register reset is answered
+       from the third edge.
+
+Runs
+----
+
+The runs are the bench entry of the sign-off configuration. The findings R1
+to R12 and the cases S1 to S4 are those of *Wels-RTE design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - plusargs
+     - what the run does
+     - covers
+   * - ``+test=workload +seed=1``
+     - Sustained traffic in phases that measure the figures below, then a
+       busy tail with losses and back-pressure, which also gives the
+       activity for power.
+     - R6, R12
+   * - ``+test=frames +seed=2``
+     - Register defaults, masks, read-only and unmapped addresses. A
+       programmed header, ``FS_BASE`` region and an ISN just below the
+       32-bit wrap. Every length residue from 36 to 100 bytes and the
+       largest lengths, CRC errors, idle gaps, back-pressure, single and
+       adjacent losses, error responses, a corrupted read resent with EOFni,
+       descriptors outside the window, and ``TS_INC``, ``TS_SEC`` and header
+       writes in traffic.
+     - Frames, header, time stamp, registers, counters
+   * - ``+test=ring +seed=3``
+     - Holds the cumulative ack on frame 1001 (odd, in the fourth group of
+       its group-start word) until the ring of 8,192 frames fills and
+       ``fc_rx_ready`` stays low, then SACKs past it. Every credit must then
+       come in order to its port. Then a frame of the second lap is lost
+       while the slave holds its write responses for 3,000 cycles, and the
+       RTO resend must wait for them and carry that frame's data.
+     - R1, S1
+   * - ``+test=far_ack +seed=4``
+     - A SACK episode, then cumulative acks in 2 MB steps over 40 MB, then
+       a loss that must be resent from SACK alone.
+     - R2
+   * - ``+test=losses +seed=5``
+     - 13 and then 60 scattered losses with a 4,000-cycle round trip, so
+       that all holes are open at once (the run fails if they are not), then
+       byte-range losses across frame boundaries, one starting at byte 10 of
+       an FCIP header.
+     - R3, S4
+   * - ``+test=timeout +seed=6``
+     - A frame and its first resend lost, then the last frame before an idle
+       gap lost, then a receiver that discards its SACKed data. Each ends
+       with ``STAT_SND_UNA`` equal to ``STAT_SND_NXT`` and every credit
+       returned.
+     - R4, S3
+   * - ``+test=window +seed=7``
+     - A 24 KB window with a 2,500-cycle round trip and one loss (a resend
+       must leave while ``tcp_tx_new_ok`` has been low for 48 cycles and new
+       frames wait). Then a window of 2,176 + 64 bytes with short frames
+       next to maximum frames, with and without a loss. Then 30 resends
+       against waiting new frames at ``MERGE_LIMIT`` 0 and 2.
+     - R5, S2
+   * - ``+test=resets +seed=8``
+     - Core resets in mid-traffic after 0, 1 and 2 register writes, with the
+       header and ISN checked against the registers. A core reset with an AW
+       accepted and W beats owed, and one with R beats outstanding. A
+       register reset alone in mid-traffic, with an access in its first
+       cycle. Core and register resets at random phases with valid high.
+       Both resets together at their minimum length, in either order. A core
+       reset in each ``core_clk`` cycle, and a register reset in each
+       ``reg_clk`` cycle, of a configuration copy.
+     - R9, R10, R11
+   * - ``+test=stress +seed=9``, ``=10``, ``=11``
+     - Six rounds of random lengths, CRC errors, gaps, back-pressure, window
+       sizes, losses of new frames, resends and byte ranges, frame store
+       latency and errors, with a reneging receiver, a configuration write,
+       a core reset and a register reset on the way.
+     - Everything at once
+
+Figures
+-------
+
+The workload run prints these lines. The beat figures are counted at
+``tcp_tx``, from the SOF of the first frame of the phase to the EOF of the
+last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - figure
+     - limit
+     - measured
+     - phase
+   * - ``new_beats_per_cycle``
+     - 0.99 min
+     - 0.9999
+     - 600 new frames back to back, a quarter of 36 bytes, a quarter of
+       2,148 bytes and the rest uniform over the multiples of 4 between.
+       ``tcp_tx_ready`` and ``tcp_tx_new_ok`` stay high and the frame store
+       answers every request at once, writes after 2 cycles and reads after
+       6.
+   * - ``resend_beats_per_cycle``
+     - 0.99 min
+     - 0.9998
+     - 250 frames lost out of a 300-frame burst and resent from one SACK,
+       with ``fc_rx`` idle and the same frame store.
+   * - ``mixed_beats_per_cycle``
+     - none
+     - 0.944
+     - 600 new frames with 2% losses, 95% ready cycles and frame store
+       latency, counted while new frames still flow.
+   * - ``sack_blocks_per_cycle``
+     - 0.495 min
+     - 0.5000
+     - 64 back-to-back four-block descriptors, blocks accepted after the
+       first over the cycles between the first and the last acceptance.
+   * - ``first_resend_cycles``
+     - 13 max
+     - 17
+     - Worst of four cases, each with the only new hole in one slot and
+       the lookup idle.
+
+The specification counts ``first_resend_cycles`` up to the write into the
+resend queue, which no port shows. The bench therefore counts from the cycle
+in which the descriptor is accepted (cycle 0) to the first cycle in which
+``fs_arvalid`` is high with the address of the frame that holds the hole's
+first byte. The read request can only follow the descriptor's write into the
+queue, so this count is an upper bound on the specified figure. It also
+contains the queue read and the resend builder's request stages, so a count
+above 13 does not by itself show that the specification is missed. Before
+each case the frame's writes have long been answered and the slave takes
+read requests at once, so nothing else delays the request. The measured
+cases gave 15 to 17 cycles over several seeds, and the full ring of the
+``ring`` run gave 17.
+
+Results
+-------
+
+All runs pass on the RTL at full size. Cycles are ``core_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 16 18
+
+   * - run
+     - cycles
+     - new frames
+     - resends
+     - credits
+   * - ``workload``
+     - 159,742
+     - 2,087
+     - 290
+     - 2,087
+   * - ``frames``
+     - 12,869
+     - 293
+     - 5
+     - 293
+   * - ``ring``
+     - 58,338
+     - 9,601
+     - 10
+     - 9,601
+   * - ``far_ack``
+     - 2,545,319
+     - 18,704
+     - 2
+     - 18,704
+   * - ``losses``
+     - 27,385
+     - 670
+     - 575
+     - 670
+   * - ``timeout``
+     - 7,019
+     - 140
+     - 38
+     - 140
+   * - ``window``
+     - 42,742
+     - 576
+     - 62
+     - 576
+   * - ``resets``
+     - 72,463
+     - 2,179
+     - 18
+     - 2,121
+   * - ``stress`` (seed 9)
+     - 88,552
+     - 899
+     - 34
+     - 899
+
+Frames lost in a core reset get no credit, which is why ``resets`` returns
+fewer credits than frames. The eleven runs took 23 s of CPU together in
+Verilator on a shared build machine, 17 s of it in ``far_ack``, whose 40 MB
+take 2.5 million cycles.
+
+Known limits
+------------
+
+These rules are checked loosely or not at all.
+
+- ``first_resend_cycles`` is an upper bound taken at ``fs_ar`` (above).
+- Beyond 12 open holes the resend check is loose (above), and
+  ``SB_ENTRIES`` itself is not visible to the bench. Only the design's
+  default is simulated.
+- The bench checks that every lost byte is resent, but not how soon. A hole
+  that the block never walks shows as a stall that the watchdog or the run's
+  own wait reports. Runs that must recover from SACK alone keep the RTO
+  timer off, so it cannot hide such a stall.
+- The order of resends among themselves is not checked, since it follows
+  the descriptors, which the bench cannot see. Nor is the rule that a
+  waiting resend goes first at a frame boundary, since a waiting resend is
+  not visible at the ports.
+- The ``MERGE_LIMIT`` check only counts resends while a new frame's EOF has
+  been accepted 48 cycles earlier and ``tcp_tx_new_ok`` has been high for 48
+  cycles, to allow for the block's pipeline.
+- ``fc_rx_ready`` is checked to be low while the ring is full and in reset,
+  but not while an output path has no room.
+- The time stamp is not checked while two or more copies that change it are
+  in flight, nor for the first frame after a core reset.
+- A frame may carry any configuration copy within its window, so a copy that
+  arrives early is not caught.
+- ``ISN``, header and time of the first frames after a register reset that
+  overlaps a core reset's copy may come from either register set.
+- The slot of the first frame after a core reset is learnt from its first
+  write and is not required to be slot 0.
+- ``scan_out`` is not checked, and ``scan_en`` and ``test_mode`` stay low.
+- The SRAM models are the project's own functional models, so the runs show
+  nothing about macro timing.

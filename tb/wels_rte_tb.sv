@@ -1,0 +1,1528 @@
+// Wels-RTE top-level testbench
+
+`timescale 1ns/1ps
+
+module wels_rte_tb;
+  import wels_tb_pkg::*;
+  import ref_model_pkg::*;
+
+  // Clocks and resets
+  real core_period;
+  real reg_period;
+  real reg_phase;
+  real core_half;
+  real reg_half;
+  int seed;
+  logic core_clk;
+  logic reg_clk;
+  logic core_rst_n;
+  logic reg_rst_n;
+  logic live;
+  bit checks_on;
+  longint cycle;
+  longint cycle_limit;
+  longint stall_limit;
+  int core_edges;
+  longint core_released_at;
+  longint reg_released_at;
+
+  // FC core
+  logic         fc_rx_valid;
+  logic         fc_rx_ready;
+  logic [127:0] fc_rx_data;
+  logic         fc_rx_sof;
+  logic         fc_rx_eof;
+  logic [3:0]   fc_rx_bytes;
+  logic [11:0]  fc_rx_len;
+  logic [6:0]   fc_rx_port;
+  logic         fc_credit_valid;
+  logic [6:0]   fc_credit_port;
+
+  // TCP engine
+  logic         tcp_tx_valid;
+  logic         tcp_tx_ready;
+  logic [127:0] tcp_tx_data;
+  logic         tcp_tx_sof;
+  logic         tcp_tx_eof;
+  logic [3:0]   tcp_tx_bytes;
+  logic [31:0]  tcp_tx_seq;
+  logic         tcp_tx_resend;
+  logic         tcp_tx_new_ok;
+  logic         tcp_ack_valid;
+  logic         tcp_ack_ready;
+  logic [31:0]  tcp_ack_cum;
+  logic [2:0]   tcp_ack_count;
+  logic [255:0] tcp_ack_sack;
+  logic         tcp_ack_rto;
+
+  // Frame store
+  logic [3:0]   fs_awid;
+  logic [31:0]  fs_awaddr;
+  logic [7:0]   fs_awlen;
+  logic [2:0]   fs_awsize;
+  logic [1:0]   fs_awburst;
+  logic         fs_awvalid;
+  logic         fs_awready;
+  logic [127:0] fs_wdata;
+  logic [15:0]  fs_wstrb;
+  logic         fs_wlast;
+  logic         fs_wvalid;
+  logic         fs_wready;
+  logic [3:0]   fs_bid;
+  logic [1:0]   fs_bresp;
+  logic         fs_bvalid;
+  logic         fs_bready;
+  logic [3:0]   fs_arid;
+  logic [31:0]  fs_araddr;
+  logic [7:0]   fs_arlen;
+  logic [2:0]   fs_arsize;
+  logic [1:0]   fs_arburst;
+  logic         fs_arvalid;
+  logic         fs_arready;
+  logic [3:0]   fs_rid;
+  logic [127:0] fs_rdata;
+  logic [1:0]   fs_rresp;
+  logic         fs_rlast;
+  logic         fs_rvalid;
+  logic         fs_rready;
+
+  // Register port and test pins
+  logic         cfg_req;
+  logic         cfg_ack;
+  logic         cfg_write;
+  logic [9:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic [31:0]  cfg_rdata;
+  logic [15:0]  scan_out;
+
+  wels_rte dut (
+    .core_clk(core_clk),
+    .reg_clk(reg_clk),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out),
+    .fc_rx_valid(fc_rx_valid),
+    .fc_rx_ready(fc_rx_ready),
+    .fc_rx_data(fc_rx_data),
+    .fc_rx_sof(fc_rx_sof),
+    .fc_rx_eof(fc_rx_eof),
+    .fc_rx_bytes(fc_rx_bytes),
+    .fc_rx_len(fc_rx_len),
+    .fc_rx_port(fc_rx_port),
+    .fc_credit_valid(fc_credit_valid),
+    .fc_credit_port(fc_credit_port),
+    .tcp_tx_valid(tcp_tx_valid),
+    .tcp_tx_ready(tcp_tx_ready),
+    .tcp_tx_data(tcp_tx_data),
+    .tcp_tx_sof(tcp_tx_sof),
+    .tcp_tx_eof(tcp_tx_eof),
+    .tcp_tx_bytes(tcp_tx_bytes),
+    .tcp_tx_seq(tcp_tx_seq),
+    .tcp_tx_resend(tcp_tx_resend),
+    .tcp_tx_new_ok(tcp_tx_new_ok),
+    .tcp_ack_valid(tcp_ack_valid),
+    .tcp_ack_ready(tcp_ack_ready),
+    .tcp_ack_cum(tcp_ack_cum),
+    .tcp_ack_count(tcp_ack_count),
+    .tcp_ack_sack(tcp_ack_sack),
+    .tcp_ack_rto(tcp_ack_rto),
+    .fs_awid(fs_awid),
+    .fs_awaddr(fs_awaddr),
+    .fs_awlen(fs_awlen),
+    .fs_awsize(fs_awsize),
+    .fs_awburst(fs_awburst),
+    .fs_awvalid(fs_awvalid),
+    .fs_awready(fs_awready),
+    .fs_wdata(fs_wdata),
+    .fs_wstrb(fs_wstrb),
+    .fs_wlast(fs_wlast),
+    .fs_wvalid(fs_wvalid),
+    .fs_wready(fs_wready),
+    .fs_bid(fs_bid),
+    .fs_bresp(fs_bresp),
+    .fs_bvalid(fs_bvalid),
+    .fs_bready(fs_bready),
+    .fs_arid(fs_arid),
+    .fs_araddr(fs_araddr),
+    .fs_arlen(fs_arlen),
+    .fs_arsize(fs_arsize),
+    .fs_arburst(fs_arburst),
+    .fs_arvalid(fs_arvalid),
+    .fs_arready(fs_arready),
+    .fs_rid(fs_rid),
+    .fs_rdata(fs_rdata),
+    .fs_rresp(fs_rresp),
+    .fs_rlast(fs_rlast),
+    .fs_rvalid(fs_rvalid),
+    .fs_rready(fs_rready),
+    .cfg_req(cfg_req),
+    .cfg_ack(cfg_ack),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata)
+  );
+
+  tb_fc_source u_source (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .live(live),
+    .cycle(cycle),
+    .fc_rx_valid(fc_rx_valid),
+    .fc_rx_ready(fc_rx_ready),
+    .fc_rx_data(fc_rx_data),
+    .fc_rx_sof(fc_rx_sof),
+    .fc_rx_eof(fc_rx_eof),
+    .fc_rx_bytes(fc_rx_bytes),
+    .fc_rx_len(fc_rx_len),
+    .fc_rx_port(fc_rx_port)
+  );
+
+  tb_tcp_engine u_tcp (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .live(live),
+    .cycle(cycle),
+    .tcp_tx_valid(tcp_tx_valid),
+    .tcp_tx_ready(tcp_tx_ready),
+    .tcp_tx_data(tcp_tx_data),
+    .tcp_tx_sof(tcp_tx_sof),
+    .tcp_tx_eof(tcp_tx_eof),
+    .tcp_tx_bytes(tcp_tx_bytes),
+    .tcp_tx_seq(tcp_tx_seq),
+    .tcp_tx_resend(tcp_tx_resend),
+    .tcp_tx_new_ok(tcp_tx_new_ok),
+    .tcp_ack_valid(tcp_ack_valid),
+    .tcp_ack_ready(tcp_ack_ready),
+    .tcp_ack_cum(tcp_ack_cum),
+    .tcp_ack_count(tcp_ack_count),
+    .tcp_ack_sack(tcp_ack_sack),
+    .tcp_ack_rto(tcp_ack_rto)
+  );
+
+  tb_frame_store u_store (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .live(live),
+    .cycle(cycle),
+    .fs_awid(fs_awid),
+    .fs_awaddr(fs_awaddr),
+    .fs_awlen(fs_awlen),
+    .fs_awsize(fs_awsize),
+    .fs_awburst(fs_awburst),
+    .fs_awvalid(fs_awvalid),
+    .fs_awready(fs_awready),
+    .fs_wdata(fs_wdata),
+    .fs_wstrb(fs_wstrb),
+    .fs_wlast(fs_wlast),
+    .fs_wvalid(fs_wvalid),
+    .fs_wready(fs_wready),
+    .fs_bid(fs_bid),
+    .fs_bresp(fs_bresp),
+    .fs_bvalid(fs_bvalid),
+    .fs_bready(fs_bready),
+    .fs_arid(fs_arid),
+    .fs_araddr(fs_araddr),
+    .fs_arlen(fs_arlen),
+    .fs_arsize(fs_arsize),
+    .fs_arburst(fs_arburst),
+    .fs_arvalid(fs_arvalid),
+    .fs_arready(fs_arready),
+    .fs_rid(fs_rid),
+    .fs_rdata(fs_rdata),
+    .fs_rresp(fs_rresp),
+    .fs_rlast(fs_rlast),
+    .fs_rvalid(fs_rvalid),
+    .fs_rready(fs_rready)
+  );
+
+  tb_reg_driver u_reg (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .live(live),
+    .core_cycle(cycle),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata)
+  );
+
+  initial begin
+    core_clk = 0;
+    reg_clk = 0;
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    live = 0;
+    checks_on = 0;
+    cycle = 0;
+    core_edges = 0;
+    core_released_at = 0;
+    reg_released_at = 0;
+    cycle_limit = 400000;
+    stall_limit = 40000;
+  end
+
+  // Monitors
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    core_edges <= core_rst_n ? core_edges + 1 : 0;
+  end
+
+  // No core port active in reset or before the synchronizer releases
+  always @(posedge core_clk)
+    if (checks_on && (!core_rst_n || core_edges < 2)) begin
+      if (fc_rx_ready || fc_credit_valid || tcp_tx_valid || tcp_ack_ready || fs_awvalid || fs_wvalid
+          || fs_bready || fs_arvalid || fs_rready)
+        bench_fail($sformatf("core port active at cycle %0d, edge %0d after core reset release: fc_rx_ready %b fc_credit_valid %b tcp_tx_valid %b tcp_ack_ready %b fs_awvalid %b fs_wvalid %b fs_bready %b fs_arvalid %b fs_rready %b",
+                             cycle, core_edges + 1, fc_rx_ready, fc_credit_valid, tcp_tx_valid, tcp_ack_ready,
+                             fs_awvalid, fs_wvalid, fs_bready, fs_arvalid, fs_rready));
+    end
+
+  // Resend leaving while the window holds new frames back
+  bit resend_past_waiting;
+  longint new_ok_low_run;
+  initial begin
+    resend_past_waiting = 0;
+    new_ok_low_run = 0;
+  end
+  always @(posedge core_clk)
+    if (live) begin
+      new_ok_low_run <= tcp_tx_new_ok ? 0 : new_ok_low_run + 1;
+      if (tcp_tx_valid && tcp_tx_sof && tcp_tx_resend && new_ok_low_run >= 48
+          && !(u_source.idle() && model.new_sent == model.sof_count))
+        resend_past_waiting <= 1;
+    end
+
+  // Credits
+  longint last_credit;
+  initial last_credit = 0;
+  always @(posedge core_clk)
+    if (live && core_rst_n && fc_credit_valid) begin
+      model.credit(fc_credit_port, cycle);
+      last_credit = cycle;
+    end
+
+  // Watchdog on run length and on stalls with work outstanding
+  always @(posedge core_clk)
+    if (live) begin
+      longint active;
+      active = u_source.last_accept_cycle;
+      if (u_tcp.last_activity > active)
+        active = u_tcp.last_activity;
+      if (u_store.last_activity > active)
+        active = u_store.last_activity;
+      if (last_credit > active)
+        active = last_credit;
+      if (cycle > cycle_limit)
+        bench_fail($sformatf("watchdog: %s still running at cycle %0d; %s", test_name, cycle, model.summary()));
+      if (cycle - active > stall_limit)
+        if (!(u_source.idle() && model.drained()))
+          bench_fail($sformatf("watchdog: no transfer for %0d cycles at cycle %0d; %s", stall_limit, cycle, model.summary()));
+      if (cycle % 4096 == 0)
+        model.prune_stats(cycle);
+    end
+
+  // Helpers
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  // Wait mid-cycle for long waits, so that the wake-up never meets a clock edge
+  task automatic cycles(int n);
+    if (n > 24) begin
+      #((n - 0.5) * core_period);
+      @(posedge core_clk);
+    end else
+      repeat (n) @(posedge core_clk);
+  endtask
+
+  // Look at the bench every 16 cycles in long waits
+  task automatic poll();
+    #(15.5 * core_period);
+    @(posedge core_clk);
+  endtask
+
+  function automatic real fraction();
+    return 0.05 + 0.9 * real'($urandom % 1000) / 1000.0;
+  endfunction
+
+  function automatic longint copy_bound();
+    return 2 + longint'($ceil(12.0 * reg_period / core_period)) + 8 + 4;
+  endfunction
+
+  // Assert the core reset at a random point inside a cycle and release it at the same phase
+  task automatic core_reset(int length);
+    real phase;
+    @(posedge core_clk);
+    phase = fraction() * core_period;
+    #(phase);
+    core_rst_n = 0;
+    model.core_reset_asserted(cycle);
+    repeat (length) @(posedge core_clk);
+    #(phase);
+    core_rst_n = 1;
+    core_released_at = cycle;
+    model.core_reset_released(cycle);
+  endtask
+
+  task automatic reg_reset(int length);
+    real phase;
+    @(posedge reg_clk);
+    phase = fraction() * reg_period;
+    #(phase);
+    reg_rst_n = 0;
+    model.reg_reset_asserted(cycle);
+    repeat (length) @(posedge reg_clk);
+    #(phase);
+    reg_rst_n = 1;
+    reg_released_at = cycle;
+    model.reg_reset_released(cycle);
+  endtask
+
+  // Expect the ports back within the copy time after the core and the register block leave reset.
+  // The register block answers from its third edge, so its release counts three reg_clk cycles late.
+  task automatic expect_core_ready(string what);
+    longint released;
+    longint bound;
+    released = core_released_at;
+    if (reg_released_at + longint'($ceil(3.0 * reg_period / core_period)) > released)
+      released = reg_released_at + longint'($ceil(3.0 * reg_period / core_period));
+    bound = copy_bound();
+    while (!(fc_rx_ready && tcp_ack_ready)) begin
+      @(posedge core_clk);
+      if (cycle - released > bound)
+        bench_fail($sformatf("%s: fc_rx_ready %b and tcp_ack_ready %b still low %0d cycles after release (bound %0d)",
+                             what, fc_rx_ready, tcp_ack_ready, cycle - released, bound));
+    end
+    note($sformatf("%s: ports ready %0d cycles after release", what, cycle - released));
+  endtask
+
+  task automatic wait_sent(string what, longint limit);
+    longint start;
+    start = cycle;
+    while (!(u_source.idle() && model.sof_count == model.eof_count && model.new_sent == model.sof_count)) begin
+      poll();
+      if (cycle - start > limit)
+        bench_fail($sformatf("%s: frames not all sent after %0d cycles; %s", what, limit, model.summary()));
+    end
+  endtask
+
+  // Everything sent, acknowledged and credited
+  task automatic drain(string what, longint limit);
+    longint start;
+    start = cycle;
+    while (!(u_source.idle() && model.drained() && u_tcp.receiver_complete())) begin
+      poll();
+      if (cycle - start > limit)
+        bench_fail($sformatf("%s: not drained after %0d cycles; %s; receiver at %h", what, limit,
+                             model.summary(), model.isn + u_tcp.rcv_nxt));
+    end
+    cycles(64);
+  endtask
+
+  function automatic bit frame_resent(int unsigned ordinal);
+    fc_frame f;
+    f = model.frame(ordinal);
+    if (f == null)
+      return 0;
+    return f.resends > 0;
+  endfunction
+
+  task automatic wait_frame_resent(fc_frame f, int count, longint limit, string what);
+    longint start;
+    start = cycle;
+    while (f.resends < count) begin
+      poll();
+      if (cycle - start > limit)
+        bench_fail($sformatf("%s: frame %0d (seq %h) not resent within %0d cycles; %s", what, f.ordinal,
+                             model.isn + f.seq_rel, limit, model.summary()));
+    end
+  endtask
+
+  task automatic settle_config();
+    while (cycle < model.config_settled_cycle())
+      @(posedge core_clk);
+  endtask
+
+  // Read every status register once the core has been idle for a snapshot
+  task automatic check_status_idle(string what);
+    cycles(int'(model.status_window) + 16);
+    u_reg.read_status();
+    note($sformatf("%s: status registers match (%s)", what, model.summary()));
+  endtask
+
+  task automatic push_frames(int count, int mode);
+    for (int i = 0; i < count; i++) begin
+      int unsigned len;
+      case (mode)
+        0: len = mix_length();
+        1: len = MIN_FRAME;
+        2: len = MAX_FRAME;
+        3: len = short_length();
+        default: len = any_length();
+      endcase
+      u_source.add(len, 7'($urandom), int'($urandom % 100) < int'(u_source.crc_error_percent));
+    end
+  endtask
+
+  task automatic reset_knobs();
+    u_source.gap_percent = 0;
+    u_source.crc_error_percent = 0;
+    u_tcp.ready_percent = 100;
+    u_tcp.new_ok_low_percent = 0;
+    u_tcp.window = 64'd1 << 30;
+    u_tcp.deliver_delay = 24;
+    u_tcp.ack_enable = 1;
+    u_tcp.sack_enable = 1;
+    u_tcp.ack_step = 0;
+    u_tcp.rto_cycles = 0;
+    u_tcp.new_loss_permille = 0;
+    u_tcp.resend_loss_permille = 0;
+    u_store.set_random(90, 8, 12, 5);
+    u_store.b_hold_slot = -1;
+    u_store.w_hold = 0;
+    u_store.r_hold = 0;
+  endtask
+
+  function automatic int unsigned ordinal_after(int offset);
+    return model.sof_count + u_source.queued() + offset;
+  endfunction
+
+  function automatic bit [63:0] block(int unsigned from_rel, int unsigned to_rel);
+    return {model.isn + to_rel, model.isn + from_rel};
+  endfunction
+
+  // Inject one descriptor and return the cycle in which it was accepted
+  task automatic inject_ack(bit [31:0] cum, int count, bit [255:0] sack, bit rto, int tag, output longint accepted);
+    longint start;
+    u_tcp.push_ack(cum, count, sack, rto, tag);
+    start = cycle;
+    while (!u_tcp.inject_accept.exists(tag)) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000)
+        bench_fail($sformatf("descriptor %0d not accepted within 2000 cycles", tag));
+    end
+    accepted = u_tcp.inject_accept[tag];
+  endtask
+
+  task automatic wait_first_ar(int unsigned slot, longint limit, string what, output longint at);
+    longint start;
+    start = cycle;
+    while (!u_store.first_ar_cycle.exists(slot)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit)
+        bench_fail($sformatf("%s: no read of slot %0d within %0d cycles", what, slot, limit));
+    end
+    at = u_store.first_ar_cycle[slot];
+  endtask
+
+  function automatic string ratio(longint count, longint span);
+    return $sformatf("%0.4f", span > 0 ? real'(count) / real'(span) : 0.0);
+  endfunction
+
+  // Start with both resets, then wait for the configuration copy
+
+  task automatic power_on();
+    #(0.3);
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    model.core_reset_asserted(0);
+    model.reg_reset_asserted(0);
+    repeat (2) @(posedge core_clk);
+    checks_on = 1;
+    repeat (6) @(posedge reg_clk);
+    #(0.25 * reg_period);
+    reg_rst_n = 1;
+    reg_released_at = cycle;
+    model.reg_reset_released(cycle);
+    @(posedge core_clk);
+    #(0.4 * core_period);
+    core_rst_n = 1;
+    core_released_at = cycle;
+    model.core_reset_released(cycle);
+    live = 1;
+    expect_core_ready("power-on");
+  endtask
+
+  // Tests
+
+  // Frames, registers, the header and the time stamp
+  task automatic test_frames();
+    config_t c;
+    int unsigned k;
+    fc_frame f;
+    int unsigned credits_before;
+    bit [255:0] sack;
+    longint accepted;
+    cycle_limit = cycle + 600000;
+
+    note("registers after reset");
+    u_reg.check_reg(REG_ID);
+    for (int a = REG_FS_BASE; a <= REG_TS_SEC; a += 4)
+      u_reg.check_reg(10'(a));
+    u_reg.read_status();
+    u_reg.check_reg(10'h028);
+    u_reg.check_reg(10'h03C);
+    u_reg.check_reg(10'h060);
+    u_reg.check_reg(10'h3FC);
+
+    note("write masks, read-only and unmapped addresses");
+    u_reg.write_reg(REG_ID, 32'hFFFF_FFFF);
+    u_reg.check_reg(REG_ID);
+    u_reg.write_reg(REG_STAT_FRAMES_IN, 32'h0000_1234);
+    u_reg.check_reg(REG_STAT_FRAMES_IN);
+    u_reg.write_reg(10'h030, 32'hDEAD_BEEF);
+    u_reg.check_reg(10'h030);
+    u_reg.write_reg(10'h3F0, 32'hDEAD_BEEF);
+    u_reg.check_reg(10'h3F0);
+    u_reg.write_reg(REG_FS_BASE, 32'hFFFF_FFFF);
+    u_reg.check_reg(REG_FS_BASE);
+    u_reg.write_reg(REG_HDR_FLAGS, 32'hFFFF_FFFF);
+    u_reg.check_reg(REG_HDR_FLAGS);
+    u_reg.write_reg(REG_MERGE_LIMIT, 32'hFFFF_FFFF);
+    u_reg.check_reg(REG_MERGE_LIMIT);
+    u_reg.write_reg(REG_HDR_SPEC0 | 10'h3, 32'h0BAD_F00D);
+    u_reg.check_reg(REG_HDR_SPEC0);
+    u_reg.check_reg(REG_HDR_SPEC0 | 10'h2);
+
+    note("header, frame store region and an ISN just below the wrap");
+    c = config_defaults();
+    c.fs_base = 32'hA600_0000;
+    c.isn = 32'hFFFF_F000 + 4 * ($urandom % 256);
+    c.hdr_proto = 32'h0102_FEFD;
+    c.hdr_spec0 = $urandom;
+    c.hdr_spec1 = $urandom;
+    c.hdr_flags = 32'h2A;
+    c.merge_limit = 3;
+    c.ts_inc = 12345;
+    c.ts_sec = 32'h0000_1234;
+    u_reg.write_config(c);
+    settle_config();
+    core_reset(4);
+    expect_core_ready("core reset for the ISN");
+    for (int a = REG_FS_BASE; a <= REG_TS_SEC; a += 4)
+      u_reg.check_reg(10'(a));
+
+    note("every length residue, CRC errors, idle gaps and back-pressure");
+    u_source.gap_percent = 20;
+    u_source.crc_error_percent = 10;
+    u_tcp.ready_percent = 80;
+    u_store.set_random(75, 20, 30, 10);
+    for (int len = MIN_FRAME; len <= 100; len += 4)
+      u_source.add(len, 7'($urandom), ($urandom % 10) == 0);
+    for (int len = MAX_FRAME - 12; len <= MAX_FRAME; len += 4)
+      u_source.add(len, 7'($urandom), ($urandom % 10) == 0);
+    push_frames(40, 4);
+    drain("lengths", 200000);
+    check_status_idle("lengths");
+
+    note("single and adjacent losses recovered by SACK");
+    k = ordinal_after(5);
+    u_tcp.drop_new[k] = 1;
+    u_tcp.drop_new[k + 17] = 1;
+    u_tcp.drop_new[k + 18] = 1;
+    push_frames(40, 3);
+    drain("losses", 200000);
+    for (int i = 0; i < 3; i++) begin
+      f = model.frame(k + (i == 0 ? 0 : 16 + i));
+      if (f.resends == 0)
+        bench_fail($sformatf("lost frame %0d was never resent", f.ordinal));
+    end
+
+    note("error responses from the frame store are counted");
+    u_store.b_errors_pending = 2;
+    u_store.r_errors_pending = 1;
+    k = ordinal_after(3);
+    u_tcp.drop_new[k] = 1;
+    push_frames(20, 3);
+    drain("error responses", 200000);
+    if (model.axi_errors != 3)
+      bench_fail($sformatf("%0d error responses given, expected 3", model.axi_errors));
+    check_status_idle("error responses");
+
+    note("a frame that reads back with a bad CRC is resent with EOFni");
+    u_source.crc_error_percent = 0;
+    u_tcp.ack_enable = 0;
+    k = ordinal_after(2);
+    u_tcp.drop_new[k] = 1;
+    push_frames(10, 0);
+    wait_sent("corrupted read", 100000);
+    cycles(100);
+    f = model.frame(k);
+    u_store.corrupt_slot = f.slot;
+    u_tcp.ack_enable = 1;
+    drain("corrupted read", 200000);
+    if (model.crc_err_resend_seen != 1)
+      bench_fail("the corrupted read did not produce a resend with EOFni");
+    check_status_idle("corrupted read");
+
+    note("descriptors outside the window are ignored");
+    u_tcp.ack_enable = 0;
+    push_frames(12, 3);
+    wait_sent("window checks", 100000);
+    cycles(100);
+    credits_before = model.credit_count;
+    inject_ack(model.isn + model.nxt + 64, 0, 0, 0, 100, accepted);
+    inject_ack(model.isn + model.una - 64, 0, 0, 0, 101, accepted);
+    sack = '0;
+    sack[63:0] = block(model.nxt, model.nxt + 64);
+    sack[127:64] = block(model.una - 16, model.una + 64);
+    sack[191:128] = block(model.una + 64, model.una + 64);
+    sack[255:192] = block(model.una + 128, model.una + 64);
+    inject_ack(model.isn + model.una, 4, sack, 0, 102, accepted);
+    cycles(300);
+    if (model.credit_count != credits_before)
+      bench_fail("credits returned after descriptors that the block must ignore");
+    u_tcp.ack_dirty = 1;
+    u_tcp.ack_enable = 1;
+    drain("window checks", 100000);
+
+    note("time stamp and header changes in traffic");
+    u_source.gap_percent = 30;
+    push_frames(150, 3);
+    fork
+      begin
+        cycles(150);
+        u_reg.write_reg(REG_TS_INC, 32'd777_777);
+        settle_config();
+        cycles(150);
+        u_reg.write_reg(REG_TS_SEC, 32'h6000_0000);
+        settle_config();
+        cycles(150);
+        u_reg.write_reg(REG_HDR_SPEC1, $urandom);
+        settle_config();
+        cycles(100);
+        u_reg.write_reg(REG_HDR_FLAGS, $urandom);
+        settle_config();
+        u_reg.read_status();
+      end
+    join
+    drain("time stamp", 200000);
+    if (model.time_skips > 0)
+      note($sformatf("%0d time stamp checks skipped between overlapping copies", model.time_skips));
+    check_status_idle("end");
+  endtask
+
+  // R1 full ring with the ack held on an odd frame, and S1 second-lap resend
+  task automatic test_ring();
+    int unsigned hold;
+    int unsigned total;
+    int unsigned pushed;
+    int low_run;
+    longint start;
+    longint accepted;
+    longint ar;
+    fc_frame f;
+    int unsigned k;
+    longint rtos;
+    cycle_limit = cycle + 400000;
+
+    note("filling the ring while the cumulative ack holds on frame 1001");
+    u_tcp.sack_enable = 0;
+    u_store.set_fast();
+    hold = ordinal_after(1001);
+    u_tcp.drop_new[hold] = 1;
+    total = hold + RING_FRAMES + 40;
+    pushed = ordinal_after(0);
+    low_run = 0;
+    start = cycle;
+    while (low_run < 300) begin
+      @(posedge core_clk);
+      if (u_source.queued() < 200 && pushed < total) begin
+        push_frames(400, 1);
+        pushed += 400;
+      end
+      if (fc_rx_valid && !fc_rx_ready)
+        low_run++;
+      else
+        low_run = 0;
+      if (cycle - start > 200000)
+        bench_fail($sformatf("ring never filled; %s", model.summary()));
+    end
+    if (model.live_frames() != RING_FRAMES)
+      bench_fail($sformatf("fc_rx_ready held low with %0d frames live, expected the ring of %0d full",
+                           model.live_frames(), RING_FRAMES));
+    f = model.frame(model.sof_count - 1);
+    note($sformatf("ring full: %0d frames live, newest frame %0d in slot %0d, held frame %0d in slot %0d",
+                   model.live_frames(), f.ordinal, (model.slot_base + f.ordinal) % RING_FRAMES, hold,
+                   (model.slot_base + hold) % RING_FRAMES));
+
+    note("SACK past the held frame");
+    cycles(100);
+    f = model.frame(hold);
+    u_store.first_ar_cycle.delete();
+    inject_ack(model.isn + f.seq_rel, 1, {192'h0, block(f.end_rel(), u_tcp.new_end)}, 0, 1, accepted);
+    wait_first_ar(f.slot, 20000, "R1", ar);
+    note($sformatf("R1 resend: first read of slot %0d at %0d cycles after the ACK", f.slot, ar - accepted));
+    u_tcp.sack_enable = 1;
+    u_tcp.ack_dirty = 1;
+    wait_frame_resent(f, 1, 20000, "R1");
+    drain("R1", 300000);
+    note($sformatf("every credit returned in order to its port: %s", model.summary()));
+
+    note("second lap: resend whose writes are unanswered when the RTO arrives");
+    k = ordinal_after(0);
+    u_tcp.drop_new[k] = 1;
+    u_tcp.rto_cycles = 300;
+    u_store.b_hold_slot = (model.slot_base + k) % RING_FRAMES;
+    u_store.b_hold_cycles = 3000;
+    rtos = u_tcp.rtos_sent;
+    u_source.add(1000, 7'($urandom), 0);
+    start = cycle;
+    while (u_tcp.rtos_sent == rtos) begin
+      @(posedge core_clk);
+      if (cycle - start > 20000)
+        bench_fail("no RTO descriptor for the lost second-lap frame");
+    end
+    f = model.frame(k);
+    if (f.writes_answered)
+      bench_fail("scenario not reached: the writes were answered before the RTO");
+    note($sformatf("RTO accepted with frame %0d (slot %0d) still waiting for its write responses", k, f.slot));
+    wait_frame_resent(f, 1, 20000, "second lap");
+    note($sformatf("resend carried frame %0d; its writes were answered at cycle %0d", k, f.last_b_cycle));
+    u_store.b_hold_slot = -1;
+    u_tcp.rto_cycles = 0;
+    drain("second lap", 100000);
+  endtask
+
+  // R2 loss 40 MB after a SACK episode
+  task automatic test_far_ack();
+    int unsigned k;
+    int unsigned episode_high;
+    int unsigned target;
+    int unsigned next_report;
+    longint start;
+    cycle_limit = cycle + 3500000;
+    stall_limit = 60000;
+
+    note("SACK episode");
+    u_tcp.window = 4 * 1024 * 1024;
+    u_tcp.ack_step = 2 * 1024 * 1024;
+    u_store.set_fast();
+    k = ordinal_after(40);
+    u_tcp.drop_new[k] = 1;
+    push_frames(120, 2);
+    drain("episode", 200000);
+    episode_high = model.high_sacked;
+    note($sformatf("episode over: highest SACKed byte %h", model.isn + episode_high));
+
+    note("cumulative ack advanced in 2 MB steps to 40 MB");
+    target = model.next_seq_rel + 40 * 1000 * 1000;
+    next_report = model.una + 8 * 1024 * 1024;
+    start = cycle;
+    while (model.una < target) begin
+      poll();
+      if (u_source.queued() < 96 && model.next_seq_rel < target + 4 * MAX_WIRE_BYTES)
+        push_frames(128, 2);
+      if (model.una >= next_report) begin
+        note($sformatf("snd_una %0d MB past the episode", (model.una - episode_high) / (1024 * 1024)));
+        next_report += 8 * 1024 * 1024;
+      end
+      if (u_source.idle() && model.drained() && model.una < target)
+        push_frames(1, 2);
+      if (cycle - start > 3200000)
+        bench_fail($sformatf("40 MB not reached; %s", model.summary()));
+    end
+
+    note("a loss 40 MB past the episode");
+    k = ordinal_after(2);
+    u_tcp.drop_new[k] = 1;
+    push_frames(24, 2);
+    start = cycle;
+    while (!frame_resent(k)) begin
+      poll();
+      if (cycle - start > 200000)
+        bench_fail($sformatf("R2: frame %0d lost 40 MB after the episode was never resent; %s", k, model.summary()));
+    end
+    note($sformatf("hole at %h created and resent, %0d bytes above the episode's highest SACKed byte",
+                   model.isn + model.frame(k).seq_rel, model.frame(k).seq_rel - episode_high));
+    drain("R2", 200000);
+  endtask
+
+  // R3 scattered losses and S4 byte-range losses
+  task automatic test_losses();
+    int unsigned base;
+    int unsigned lost[$];
+    int unsigned start_rel;
+    int unsigned starts[$];
+    int unsigned pos;
+    int count;
+    int frames;
+    cycle_limit = cycle + 800000;
+    u_tcp.window = 1024 * 1024;
+    u_store.set_random(90, 8, 12, 5);
+
+    // Keep every loss of the burst open at once with a long round trip
+    u_tcp.deliver_delay = 4000;
+    for (int round = 0; round < 2; round++) begin
+      count = round == 0 ? 13 : 60;
+      frames = round == 0 ? 160 : 360;
+      note($sformatf("%0d scattered losses among %0d frames", count, frames));
+      base = ordinal_after(0);
+      lost.delete();
+      while (lost.size() < count) begin
+        int unsigned pick;
+        pick = base + 1 + $urandom % (frames - 2);
+        if (!u_tcp.drop_new.exists(pick) && !u_tcp.drop_new.exists(pick - 1) && !u_tcp.drop_new.exists(pick + 1)) begin
+          u_tcp.drop_new[pick] = 1;
+          lost.push_back(pick);
+        end
+      end
+      model.holes_peak = 0;
+      push_frames(frames, 3);
+      drain("scattered losses", 400000);
+      foreach (lost[i])
+        if (model.frame(lost[i]).resends == 0)
+          bench_fail($sformatf("lost frame %0d was never resent", lost[i]));
+      if (model.holes_peak < count)
+        bench_fail($sformatf("scenario not reached: at most %0d holes open at once, expected %0d", model.holes_peak, count));
+      note($sformatf("every lost frame resent; %0d holes were open at once%s", model.holes_peak,
+                     model.holes_peak > EXACT_HOLES ? ", beyond the exactly modelled range" : ""));
+    end
+    u_tcp.deliver_delay = 24;
+
+    note("byte-range losses across frame boundaries, one starting inside an FCIP header");
+    start_rel = model.next_seq_rel;
+    base = ordinal_after(0);
+    pos = start_rel;
+    starts.delete();
+    for (int i = 0; i < 150; i++) begin
+      int unsigned len;
+      len = short_length();
+      starts.push_back(pos);
+      u_source.add(len, 7'($urandom), 0);
+      pos += HEADER_BYTES + len;
+    end
+    for (int i = 0; i < 10; i++) begin
+      int unsigned from;
+      from = start_rel + 200 + $urandom % (pos - start_rel - 6000);
+      u_tcp.drop_bytes(from, from + 50 + $urandom % 2000);
+    end
+    u_tcp.drop_bytes(starts[75] + 10, starts[75] + 200);
+    drain("byte-range losses", 400000);
+    if (model.frame(base + 75).resends == 0)
+      bench_fail("the frame whose header lost bytes 10 onwards was never resent");
+    note("partial header loss repaired by a whole-frame resend");
+  endtask
+
+  // R4 and S3 recovery by the retransmission timeout
+  task automatic test_timeout();
+    int unsigned k;
+    longint start;
+    bit [31:0] value_una;
+    bit [31:0] value_nxt;
+    cycle_limit = cycle + 600000;
+    u_tcp.rto_cycles = 1500;
+    u_store.set_random(90, 8, 12, 5);
+
+    note("a frame and its first resend lost");
+    k = ordinal_after(20);
+    u_tcp.drop_new[k] = 1;
+    u_tcp.drop_resend[k] = 1;
+    push_frames(60, 3);
+    drain("lost resend", 200000);
+    if (model.frame(k).resends < 2 || u_tcp.rtos_sent == 0)
+      bench_fail("the lost resend was not repaired by an RTO");
+    cycles(int'(model.status_window) + 16);
+    u_reg.read_reg(REG_STAT_SND_UNA, value_una);
+    u_reg.read_reg(REG_STAT_SND_NXT, value_nxt);
+    if (value_una != value_nxt)
+      bench_fail($sformatf("STAT_SND_UNA %h differs from STAT_SND_NXT %h after recovery", value_una, value_nxt));
+    note($sformatf("cum = snd_nxt = %h, %0d credits", value_una, model.credit_count));
+
+    note("the last frame before idle lost");
+    push_frames(39, 3);
+    k = ordinal_after(0);
+    u_tcp.drop_new[k] = 1;
+    push_frames(1, 3);
+    drain("lost last frame", 200000);
+    if (model.frame(k).resends == 0)
+      bench_fail("the last frame was never resent");
+    check_status_idle("lost last frame");
+
+    note("a receiver that discards data it has SACKed");
+    k = ordinal_after(10);
+    u_tcp.drop_new[k] = 1;
+    u_tcp.drop_resend[k] = 1;
+    push_frames(40, 3);
+    start = cycle;
+    while (!frame_resent(k)) begin
+      @(posedge core_clk);
+      if (cycle - start > 100000)
+        bench_fail("no first resend before reneging");
+    end
+    cycles(100);
+    u_tcp.renege();
+    note("receiver reneged on everything above the cumulative ack");
+    drain("reneging", 200000);
+    if (model.frame(k + 1).resends == 0)
+      bench_fail("frames above the cumulative ack were not resent after the RTO");
+    check_status_idle("reneging");
+  endtask
+
+  // R5, S2 tight window, and MERGE_LIMIT
+  task automatic test_window();
+    int unsigned k;
+    int unsigned base;
+    cycle_limit = cycle + 800000;
+
+    note("window of 24 KB, far smaller than the ring, with one loss");
+    u_tcp.window = 24 * 1024;
+    u_tcp.ready_percent = 90;
+    u_tcp.new_ok_low_percent = 5;
+
+    // Start with the window empty, so that it fills long before the SACK of the loss returns
+    u_tcp.deliver_delay = 2500;
+    push_frames(20, 0);
+    drain("small window", 300000);
+    k = ordinal_after(0);
+    u_tcp.drop_new[k] = 1;
+    push_frames(180, 0);
+    drain("small window", 300000);
+    if (!resend_past_waiting)
+      bench_fail("no resend left while a new frame waited for the window");
+    note("the resend left while new frames waited for window room");
+
+    note("window room of 2,176 + 64 bytes: short frames next to maximum frames");
+    u_tcp.window = MAX_WIRE_BYTES + 64;
+    u_tcp.ready_percent = 100;
+    u_tcp.new_ok_low_percent = 0;
+    u_tcp.deliver_delay = 16;
+    for (int i = 0; i < 12; i++) begin
+      u_source.add(MIN_FRAME, 7'($urandom), 0);
+      u_source.add(MAX_FRAME, 7'($urandom), 0);
+      if (i % 3 == 1)
+        u_source.add(MIN_FRAME, 7'($urandom), 0);
+    end
+    drain("tight window", 200000);
+    u_tcp.rto_cycles = 2000;
+    k = ordinal_after(1);
+    u_tcp.drop_new[k] = 1;
+    for (int i = 0; i < 4; i++) begin
+      u_source.add(MIN_FRAME, 7'($urandom), 0);
+      u_source.add(MAX_FRAME, 7'($urandom), 0);
+    end
+    drain("tight window with a loss", 200000);
+    u_tcp.rto_cycles = 0;
+    note("no frame started without room, and no deadlock");
+
+    for (int limit = 0; limit < 3; limit += 2) begin
+      note($sformatf("MERGE_LIMIT %0d with 30 resends and new frames waiting", limit));
+      u_reg.write_reg(REG_MERGE_LIMIT, limit);
+      settle_config();
+      u_tcp.window = 64'd1 << 30;
+      u_tcp.deliver_delay = 24;
+      u_tcp.ack_enable = 0;
+      base = ordinal_after(0);
+      for (int i = 10; i < 40; i++)
+        u_tcp.drop_new[base + i] = 1;
+      push_frames(50, 3);
+      wait_sent("merge", 100000);
+      cycles(50);
+      push_frames(120, 3);
+      u_tcp.ack_enable = 1;
+      drain("merge", 300000);
+    end
+    u_reg.write_reg(REG_MERGE_LIMIT, 4);
+    settle_config();
+  endtask
+
+  // Hold a descriptor valid across the reset, so that one waits in the first cycle after release
+  task automatic core_reset_with_access(int length, string what);
+    fork
+      core_reset(length);
+      begin
+        cycles(1);
+        u_tcp.push_ack(model.isn, 0, '0, 0, -1);
+      end
+    join
+    expect_core_ready(what);
+  endtask
+
+  // R9, R11 and each reset alone in mid-traffic
+  task automatic test_core_reset();
+    config_t c;
+    int unsigned k;
+    longint start;
+    bit [31:0] data;
+    bit done;
+    cycle_limit = cycle + 800000;
+    u_store.set_random(85, 10, 16, 5);
+
+    for (int writes = 0; writes < 3; writes++) begin
+      if (writes == 1)
+        u_reg.write_reg(REG_HDR_SPEC0, $urandom);
+      if (writes == 2)
+        u_reg.write_reg(REG_ISN, 32'hFFFF_FF00 + 4 * ($urandom % 16));
+      settle_config();
+      note($sformatf("core reset in mid-traffic, %0d register writes since the register reset", u_reg.writes_since_reset));
+      k = ordinal_after(10);
+      u_tcp.drop_new[k] = 1;
+      push_frames(150, 3);
+      cycles(500 + $urandom % 400);
+      core_reset_with_access(4, "core reset");
+      drain("after core reset", 300000);
+      for (int a = REG_FS_BASE; a <= REG_TS_SEC; a += 4)
+        u_reg.check_reg(10'(a));
+      note($sformatf("first frame after the reset at ISN %h with the header from the registers", model.isn));
+    end
+
+    note("core reset with an AW accepted and W beats owed");
+    u_store.w_hold = 1;
+    push_frames(20, 2);
+    start = cycle;
+    while (!u_store.write_owed()) begin
+      @(posedge core_clk);
+      if (cycle - start > 5000)
+        bench_fail("scenario not reached: no AW accepted with W beats owed");
+    end
+    cycles(10);
+    core_reset_with_access(4, "reset with W owed");
+    u_store.w_hold = 0;
+    k = ordinal_after(5);
+    u_tcp.drop_new[k] = 1;
+    push_frames(30, 3);
+    drain("after reset with W owed", 200000);
+
+    note("core reset with R beats outstanding");
+    u_store.r_hold = 1;
+    k = ordinal_after(3);
+    u_tcp.drop_new[k] = 1;
+    push_frames(20, 3);
+    start = cycle;
+    while (!u_store.read_outstanding()) begin
+      @(posedge core_clk);
+      if (cycle - start > 20000)
+        bench_fail("scenario not reached: no read outstanding");
+    end
+    cycles(20);
+    core_reset_with_access(4, "reset with R owed");
+    u_store.r_hold = 0;
+    k = ordinal_after(5);
+    u_tcp.drop_new[k] = 1;
+    push_frames(30, 3);
+    drain("after reset with R owed", 200000);
+
+    note("register reset alone in mid-traffic");
+    c = config_defaults();
+    c.hdr_spec0 = $urandom;
+    c.hdr_spec1 = $urandom;
+    c.hdr_flags = 32'h15;
+    c.ts_inc = 5;
+    u_reg.write_config(c);
+    settle_config();
+    push_frames(200, 3);
+    cycles(300);
+    reg_reset(4);
+    u_reg.access(0, REG_ID, 0, 1, data, done);
+    if (!done)
+      bench_fail("the access in the first cycle after the register reset did not complete");
+    note("access in the first cycle after release answered from the third edge");
+    for (int a = REG_FS_BASE; a <= REG_TS_SEC; a += 4)
+      u_reg.check_reg(10'(a));
+    u_reg.read_status();
+    drain("after register reset", 300000);
+    note("frames kept the configuration copy the core held");
+
+    note("configuration rewritten after the register reset");
+    c.hdr_spec0 = $urandom;
+    c.hdr_proto = $urandom;
+    c.ts_sec = 32'h0000_0042;
+    u_reg.write_config(c);
+    settle_config();
+    push_frames(50, 3);
+    drain("rewritten configuration", 200000);
+    check_status_idle("core reset");
+  endtask
+
+  // R10, both resets together, and resets across a configuration copy
+  task automatic test_reset_phase();
+    config_t c;
+    int unsigned k;
+    bit [31:0] data;
+    bit done;
+    cycle_limit = cycle + 900000;
+
+    note("core resets at random phases with valid high");
+    u_store.set_random(70, 30, 40, 20);
+    for (int i = 0; i < 10; i++) begin
+      k = ordinal_after(5 + $urandom % 20);
+      u_tcp.drop_new[k] = 1;
+      push_frames(60, 3);
+      cycles(100 + $urandom % 600);
+      core_reset_with_access(4 + ((i % 3 == 0) ? $urandom % 8 : 0), "random-phase core reset");
+      drain("random-phase core reset", 200000);
+    end
+
+    note("register resets at random phases with a request pending");
+    for (int i = 0; i < 5; i++) begin
+      fork
+        begin
+          u_reg.access(0, REG_HDR_SPEC0, 0, 0, data, done);
+        end
+        begin
+          #(real'($urandom % 4000) / 1000.0);
+          reg_reset(4);
+          u_reg.access(0, REG_ID, 0, 1, data, done);
+          if (!done)
+            bench_fail("access in the first cycle after the register reset did not complete");
+        end
+      join
+      c = config_defaults();
+      c.hdr_spec0 = $urandom;
+      u_reg.write_config(c);
+      settle_config();
+      push_frames(20, 3);
+      drain("random-phase register reset", 100000);
+    end
+
+    note("both resets together at their minimum length from a random state");
+    for (int i = 0; i < 6; i++) begin
+      k = ordinal_after(5);
+      u_tcp.drop_new[k] = 1;
+      push_frames(80, 3);
+      cycles(200 + $urandom % 700);
+      fork
+        begin
+          if (i % 2)
+            #(real'($urandom % 12000) / 1000.0);
+          core_reset(4);
+        end
+        begin
+          if (!(i % 2))
+            #(real'($urandom % 12000) / 1000.0);
+          reg_reset(4);
+          u_reg.access(0, REG_ID, 0, 1, data, done);
+        end
+      join
+      expect_core_ready("both resets");
+      for (int a = REG_FS_BASE; a <= REG_TS_SEC; a += 4)
+        u_reg.check_reg(10'(a));
+      drain("both resets", 200000);
+    end
+
+    note("a core reset in each cycle of a configuration copy");
+    for (int d = 0; d <= copy_bound() + 4; d++) begin
+      fork
+        u_reg.write_reg(REG_HDR_SPEC0, $urandom);
+      join_none
+      @(posedge cfg_ack);
+      repeat (d) @(posedge core_clk);
+      core_reset(4);
+      wait (!u_reg.busy);
+      expect_core_ready("core reset in the copy");
+      push_frames(2, 1);
+      drain("core reset in the copy", 50000);
+    end
+
+    note("a register reset in each cycle of a configuration copy");
+    for (int d = 0; d < 16; d++) begin
+      fork
+        u_reg.write_reg(REG_HDR_SPEC1, $urandom);
+      join_none
+      @(posedge cfg_ack);
+      repeat (d) @(posedge reg_clk);
+      reg_reset(4);
+      wait (!u_reg.busy);
+      push_frames(2, 1);
+      drain("register reset in the copy", 50000);
+      c = config_defaults();
+      c.hdr_spec1 = $urandom;
+      u_reg.write_config(c);
+      settle_config();
+      push_frames(2, 1);
+      drain("configuration after the register reset", 50000);
+    end
+    check_status_idle("reset phases");
+  endtask
+
+  // Random traffic with every knob moving
+  task automatic test_stress();
+    config_t c;
+    int unsigned k;
+    cycle_limit = cycle + 1500000;
+
+    c = config_defaults();
+    c.isn = $urandom;
+    c.hdr_proto = $urandom;
+    c.hdr_spec0 = $urandom;
+    c.hdr_spec1 = $urandom;
+    c.hdr_flags = $urandom;
+    c.merge_limit = $urandom % 6;
+    c.ts_inc = $urandom % 100000;
+    c.fs_base = $urandom;
+    u_reg.write_config(c);
+    settle_config();
+    core_reset(4);
+    expect_core_ready("stress start");
+
+    for (int round = 0; round < 6; round++) begin
+      note($sformatf("round %0d", round));
+      u_source.gap_percent = $urandom % 15;
+      u_source.crc_error_percent = 5;
+      u_tcp.ready_percent = 70 + $urandom % 31;
+      u_tcp.new_ok_low_percent = $urandom % 4;
+      u_tcp.window = 16 * 1024 + $urandom % (1024 * 1024);
+      u_tcp.deliver_delay = 10 + $urandom % 70;
+      u_tcp.new_loss_permille = 15;
+      u_tcp.resend_loss_permille = 30;
+      u_tcp.rto_cycles = 4000;
+      u_store.set_random(60 + $urandom % 41, 10 + $urandom % 50, 10 + $urandom % 50, $urandom % 15);
+      if (round == 1)
+        u_store.b_errors_pending = 2;
+      push_frames(150, round % 2 ? 0 : 4);
+      for (int i = 0; i < 3; i++) begin
+        int unsigned from;
+        from = model.next_seq_rel + 1000 + $urandom % 60000;
+        u_tcp.drop_bytes(from, from + 20 + $urandom % 1500);
+      end
+      fork
+        begin
+          cycles(200 + $urandom % 400);
+          u_reg.read_status();
+          if (round == 2) begin
+            u_reg.write_reg(REG_HDR_SPEC0, $urandom);
+            settle_config();
+          end
+          if (round == 3) begin
+            cycles(300);
+            u_tcp.renege();
+          end
+          if (round == 4) begin
+            cycles($urandom % 500);
+            core_reset_with_access(4, "stress core reset");
+          end
+          if (round == 5) begin
+            cycles($urandom % 500);
+            reg_reset(4);
+            c.hdr_spec1 = $urandom;
+            u_reg.write_config(c);
+            settle_config();
+          end
+        end
+      join
+      drain("stress round", 600000);
+    end
+    u_tcp.new_loss_permille = 0;
+    u_tcp.resend_loss_permille = 0;
+    check_status_idle("stress");
+  endtask
+
+  // Sustained workload and the throughput and latency figures
+  task automatic test_workload();
+    int unsigned o;
+    int unsigned b2;
+    longint span;
+    longint accepted;
+    longint ar;
+    longint worst;
+    longint first;
+    longint last;
+    fc_frame f;
+    fc_frame c0;
+    bit [255:0] sack;
+    cycle_limit = cycle + 900000;
+
+    note("new frames only: 600 frames, a quarter of 36 bytes, a quarter of 2,148, the rest uniform");
+    u_store.set_fast();
+    cycles(50);
+    u_tcp.measure_start();
+    push_frames(600, 0);
+    wait_sent("new-only phase", 200000);
+    span = u_tcp.last_new_eof - u_tcp.first_new_sof + 1;
+    note($sformatf("%0d new beats in %0d cycles", u_tcp.phase_new_beats, span));
+    $display("FIGURE new_beats_per_cycle %s", ratio(u_tcp.phase_new_beats, span));
+    drain("new-only phase", 100000);
+
+    note("resends only: 250 frames of a 300-frame burst lost, fc_rx idle");
+    u_tcp.ack_enable = 0;
+    o = ordinal_after(0);
+    for (int i = 25; i < 275; i++)
+      u_tcp.drop_new[o + i] = 1;
+    push_frames(300, 0);
+    wait_sent("resend phase", 200000);
+    cycles(100);
+    u_tcp.measure_start();
+    u_tcp.ack_enable = 1;
+    for (int i = 25; i < 275; i++)
+      wait_frame_resent(model.frame(o + i), 1, 200000, "resend phase");
+    span = u_tcp.last_resend_eof - u_tcp.first_resend_sof + 1;
+    note($sformatf("%0d resend beats in %0d cycles", u_tcp.phase_resend_beats, span));
+    $display("FIGURE resend_beats_per_cycle %s", ratio(u_tcp.phase_resend_beats, span));
+    drain("resend phase", 100000);
+
+    note("mixed: new frames with 2% losses, back-pressure and frame store latency");
+    u_tcp.new_loss_permille = 20;
+    u_tcp.rto_cycles = 3000;
+    u_tcp.ready_percent = 95;
+    u_store.set_random(95, 8, 12, 5);
+    u_tcp.measure_start();
+    push_frames(600, 0);
+    wait_sent("mixed phase", 300000);
+
+    // Count both kinds of beats while new frames still flow
+    first = u_tcp.first_new_sof;
+    last = u_tcp.last_new_eof;
+    span = last - first + 1;
+    $display("FIGURE mixed_beats_per_cycle %s", ratio(u_tcp.phase_new_beats + u_tcp.phase_resend_beats, span));
+    note($sformatf("mixed phase: %0d new and %0d resend beats in %0d cycles", u_tcp.phase_new_beats,
+                   u_tcp.phase_resend_beats, span));
+    drain("mixed phase", 200000);
+    u_tcp.new_loss_permille = 0;
+    u_tcp.rto_cycles = 0;
+    u_tcp.ready_percent = 100;
+    u_store.set_fast();
+
+    note("back-to-back four-block ACKs");
+    u_tcp.ack_enable = 0;
+    o = ordinal_after(0);
+    u_tcp.drop_new[o] = 1;
+    push_frames(257, 1);
+    wait_sent("SACK phase", 100000);
+    cycles(100);
+    for (int i = 0; i < 64; i++) begin
+      sack = '0;
+      for (int j = 0; j < 4; j++)
+        sack[64 * j +: 64] = block(model.frame(o + 1).seq_rel, model.frame(o + 4 * i + j + 1).end_rel());
+      u_tcp.push_ack(model.isn + model.frame(o).seq_rel, 4, sack, 0, 1000 + i);
+    end
+    while (!u_tcp.inject_accept.exists(1063))
+      @(posedge core_clk);
+    span = u_tcp.inject_accept[1063] - u_tcp.inject_accept[1000];
+    note($sformatf("64 descriptors of four blocks accepted over %0d cycles", span));
+    $display("FIGURE sack_blocks_per_cycle %s", ratio(4 * 63, span));
+    u_tcp.ack_dirty = 1;
+    u_tcp.ack_enable = 1;
+    drain("SACK phase", 100000);
+
+    note("first resend latency with the only new hole in each slot");
+    u_tcp.ack_enable = 0;
+    o = ordinal_after(0);
+    b2 = o + 2;
+    u_tcp.drop_new[b2] = 1;
+    u_tcp.drop_resend[b2] = 1;
+    push_frames(10, 1);
+    wait_sent("latency set-up", 100000);
+    cycles(60);
+    inject_ack(model.isn + model.frame(b2).seq_rel, 1,
+               {192'h0, block(model.frame(b2 + 1).seq_rel, model.frame(o + 9).end_rel())}, 0, 2000, accepted);
+    wait_frame_resent(model.frame(b2), 1, 20000, "latency set-up");
+    cycles(200);
+    worst = 0;
+    for (int k = 0; k < 4; k++) begin
+      int unsigned c;
+      c = ordinal_after(0);
+      u_tcp.drop_new[c] = 1;
+      u_tcp.drop_new[c + 1] = 1;
+      push_frames(5, 1);
+      wait_sent("latency case", 100000);
+      cycles(200);
+      sack = '0;
+      for (int j = 0; j < 4; j++)
+        if (j == k)
+          sack[64 * j +: 64] = block(model.frame(c + 2).seq_rel, model.frame(c + 4).end_rel());
+        else
+          sack[64 * j +: 64] = block(model.frame(b2 + 1 + j).seq_rel, model.frame(b2 + 3 + j).end_rel());
+      c0 = model.frame(c);
+      u_store.first_ar_cycle.delete();
+      inject_ack(model.isn + model.frame(b2).seq_rel, 4, sack, 0, 2001 + k, accepted);
+      wait_first_ar(c0.slot, 5000, "latency case", ar);
+      note($sformatf("new hole in slot %0d: first read of frame %0d at %0d cycles after the ACK", k, c, ar - accepted));
+      if (ar - accepted > worst)
+        worst = ar - accepted;
+      wait_frame_resent(c0, 1, 20000, "latency case");
+      wait_frame_resent(model.frame(c + 1), 1, 20000, "latency case");
+      cycles(200);
+    end
+    // The queue write is not visible at the ports. The specification makes
+    // the first read request follow the queue write by at least
+    // QUEUE_TO_READ cycles, so the read cycle less that bounds it.
+    $display("FIGURE first_read_cycles %0d", worst);
+    $display("FIGURE first_resend_cycles %0d", worst - QUEUE_TO_READ);
+    inject_ack(model.isn + model.frame(b2).seq_rel, 0, '0, 1, 2010, accepted);
+    u_tcp.ack_dirty = 1;
+    u_tcp.ack_enable = 1;
+    drain("latency cases", 100000);
+
+    note("busy tail: mixed lengths, losses and back-pressure");
+    u_tcp.new_loss_permille = 10;
+    u_tcp.rto_cycles = 3000;
+    u_tcp.ready_percent = 90;
+    u_source.gap_percent = 5;
+    u_store.set_random(90, 8, 14, 5);
+    fork
+      push_frames(300, 0);
+      begin
+        cycles(2000);
+        u_reg.read_status();
+      end
+    join
+    drain("busy tail", 300000);
+    u_tcp.new_loss_permille = 0;
+    check_status_idle("workload");
+  endtask
+
+  initial begin
+    real value;
+    string name;
+    core_period = 0.69;
+    reg_period = 4.0;
+    seed = 1;
+    if ($value$plusargs("period_ns=%f", value))
+      core_period = value;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if (!$value$plusargs("test=%s", name))
+      name = "frames";
+    test_name = name;
+    void'($urandom(seed));
+    reg_phase = 0.1 + 3.8 * real'($urandom % 1000) / 1000.0;
+    crc_init();
+    model = new(core_period);
+    $display("wels_rte_tb: test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns (phase %0.3f ns)",
+             name, seed, core_period, reg_period, reg_phase);
+    core_half = core_period / 2.0;
+    reg_half = reg_period / 2.0;
+    fork
+      forever #(core_half) core_clk = ~core_clk;
+      begin
+        #(reg_phase);
+        forever #(reg_half) reg_clk = ~reg_clk;
+      end
+      run(name);
+    join_none
+  end
+
+  task automatic run(string name);
+    power_on();
+    reset_knobs();
+    case (name)
+      "workload": test_workload();
+      "frames": test_frames();
+      "ring": test_ring();
+      "far_ack": test_far_ack();
+      "losses": test_losses();
+      "timeout": test_timeout();
+      "window": test_window();
+      "resets": begin
+        test_core_reset();
+        test_reset_phase();
+      end
+      "stress": test_stress();
+      default: bench_fail($sformatf("unknown test %s", name));
+    endcase
+    note(model.summary());
+    $display("%s: %0d new frames, %0d resends, %0d credits, %0d cycles", name, model.new_frames_total,
+             model.resends_total, model.credits_total, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+endmodule
