@@ -86,11 +86,20 @@ module tx_merge (
     wire       take_rs;
     wire       take;
 
+    // The source is chosen without tcp_tx_ready, which only enables the
+    // output register. This keeps the port off the data multiplexer.
+    wire       use_rs;
+    wire       ready_new;
+    wire       ready_rs;
+
     assign limit = (cfg_merge_limit == 8'd0) ? 8'd1 : cfg_merge_limit;
     assign slot_free = ~tcp_tx_valid | tcp_tx_ready;
     assign pick_new = new_head_valid & tcp_tx_new_ok & (~rs_head_valid | (run >= limit));
-    assign take_new = slot_free & (in_frame ? ~from_resend & new_head_valid : pick_new);
-    assign take_rs = slot_free & (in_frame ? from_resend & rs_head_valid : rs_head_valid & ~pick_new);
+    assign use_rs = in_frame ? from_resend : ~pick_new;
+    assign ready_new = in_frame ? ~from_resend & new_head_valid : pick_new;
+    assign ready_rs = in_frame ? from_resend & rs_head_valid : rs_head_valid & ~pick_new;
+    assign take_new = slot_free & ready_new;
+    assign take_rs = slot_free & ready_rs;
     assign take = take_new | take_rs;
     assign new_pop = take_new;
     assign rs_pop = take_rs;
@@ -100,8 +109,8 @@ module tx_merge (
             in_frame <= 1'b0;
             from_resend <= 1'b0;
         end else if (take) begin
-            in_frame <= take_rs ? ~rs_head[129] : ~new_head[129];
-            from_resend <= take_rs;
+            in_frame <= use_rs ? ~rs_head[129] : ~new_head[129];
+            from_resend <= use_rs;
         end
     end
 
@@ -110,7 +119,7 @@ module tx_merge (
         if (rst)
             run <= 8'd0;
         else if (take & ~in_frame)
-            run <= take_new ? 8'd0 : run + {7'd0, run != 8'hFF};
+            run <= use_rs ? run + {7'd0, run != 8'hFF} : 8'd0;
     end
 
     // Register the output
@@ -125,7 +134,7 @@ module tx_merge (
 
     always @(posedge clk) begin
         if (take) begin
-            if (take_rs) begin
+            if (use_rs) begin
                 tcp_tx_data <= rs_head[127:0];
                 tcp_tx_sof <= rs_head[128];
                 tcp_tx_eof <= rs_head[129];
@@ -138,7 +147,7 @@ module tx_merge (
                 tcp_tx_bytes <= new_head[133:130];
                 tcp_tx_seq <= new_head[165:134];
             end
-            tcp_tx_resend <= take_rs;
+            tcp_tx_resend <= use_rs;
         end
     end
 
