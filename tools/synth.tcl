@@ -2,6 +2,9 @@
 
 set top wels_rte
 set out_dir build/synth
+if {[info exists env(SYNTH_DIR)]} {
+    set out_dir $env(SYNTH_DIR)
+}
 file mkdir $out_dir
 set_thread_count 8
 
@@ -57,6 +60,10 @@ set_keep_hierarchy -all -across
 
 # Gate clocks and tie each constant output apart
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+
+# Keep multiplexers on registers whose enable comes from an input port
+# A gate's enable setup and its early clock leave too little of the cycle after a port's budget.
+set_clock_gating -except {u_tx_merge u_ingest/u_fs_writer u_hole_scoreboard/ack_*}
 set_tie_cells -per_port
 
 # Read the functional constraints
