@@ -52,3 +52,42 @@ xcheck-bad: tb/xcheck_tb.sv tests/cases/xcheck_bad_top.v
 	! $(SIM) sim $(abspath tests/cases/xcheck_bad_top.v tb/xcheck_tb.sv) --top xcheck_tb --seed 1 > $(SIM_DIR)/xcheck_bad.log 2>&1
 	grep -q "^XCHECK FAIL" $(SIM_DIR)/xcheck_bad.log
 	@echo "reset check failed on the bad top, as it should"
+
+# Equivalence of the last netlist of the flow with the RTL
+# Scan is held off: scan_en is 0 and scan_out is taken off both sides.
+EQ_NETLIST ?= build/flow/6_route.v
+EQ_DIR ?= build/eq
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+EQ_COMMA := ,
+EQ_EMPTY :=
+EQ_SPACE := $(EQ_EMPTY) $(EQ_EMPTY)
+
+.PHONY: equiv
+
+equiv: $(EQ_NETLIST) $(RTL)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top wels_rte $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out -o $(EQ_DIR)/in/reference.v $(RTL)
+	python3 tools/strip_port.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	cp -r build/synth/hints $(EQ_DIR)/in/hints
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'wels_rte'" \
+	  "verilog_design2_top: 'wels_rte'" \
+	  "liberty_files: ['$(subst $(EQ_SPACE),'$(EQ_COMMA)',$(strip $(EQ_LIBS)))']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk', 'reg_clk']" \
+	  "control_rule: off" \
+	  "clock_gates: as_enables" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/hints']" \
+	  "threads: 8" \
+	  "budget_wall_s: 1500" \
+	  "report_json: eq_report.json" \
+	  "log_file: eq.log" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
