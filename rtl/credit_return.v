@@ -54,7 +54,18 @@ module credit_return (
     integer     slot;
 
     // Request entries ahead of the oldest frame
-    assign request_go = ~cr_req_valid & (next_fn != new_count) & ~ahead[2];
+    // Register the test against new_count. It lags a cycle, which is safe because a request is
+    // never followed by another in the next cycle and new_count only grows.
+    reg         more_indexed;
+
+    always @(posedge clk) begin
+        if (rst)
+            more_indexed <= 1'b0;
+        else
+            more_indexed <= next_fn != new_count;
+    end
+
+    assign request_go = ~cr_req_valid & more_indexed & ~ahead[2];
 
     always @(posedge clk) begin
         if (rst)

@@ -154,29 +154,14 @@ module frame_index (
         end
     endgenerate
 
-    // Register the live range, one cycle behind the counts
-    reg         range_empty;
-    reg         range_full;
-    reg         range_wraps;
-    reg         range_lap;
-    reg  [7:0]  free_row;
-    reg  [7:0]  new_row;
-    reg  [31:0] free_after;
-    reg  [31:0] new_before;
-    reg  [31:0] free_first;
+    // Register the counts next to the array, because ingest and the credit walk sit at the west
+    // edge.
+    reg  [13:0] new_copy;
+    reg  [13:0] free_copy;
 
     always @(posedge clk) begin
-        range_empty <= new_count == free_count;
-        range_full <= (new_count[12:0] == free_count[12:0]) & (new_count[13] != free_count[13]);
-        range_wraps <= free_count[12:0] > new_count[12:0];
-        range_lap <= free_count[13];
-        free_row <= free_count[12:5];
-        new_row <= new_count[12:5];
-        for (i = 0; i < 32; i = i + 1) begin
-            free_after[i] <= i >= free_count[4:0];
-            new_before[i] <= i < new_count[4:0];
-            free_first[i] <= i == free_count[4:0];
-        end
+        new_copy <= new_count;
+        free_copy <= free_count;
     end
 
     // Track requests while the banks read
@@ -217,31 +202,23 @@ module frame_index (
         end
     end
 
-    // Place each slot of the row in the live range
-    wire        row_past_free;
-    wire        row_at_free;
-    wire        row_before_new;
-    wire        row_at_new;
-    reg  [31:0] slot_from_free;
-    reg  [31:0] slot_to_new;
-    reg  [31:0] row_live;
-    reg  [31:0] row_start;
+    // Place the row in the live range
+    wire        range_empty;
+    wire        range_full;
+    wire        range_wraps;
+    reg  [31:0] free_after;
+    reg  [31:0] new_before;
+    reg  [31:0] free_first;
 
-    assign row_past_free = s1_row > free_row;
-    assign row_at_free = s1_row == free_row;
-    assign row_before_new = s1_row < new_row;
-    assign row_at_new = s1_row == new_row;
+    assign range_empty = new_copy == free_copy;
+    assign range_full = (new_copy[12:0] == free_copy[12:0]) & (new_copy[13] != free_copy[13]);
+    assign range_wraps = free_copy[12:0] > new_copy[12:0];
 
     always @(*) begin
         for (i = 0; i < 32; i = i + 1) begin
-            slot_from_free[i] = row_past_free | (row_at_free & free_after[i]);
-            slot_to_new[i] = row_before_new | (row_at_new & new_before[i]);
-            if (range_wraps)
-                row_live[i] = slot_from_free[i] | slot_to_new[i];
-            else
-                row_live[i] = slot_from_free[i] & slot_to_new[i];
-            row_live[i] = range_full | (~range_empty & row_live[i]);
-            row_start[i] = row_at_free ? free_first[i] : (i == 0);
+            free_after[i] = i >= free_copy[4:0];
+            new_before[i] = i < new_copy[4:0];
+            free_first[i] = i == free_copy[4:0];
         end
     end
 
@@ -269,16 +246,25 @@ module frame_index (
     end
 
     // Track requests while the read data arrives
+    // Copy the key once for each column pair, because one register cannot reach all 32 compares
+    // across the array in time.
     reg          s2_valid;
     reg          s2_search;
     reg  [7:0]   s2_row;
     reg  [4:0]   s2_slot;
-    reg  [25:0]  s2_key;
+    reg  [103:0] s2_key;
     reg  [15:0]  s2_banks;
-    reg  [31:0]  s2_live;
-    reg  [31:0]  s2_wrapped;
-    reg  [31:0]  s2_start;
+    reg          s2_empty;
+    reg          s2_full;
+    reg          s2_wraps;
     reg          s2_lap;
+    reg          s2_past_free;
+    reg          s2_at_free;
+    reg          s2_before_new;
+    reg          s2_at_new;
+    reg  [31:0]  s2_free_after;
+    reg  [31:0]  s2_new_before;
+    reg  [31:0]  s2_free_first;
     reg  [31:0]  s2_bypass;
     reg  [31:0]  s2_bypass_le;
     reg  [31:0]  s2_bypass_even;
@@ -303,12 +289,19 @@ module frame_index (
             s2_search <= s1_search;
             s2_row <= s1_row;
             s2_slot <= s1_slot;
-            s2_key <= s1_key;
+            s2_key <= {4{s1_key}};
             s2_banks <= s1_banks;
-            s2_live <= row_live;
-            s2_wrapped <= ~slot_from_free;
-            s2_start <= row_start;
-            s2_lap <= range_lap;
+            s2_empty <= range_empty;
+            s2_full <= range_full;
+            s2_wraps <= range_wraps;
+            s2_lap <= free_copy[13];
+            s2_past_free <= s1_row > free_copy[12:5];
+            s2_at_free <= s1_row == free_copy[12:5];
+            s2_before_new <= s1_row < new_copy[12:5];
+            s2_at_new <= s1_row == new_copy[12:5];
+            s2_free_after <= free_after;
+            s2_new_before <= new_before;
+            s2_free_first <= free_first;
             s2_bypass <= bypass;
             s2_bypass_le <= bypass_le;
             s2_bypass_even <= bypass_even;
@@ -324,142 +317,211 @@ module frame_index (
         end
     end
 
-    // Compare every start with the key
-    wire [31:0] row_le;
+    // Compare every live start with the key, next to its bank
+    // Cut the compare into three groups below the top bit, because the read data leaves time for
+    // no more than a 9-bit compare before its register. The groups are joined in the next cycle.
+    wire [31:0] low_ge;
+    wire [31:0] middle_gt;
+    wire [31:0] middle_eq;
+    wire [31:0] high_gt;
+    wire [31:0] high_eq;
+    wire [31:0] top_differs;
+    wire [31:0] by_flag;
+    wire [31:0] by_compare;
+    wire [31:0] slot_wrapped;
+    wire [31:0] slot_first;
 
     generate
         for (k = 0; k < 32; k = k + 1) begin : compare
+            wire [25:0] key;
             wire [25:0] start_seq;
-            wire [25:0] distance;
+            wire        from_free;
+            wire        to_new;
+            wire        live;
 
+            assign key = s2_key[(k / 8)*26 +: 26];
             assign start_seq = bank_rdata[k*64 +: 26];
-            assign distance = s2_key - start_seq;
-            assign row_le[k] = s2_live[k] & (s2_bypass[k] ? s2_bypass_le[k] : ~distance[25]);
+
+            // Place the slot in the live range
+            assign from_free = s2_past_free | (s2_at_free & s2_free_after[k]);
+            assign to_new = s2_before_new | (s2_at_new & s2_new_before[k]);
+            assign live = s2_full | (~s2_empty & (s2_wraps ? (from_free | to_new) : (from_free & to_new)));
+            assign slot_wrapped[k] = ~from_free;
+            assign slot_first[k] = s2_at_free ? s2_free_first[k] : (k == 0);
+
+            // Compare the groups
+            assign low_ge[k] = key[6:0] >= start_seq[6:0];
+            assign middle_gt[k] = key[15:7] > start_seq[15:7];
+            assign middle_eq[k] = key[15:7] == start_seq[15:7];
+            assign high_gt[k] = key[24:16] > start_seq[24:16];
+            assign high_eq[k] = key[24:16] == start_seq[24:16];
+            assign top_differs[k] = key[25] ^ start_seq[25];
+
+            // Take the bypass result, or the direct read's slot, in place of the compare
+            assign by_compare[k] = s2_search & live & ~s2_bypass[k];
+            assign by_flag[k] = s2_search ? (live & s2_bypass[k] & s2_bypass_le[k]) : (live & (s2_slot == k));
         end
     endgenerate
-
-    // Pick the direct read's slot
-    reg [31:0] slot_select;
-
-    always @(*) begin
-        for (i = 0; i < 32; i = i + 1)
-            slot_select[i] = s2_live[i] & (s2_slot == i);
-    end
 
     // Hold the row for the gather
     reg          s3_valid;
     reg          s3_search;
     reg  [7:0]   s3_row;
-    reg  [31:0]  s3_match;
+    reg  [31:0]  s3_low_ge;
+    reg  [31:0]  s3_middle_gt;
+    reg  [31:0]  s3_middle_eq;
+    reg  [31:0]  s3_high_gt;
+    reg  [31:0]  s3_high_eq;
+    reg  [31:0]  s3_top_differs;
+    reg  [31:0]  s3_by_flag;
+    reg  [31:0]  s3_by_compare;
     reg  [31:0]  s3_wrapped;
     reg  [31:0]  s3_start;
     reg          s3_lap;
     reg  [31:0]  s3_bypass;
     reg  [31:0]  s3_bypass_even;
-    reg  [63:0]  s3_even_entry;
-    reg  [16*128-1:0] row_word;
+    reg          c3_valid;
+    reg  [3:0]   c3_bank;
+    reg          c3_half;
+    reg          c3_from_pend;
+    reg          c3_from_even;
+    reg  [63:0]  even_copy;
+    reg  [16*128-1:0] read_word;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             s3_valid <= 1'b0;
-        else
+            c3_valid <= 1'b0;
+        end else begin
             s3_valid <= s2_valid;
+            c3_valid <= c2_valid;
+        end
     end
 
     always @(posedge clk) begin
         if (s2_valid) begin
             s3_search <= s2_search;
             s3_row <= s2_row;
-            s3_match <= s2_search ? row_le : slot_select;
-            s3_wrapped <= s2_wrapped;
-            s3_start <= s2_start;
+            s3_low_ge <= low_ge;
+            s3_middle_gt <= middle_gt;
+            s3_middle_eq <= middle_eq;
+            s3_high_gt <= high_gt;
+            s3_high_eq <= high_eq;
+            s3_top_differs <= top_differs;
+            s3_by_flag <= by_flag;
+            s3_by_compare <= by_compare;
+            s3_wrapped <= slot_wrapped;
+            s3_start <= slot_first;
             s3_lap <= s2_lap;
             s3_bypass <= s2_bypass;
             s3_bypass_even <= s2_bypass_even;
         end
     end
 
-    // Copy the even entry, because a new even frame can replace it before the gather.
     always @(posedge clk) begin
-        if (s2_valid & (|s2_bypass_even))
-            s3_even_entry <= even_entry;
+        if (c2_valid) begin
+            c3_bank <= c2_bank;
+            c3_half <= c2_half;
+            c3_from_pend <= c2_from_pend;
+            c3_from_even <= c2_from_even;
+        end
     end
 
+    // Copy the even entry for a lookup or a credit read, because a new even frame can replace it
+    // before the answer. The two readers never need different copies in one cycle.
+    always @(posedge clk) begin
+        if ((s2_valid & (|s2_bypass_even)) | (c2_valid & c2_from_even))
+            even_copy <= even_entry;
+    end
+
+    // Hold each bank's read word next to the bank
+    // Credit reads share these registers. A bank serves one read a cycle and the gather takes the
+    // word in the next cycle, which no later read can reach.
     generate
         for (k = 0; k < 16; k = k + 1) begin : hold
             always @(posedge clk) begin
-                if (s2_valid & s2_banks[k])
-                    row_word[k*128 +: 128] <= bank_rdata[k*128 +: 128];
+                if ((s2_valid & s2_banks[k]) | (c2_valid & (c2_bank == k)))
+                    read_word[k*128 +: 128] <= bank_rdata[k*128 +: 128];
             end
         end
     endgenerate
 
-    // Answer the credit walk
+    // Answer the credit walk from the held word
     reg  [127:0] credit_word;
     wire [63:0]  credit_read;
 
     always @(*) begin
-        credit_word = bank_rdata[127:0];
+        credit_word = read_word[127:0];
         for (i = 1; i < 16; i = i + 1) begin
-            if (c2_bank == i)
-                credit_word = bank_rdata[i*128 +: 128];
+            if (c3_bank == i)
+                credit_word = read_word[i*128 +: 128];
         end
     end
 
-    assign credit_read = c2_half ? credit_word[127:64] : credit_word[63:0];
+    assign credit_read = c3_half ? credit_word[127:64] : credit_word[63:0];
 
     always @(posedge clk) begin
         if (rst)
             cr_rsp_valid <= 1'b0;
         else
-            cr_rsp_valid <= c2_valid;
+            cr_rsp_valid <= c3_valid;
     end
 
     always @(posedge clk) begin
-        if (c2_valid) begin
-            if (c2_from_even)
-                cr_rsp_entry <= even_entry;
-            else if (c2_from_pend)
-                cr_rsp_entry <= c2_half ? pend_word[127:64] : pend_word[63:0];
+        if (c3_valid) begin
+            if (c3_from_even)
+                cr_rsp_entry <= even_copy;
+            else if (c3_from_pend)
+                cr_rsp_entry <= c3_half ? pend_word[127:64] : pend_word[63:0];
             else
                 cr_rsp_entry <= credit_read;
         end
     end
 
+    // Join the compare groups
+    wire [31:0] key_ge;
+    wire [31:0] match;
+
+    assign key_ge = s3_high_gt | (s3_high_eq & (s3_middle_gt | (s3_middle_eq & s3_low_ge)));
+    assign match = s3_by_flag | (s3_by_compare & (s3_top_differs ^ key_ge));
+
     // Select the last start at or below the key, in ring order from the row's oldest slot
     reg [31:0] select;
-    reg [4:0]  select_slot;
-    reg        select_wrapped;
-    reg [63:0] select_entry;
 
     always @(*) begin
         for (i = 0; i < 32; i = i + 1) begin
             if (s3_search)
-                select[i] = s3_match[i] & ~(s3_match[(i + 1) % 32] & ~s3_start[(i + 1) % 32]);
+                select[i] = match[i] & ~(match[(i + 1) % 32] & ~s3_start[(i + 1) % 32]);
             else
-                select[i] = s3_match[i];
+                select[i] = match[i];
         end
     end
 
-    // Gather the selected entry
-    reg         from_even;
-    reg         from_pend_low;
-    reg         from_pend_high;
-    wire [63:0] bypass_entry;
+    // Gather the selected entry within each column pair
+    reg  [3:0]   pair_found;
+    reg  [19:0]  pair_slot;
+    reg  [3:0]   pair_wrapped;
+    reg  [255:0] pair_entry;
+    reg          from_even;
+    reg          from_pend_low;
+    reg          from_pend_high;
+    wire [63:0]  bypass_entry;
 
     always @(*) begin
-        select_slot = 5'd0;
-        select_wrapped = 1'b0;
-        select_entry = 64'd0;
+        pair_found = 4'd0;
+        pair_slot = 20'd0;
+        pair_wrapped = 4'd0;
+        pair_entry = 256'd0;
         from_even = 1'b0;
         from_pend_low = 1'b0;
         from_pend_high = 1'b0;
         for (i = 0; i < 32; i = i + 1) begin
+            pair_found[i / 8] = pair_found[i / 8] | match[i];
             if (select[i]) begin
-                select_slot = select_slot | i[4:0];
-                select_wrapped = select_wrapped | s3_wrapped[i];
+                pair_slot[(i / 8)*5 +: 5] = pair_slot[(i / 8)*5 +: 5] | i[4:0];
+                pair_wrapped[i / 8] = pair_wrapped[i / 8] | s3_wrapped[i];
                 if (~s3_bypass[i])
-                    select_entry = select_entry | row_word[i*64 +: 64];
+                    pair_entry[(i / 8)*64 +: 64] = pair_entry[(i / 8)*64 +: 64] | read_word[i*64 +: 64];
                 else if (s3_bypass_even[i])
                     from_even = 1'b1;
                 else if (i % 2 == 0)
@@ -470,13 +532,47 @@ module frame_index (
         end
     end
 
-    assign bypass_entry = ({64{from_even}} & s3_even_entry)
+    assign bypass_entry = ({64{from_even}} & even_copy)
                         | ({64{from_pend_low}} & pend_word[63:0])
                         | ({64{from_pend_high}} & pend_word[127:64]);
 
-    assign lk_rsp_valid = s3_valid;
-    assign lk_rsp_found = s3_valid & (|s3_match);
-    assign lk_rsp_fn = {s3_lap ^ select_wrapped, s3_row, select_slot};
-    assign lk_rsp_entry = select_entry | bypass_entry;
+    // Register each pair's part next to the pair, then join the parts on the way to the lookup
+    reg          s4_valid;
+    reg  [7:0]   s4_row;
+    reg          s4_lap;
+    reg  [3:0]   s4_found;
+    reg  [19:0]  s4_slot;
+    reg  [3:0]   s4_wrapped;
+    reg  [255:0] s4_entry;
+    reg  [63:0]  s4_bypass_entry;
+
+    always @(posedge clk) begin
+        if (rst)
+            s4_valid <= 1'b0;
+        else
+            s4_valid <= s3_valid;
+    end
+
+    always @(posedge clk) begin
+        s4_found <= {4{s3_valid}} & pair_found;
+    end
+
+    always @(posedge clk) begin
+        if (s3_valid) begin
+            s4_row <= s3_row;
+            s4_lap <= s3_lap;
+            s4_slot <= pair_slot;
+            s4_wrapped <= pair_wrapped;
+            s4_entry <= pair_entry;
+            s4_bypass_entry <= bypass_entry;
+        end
+    end
+
+    assign lk_rsp_valid = s4_valid;
+    assign lk_rsp_found = |s4_found;
+    assign lk_rsp_fn = {s4_lap ^ (|s4_wrapped), s4_row,
+                        s4_slot[4:0] | s4_slot[9:5] | s4_slot[14:10] | s4_slot[19:15]};
+    assign lk_rsp_entry = s4_entry[63:0] | s4_entry[127:64] | s4_entry[191:128] | s4_entry[255:192]
+                        | s4_bypass_entry;
 
 endmodule

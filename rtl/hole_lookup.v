@@ -46,7 +46,17 @@ module hole_lookup (
     localparam [2:0] FILL_WRITE = 3'd4;
     localparam [2:0] FILL_WRITE_WAIT = 3'd5;
 
-    // Register the live range, one cycle behind the counts
+    // Register the counts next to the lookup, because ingest and the credit walk sit at the west
+    // edge.
+    reg  [13:0] new_copy;
+    reg  [13:0] free_copy;
+
+    always @(posedge clk) begin
+        new_copy <= new_count;
+        free_copy <= free_count;
+    end
+
+    // Register the live range, two cycles behind the counts
     wire [13:0] newest;
     reg  [6:0]  word_oldest;
     reg  [6:0]  word_newest;
@@ -56,16 +66,16 @@ module hole_lookup (
     reg         groups_wrap;
     reg         ring_empty;
 
-    assign newest = new_count - 14'd1;
+    assign newest = new_copy - 14'd1;
 
     always @(posedge clk) begin
-        word_oldest <= free_count[13:7];
+        word_oldest <= free_copy[13:7];
         word_newest <= newest[13:7];
-        words_wrap <= free_count[13:7] > newest[13:7];
-        group_oldest <= free_count[13:5];
+        words_wrap <= free_copy[13:7] > newest[13:7];
+        group_oldest <= free_copy[13:5];
         group_newest <= newest[13:5];
-        groups_wrap <= free_count[13:5] > newest[13:5];
-        ring_empty <= new_count == free_count;
+        groups_wrap <= free_copy[13:5] > newest[13:5];
+        ring_empty <= new_copy == free_copy;
     end
 
     // Drive the group-start table

@@ -262,9 +262,9 @@ module hole_lookup_tb;
                         latency = cycle - hole_accept.pop_front();
                         if (!relaxed && (latency > latency_max))
                             latency_max <= latency;
-                        if (!relaxed && (latency == 7))
+                        if (!relaxed && (latency == 8))
                             latency_fast <= latency_fast + 1;
-                        if (require_fast && (latency != 7)) begin
+                        if (require_fast && (latency != 8)) begin
                             $error("cycle %0d: first descriptor %0d cycles after the request", cycle, latency);
                             errors <= errors + 1;
                         end
@@ -351,7 +351,7 @@ module hole_lookup_tb;
     endtask
 
     task automatic report(input string what);
-        $display("%s: cycle %0d holes %0d descriptors %0d skipped %0d first-descriptor latency max %0d, %0d at 7 cycles, new_count %0d free_count %0d errors %0d",
+        $display("%s: cycle %0d holes %0d descriptors %0d skipped %0d first-descriptor latency max %0d, %0d at 8 cycles, new_count %0d free_count %0d errors %0d",
                  what, cycle, holes, descriptors, skipped, latency_max, latency_fast, new_count, free_count, errors);
     endtask
 
@@ -424,7 +424,7 @@ module hole_lookup_tb;
         settle();
         report("case 1");
 
-        // First lookups on a static ring, each descriptor 7 cycles after its request
+        // First lookups on a static ring, each descriptor 8 cycles after its request
         $display("case 2: first-descriptor latency on a static ring");
         fill_to(14'd700);
         free_to(14'd37);
