@@ -43,3 +43,31 @@ cells-bad: build/cells/approved.txt
 	grep '^FAIL:' build/cells/bad_report.txt
 	@echo "cell list report failed on the bad netlist, as it should"
 include flow/flow.mk
+
+# Routed-layout gate
+.PHONY: check-route early ci model signoff views selftest
+
+check-route: $(FLOW_DIR)/6_route.odb
+	set -o pipefail; FLOW_DIR=$(FLOW_DIR) CHECK_DB=6_route.odb CHECK_ROUTE_LOG=$(FLOW_DIR)/6_route.log \
+	  NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) DONT_USE_FILE=$(FLOW_DONT_USE) NUM_CORES=$(FLOW_THREADS) \
+	  $(PNR) scripts/check_route.tcl 2>&1 | tee $(FLOW_DIR)/check_route.log
+
+# Constraints and taps on the placed design
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/wels_rte.toml --early $(FLOW_DIR)/3_place.def --out build/signoff/early
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -f model/model.mk model
+
+# The own checks, each seen to fail on a bad input
+selftest: cells-bad xcheck-bad check-floorplan-bad
+
+# What CI runs
+ci:
+	signoff run signoff/wels_rte.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+	$(MAKE) synth cells xcheck selftest
+	$(MAKE) route check-floorplan
+	$(MAKE) early
+	$(MAKE) check-route
+	$(MAKE) equiv
