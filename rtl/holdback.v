@@ -33,14 +33,18 @@ module holdback (
 );
 
     // Replace the EOF code by EOFni
+    // A case on the word keeps the part-select constant, which every reader
+    // of the RTL builds alike.
     function [127:0] eof_invalid;
         input [127:0] data;
         input [3:0]   bytes;
-        reg [1:0] slot;
         begin
-            slot = bytes[3:2] - 2'd1;
-            eof_invalid = data;
-            eof_invalid[32*slot +: 32] = 32'hB6B64949;
+            case (bytes[3:2])
+                2'd1: eof_invalid = {data[127:32], 32'hB6B64949};
+                2'd2: eof_invalid = {data[127:64], 32'hB6B64949, data[31:0]};
+                2'd3: eof_invalid = {data[127:96], 32'hB6B64949, data[63:0]};
+                default: eof_invalid = {32'hB6B64949, data[95:0]};
+            endcase
         end
     endfunction
 

@@ -461,10 +461,18 @@ module resend_builder (
     end
 
     // Replace the EOF of a frame that failed its CRC
+    // A case on the word keeps each part-select constant, which every reader
+    // of the RTL builds alike.
     always @(*) begin
         head_data = fifo_data[fifo_rd];
-        if (head_eof && !head_ok && !head_keep)
-            head_data[32*head_eof_word +: 32] = EOF_NI;
+        if (head_eof && !head_ok && !head_keep) begin
+            case (head_eof_word)
+                2'd0: head_data[31:0] = EOF_NI;
+                2'd1: head_data[63:32] = EOF_NI;
+                2'd2: head_data[95:64] = EOF_NI;
+                default: head_data[127:96] = EOF_NI;
+            endcase
+        end
     end
 
     always @(posedge clk) begin
