@@ -39,6 +39,17 @@ module hole_scoreboard #(
         end
     endfunction
 
+    // Serial compare on the low 26 bits, as the entries make it
+    function before26;
+        input [25:0] a;
+        input [25:0] b;
+        reg   [25:0] difference;
+        begin
+            difference = a - b;
+            before26 = difference[25];
+        end
+    endfunction
+
     // Lowest set bit
     function [SB_ENTRIES-1:0] lowest;
         input [SB_ENTRIES-1:0] request;
@@ -55,6 +66,7 @@ module hole_scoreboard #(
     genvar b;
     genvar a;
     genvar e;
+    genvar i;
 
     reg          running;
     reg  [31:0]  una_q;
@@ -71,29 +83,49 @@ module hole_scoreboard #(
     reg  [31:0]  ack_nxt;
 
     reg          check_valid;
-    reg  [3:0]   check_applied;
-    reg  [3:0]   check_beyond;
+    reg  [3:0]   check_take_una;
+    reg  [3:0]   check_take_cum;
+    reg  [3:0]   check_new_una;
+    reg  [3:0]   check_new_cum;
     reg  [3:0]   check_rises;
-    reg  [3:0]   check_left_cut;
+    reg  [3:0]   check_cut_una;
+    reg  [3:0]   check_cut_cum;
     reg  [15:0]  check_left_past;
     reg  [15:0]  check_right_past;
     reg  [255:0] check_sack;
     reg  [31:0]  check_high;
     reg  [31:0]  check_cum;
     reg          check_cum_ok;
+    reg          check_una_moves;
+    reg          check_cum_raises;
     reg  [31:0]  check_nxt;
     reg  [2:0]   check_count;
     reg          check_rto;
-    reg          check_nonempty;
+    reg          check_open_una;
+    reg          check_open_cum;
 
     reg  [3:0]   plan_append;
     reg  [3:0]   plan_launch;
-    reg  [127:0] plan_new_start;
+    reg  [11:0]  plan_wins;
     reg  [1:0]   plan_last;
     reg          plan_pending;
     reg  [1:0]   slot;
+    reg          stage_p;
     reg          stage_a;
     reg          stage_b;
+    reg          stage_done;
+
+    reg  [32*COPIES-1:0] compare_left;
+    reg  [32*COPIES-1:0] compare_right;
+    reg  [32*COPIES-1:0] compare_una;
+    reg  [31:0]          compare_new_start;
+    reg                  compare_block;
+    reg                  compare_left_cut;
+    reg                  compare_append;
+    reg                  compare_launch;
+    reg                  compare_rto;
+    reg                  compare_nonempty;
+    reg  [31:0]          compare_nxt;
 
     reg  [32*COPIES-1:0] copy_left;
     reg  [32*COPIES-1:0] copy_right;
@@ -108,10 +140,21 @@ module hole_scoreboard #(
     reg                  slot_nonempty;
     reg  [31:0]          slot_nxt;
 
+    reg  [2:0]           new_start_below;
+    reg  [2:0]           right_below;
+    reg  [2:0]           una_below;
+    reg  [2:0]           below_left;
+    reg  [2:0]           below_nxt;
+    reg                  end_by_rto;
+    reg                  end_by_append;
+
     reg  [SB_ENTRIES-1:0] free_pick;
     reg                   free_any;
     reg                   kill_any;
     reg  [SB_ENTRIES-1:0] walk_pick;
+    reg  [SB_ENTRIES-1:0] walk_entry;
+    reg  [31:0]           walk_start;
+    reg  [31:0]           walk_end;
 
     reg          lk_valid_q;
     reg  [31:0]  lk_start_q;
@@ -126,6 +169,8 @@ module hole_scoreboard #(
     wire [SB_ENTRIES-1:0]    hole_highest;
     wire [32*SB_ENTRIES-1:0] hole_start;
     wire [32*SB_ENTRIES-1:0] hole_end;
+    wire [3*SB_ENTRIES-1:0]  hole_held_below_end;
+    wire [SB_ENTRIES-1:0]    hole_moved;
 
     // Take ISN in the first cycle with a configuration copy
     wire start_up = cfg_ok & ~running;
@@ -169,21 +214,30 @@ module hole_scoreboard #(
             ack_count <= count_in;
             ack_sack <= tcp_ack_sack;
             ack_rto <= tcp_ack_rto;
-            ack_nxt <= snd_nxt;
         end
     end
 
+    // Sample snd_nxt in every cycle rather than with the ACK
+    // In the cycle after an accept it holds the value of the accept cycle, and outside the port's
+    // gated group it can be placed next to the window check.
+    always @(posedge clk) begin
+        ack_nxt <= snd_nxt;
+    end
+
     // Check the cumulative ack
-    wire        cum_ok = before32(una_q, ack_cum) & ~before32(ack_nxt, ack_cum);
-    wire        cum_raises = cum_ok & before32(high_q, ack_cum);
-    wire [31:0] high_mid = cum_raises ? ack_cum : high_q;
-    wire        nonempty_now = cum_ok ? (ack_cum != ack_nxt) : (una_q != ack_nxt);
+    wire cum_ok = before32(una_q, ack_cum) & ~before32(ack_nxt, ack_cum);
+    wire cum_raises = cum_ok & before32(high_q, ack_cum);
 
     // Check every block against the window, H and the blocks before it
-    wire [3:0]  applied_now;
-    wire [3:0]  beyond_now;
+    // Each result is kept for both candidates of snd_una, and the check stage picks one, so that
+    // the window compares end in their own registers.
+    wire [3:0]  take_una_now;
+    wire [3:0]  take_cum_now;
+    wire [3:0]  new_una_now;
+    wire [3:0]  new_cum_now;
     wire [3:0]  rises_now;
-    wire [3:0]  left_cut_now;
+    wire [3:0]  cut_una_now;
+    wire [3:0]  cut_cum_now;
     wire [15:0] left_past_now;
     wire [15:0] right_past_now;
 
@@ -192,16 +246,17 @@ module hole_scoreboard #(
             wire [31:0] left = ack_sack[64*b +: 32];
             wire [31:0] right = ack_sack[64*b+32 +: 32];
 
-            // Compare with both candidates for snd_una and select after
-            wire inside_una = ~before32(left, una_q) & ~before32(right, una_q);
-            wire inside_cum = ~before32(left, ack_cum) & ~before32(right, ack_cum);
             wire ordered = before32(left, right) & ~before32(ack_nxt, right);
-            wire listed = ack_count > b;
+            wire usable = ordered & (ack_count > b) & ~ack_rto;
+            wire beyond = before32(high_q, left);
 
-            assign applied_now[b] = (cum_ok ? inside_cum : inside_una) & ordered & listed & ~ack_rto;
-            assign beyond_now[b] = before32(high_q, left) & ~(cum_ok & (left == ack_cum));
+            assign take_una_now[b] = usable & ~before32(left, una_q) & ~before32(right, una_q);
+            assign take_cum_now[b] = usable & ~before32(left, ack_cum) & ~before32(right, ack_cum);
+            assign new_una_now[b] = take_una_now[b] & beyond;
+            assign new_cum_now[b] = take_cum_now[b] & beyond & (left != ack_cum);
             assign rises_now[b] = before32(high_q, right);
-            assign left_cut_now[b] = cum_ok ? (left != ack_cum) : (left != una_q);
+            assign cut_una_now[b] = left != una_q;
+            assign cut_cum_now[b] = left != ack_cum;
 
             for (a = 0; a < 4; a = a + 1) begin : earlier
                 if (a < b) begin : compared
@@ -224,32 +279,46 @@ module hole_scoreboard #(
 
     always @(posedge clk) begin
         if (ack_valid) begin
-            check_applied <= applied_now;
-            check_beyond <= beyond_now;
+            check_take_una <= take_una_now;
+            check_take_cum <= take_cum_now;
+            check_new_una <= new_una_now;
+            check_new_cum <= new_cum_now;
             check_rises <= rises_now;
-            check_left_cut <= left_cut_now;
+            check_cut_una <= cut_una_now;
+            check_cut_cum <= cut_cum_now;
             check_left_past <= left_past_now;
             check_right_past <= right_past_now;
             check_sack <= ack_sack;
-            check_high <= high_mid;
+            check_high <= high_q;
             check_cum <= ack_cum;
             check_cum_ok <= cum_ok;
+            check_una_moves <= cum_ok;
+            check_cum_raises <= cum_raises;
             check_nxt <= ack_nxt;
             check_count <= ack_count;
             check_rto <= ack_rto;
-            check_nonempty <= nonempty_now;
+            check_open_una <= una_q != ack_nxt;
+            check_open_cum <= ack_cum != ack_nxt;
         end
     end
 
+    // Pick the results for the snd_una that the cumulative ack leaves
+    // The word-wide choices of snd_una take a copy of cum_ok of their own, so that these few bits see a light load.
+    wire [3:0]  check_applied = check_cum_ok ? check_take_cum : check_take_una;
+    wire [3:0]  check_appends = check_cum_ok ? check_new_cum : check_new_una;
+    wire [3:0]  check_left_cut = check_cum_ok ? check_cut_cum : check_cut_una;
+    wire        check_nonempty = check_cum_ok ? check_open_cum : check_open_una;
+    wire [31:0] high_mid = check_cum_raises ? check_cum : check_high;
+
     // Update snd_una one cycle after the check, in time for the next descriptor
-    wire [31:0] una_after = check_cum_ok ? check_cum : una_q;
+    wire [31:0] una_after = check_una_moves ? check_cum : una_q;
 
     always @(posedge clk) begin
         if (rst)
             una_q <= 32'd0;
         else if (start_up)
             una_q <= isn;
-        else if (check_valid & check_cum_ok)
+        else if (check_valid & check_una_moves)
             una_q <= check_cum;
     end
 
@@ -262,7 +331,7 @@ module hole_scoreboard #(
         integer k;
         integer j;
         for (k = 0; k < 4; k = k + 1) begin
-            append_now[k] = check_applied[k] & check_beyond[k];
+            append_now[k] = check_appends[k];
             for (j = 0; j < k; j = j + 1)
                 append_now[k] = append_now[k] & (~check_applied[j] | check_left_past[4*k+j]);
         end
@@ -299,27 +368,12 @@ module hole_scoreboard #(
     always @* begin : select_high
         integer m;
         integer j;
-        high_before[31:0] = check_high;
+        high_before[31:0] = high_mid;
         for (m = 1; m <= 4; m = m + 1) begin
-            high_before[32*m +: 32] = {32{~|wins[4*(m-1) +: 4]}} & check_high;
+            high_before[32*m +: 32] = {32{~|wins[4*(m-1) +: 4]}} & high_mid;
             for (j = 0; j < 4; j = j + 1)
                 high_before[32*m +: 32] = high_before[32*m +: 32] | ({32{wins[4*(m-1)+j]}} & check_sack[64*j+32 +: 32]);
         end
-    end
-
-    // Start of the hole that each slot may allocate
-    reg [127:0] new_start_now;
-
-    always @* begin : select_new_start
-        integer k;
-        for (k = 0; k < 4; k = k + 1) begin
-            if (append_now[k])
-                new_start_now[32*k +: 32] = high_before[32*k +: 32];
-            else
-                new_start_now[32*k +: 32] = check_sack[64*k+32 +: 32];
-        end
-        if (check_rto)
-            new_start_now[31:0] = una_after;
     end
 
     // Fast path: lowest new hole of the whole descriptor
@@ -345,10 +399,10 @@ module hole_scoreboard #(
     wire fast_load = fast_request & room;
 
     // Raise H with the whole descriptor
+    // H follows ISN until the scoreboard runs, so that cfg_ok, which comes from the register block
+    // across the die, drives no enable of these registers.
     always @(posedge clk) begin
-        if (rst)
-            high_q <= 32'd0;
-        else if (start_up)
+        if (~running)
             high_q <= isn;
         else if (check_valid)
             high_q <= check_rto ? check_nxt : high_before[159:128];
@@ -359,22 +413,27 @@ module hole_scoreboard #(
         if (check_valid) begin
             plan_append <= append_now;
             plan_launch <= fast_load ? (check_rto ? 4'b0001 : first_now) : 4'b0000;
-            plan_new_start <= new_start_now;
+            plan_wins <= wins[11:0];
             plan_last <= (check_rto | (check_count == 3'd0)) ? 2'd0 : check_count[1:0] - 2'd1;
         end
     end
 
-    // Broadcast one slot every two cycles
-    wire slot_load = plan_pending & ~stage_a;
+    // Broadcast one slot every two cycles: compare, classify, update
+    // The compare of a slot overlaps the update of the slot before.
+    wire slot_load = plan_pending & ~stage_p;
 
     always @(posedge clk) begin
         if (rst) begin
             plan_pending <= 1'b0;
+            stage_p <= 1'b0;
             stage_a <= 1'b0;
             stage_b <= 1'b0;
+            stage_done <= 1'b0;
         end else begin
-            stage_a <= slot_load;
+            stage_p <= slot_load;
+            stage_a <= stage_p;
             stage_b <= stage_a;
+            stage_done <= stage_b;
             if (check_valid)
                 plan_pending <= 1'b1;
             else if (slot_load & (slot == plan_last))
@@ -393,26 +452,92 @@ module hole_scoreboard #(
     // port stays closed until then.
     wire [31:0] slot_left = check_sack[64*slot +: 32];
     wire [31:0] slot_right = check_sack[64*slot+32 +: 32];
-    wire [31:0] slot_new_start = plan_new_start[32*slot +: 32];
 
+    // Build the start of the hole that the slot may allocate
+    // On a timeout una_q already holds the new snd_una here, because it follows the check cycle and
+    // the first slot always loads in the cycle after it.
+    wire [15:0] slot_wins_all = {plan_wins, 4'd0};
+    wire [3:0]  slot_wins = slot_wins_all[4*slot +: 4];
+    reg  [31:0] slot_high;
+
+    always @* begin : select_slot_high
+        integer j;
+        slot_high = {32{~|slot_wins}} & high_mid;
+        for (j = 0; j < 4; j = j + 1)
+            slot_high = slot_high | ({32{slot_wins[j]}} & check_sack[64*j+32 +: 32]);
+    end
+
+    wire [31:0] slot_new_start = check_rto ? una_q : (plan_append[slot] ? slot_high : slot_right);
+
+    // Load the edges for the compare cycle
     always @(posedge clk) begin
         if (slot_load) begin
-            copy_left <= {COPIES{slot_left}};
-            copy_right <= {COPIES{slot_right}};
-            copy_una <= {COPIES{una_q}};
-            copy_new_start <= {COPIES{slot_new_start}};
-            copy_block <= {COPIES{check_applied[slot]}};
-            copy_left_cut <= {COPIES{check_left_cut[slot]}};
-            copy_clear <= {COPIES{check_rto}};
-            slot_append <= plan_append[slot];
-            slot_launch <= plan_launch[slot];
-            slot_rto <= check_rto;
-            slot_nonempty <= check_nonempty;
-            slot_nxt <= check_nxt;
+            compare_left <= {COPIES{slot_left}};
+            compare_right <= {COPIES{slot_right}};
+            compare_una <= {COPIES{una_q}};
+            compare_new_start <= slot_new_start;
+            compare_block <= check_applied[slot];
+            compare_left_cut <= check_left_cut[slot];
+            compare_append <= plan_append[slot];
+            compare_launch <= plan_launch[slot];
+            compare_rto <= check_rto;
+            compare_nonempty <= check_nonempty;
+            compare_nxt <= check_nxt;
         end
     end
 
-    // Find room in the compare cycle: a free entry, else one that the ack removes now
+    // Move the slot on to the classify and update cycles
+    always @(posedge clk) begin
+        if (stage_p) begin
+            copy_left <= compare_left;
+            copy_right <= compare_right;
+            copy_una <= compare_una;
+            copy_new_start <= {COPIES{compare_new_start}};
+            copy_block <= {COPIES{compare_block}};
+            copy_left_cut <= {COPIES{compare_left_cut}};
+            copy_clear <= {COPIES{compare_rto}};
+            slot_append <= compare_append;
+            slot_launch <= compare_launch;
+            slot_rto <= compare_rto;
+            slot_nonempty <= compare_nonempty;
+            slot_nxt <= compare_nxt;
+        end
+    end
+
+    // Compare what the update writes now with the edges of the slot in its compare cycle
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : written
+            wire [25:0] next_edge = (i == 0) ? compare_left[25:0] : (i == 1) ? compare_right[25:0] : compare_una[25:0];
+
+            always @(posedge clk) begin
+                new_start_below[i] <= before26(copy_new_start[25:0], next_edge);
+                right_below[i] <= before26(copy_right[25:0], next_edge);
+                una_below[i] <= before26(copy_una[25:0], next_edge);
+                below_left[i] <= before26(next_edge, copy_left[25:0]);
+                below_nxt[i] <= before26(next_edge, slot_nxt[25:0]);
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        end_by_rto <= slot_rto;
+        end_by_append <= slot_append;
+    end
+
+    // Rebuild the end compares of a new entry
+    // A split piece ends where the split hole ended, so its compares are those the split entry held.
+    reg [2:0] split_below;
+
+    always @* begin : select_split_below
+        integer k;
+        split_below = 3'd0;
+        for (k = 0; k < SB_ENTRIES; k = k + 1)
+            split_below = split_below | ({3{hole_split[k]}} & hole_held_below_end[3*k +: 3]);
+    end
+
+    wire [2:0] below_new_end = end_by_rto ? below_nxt : (end_by_append ? below_left : split_below);
+
+    // Find room in the classify cycle: a free entry, else one that the ack removes now
     always @(posedge clk) begin
         if (stage_a) begin
             free_pick <= lowest(~hole_valid);
@@ -450,27 +575,35 @@ module hole_scoreboard #(
     wire [31:0] alloc_end = slot_rto ? slot_nxt : (slot_append ? copy_left[31:0] : split_end);
     wire        alloc_walked = (slot_rto | slot_append) ? slot_launch : split_walked;
 
-    // Walk the lowest unwalked entry, outside update cycles
+    // Pick the lowest unwalked entry
     always @(posedge clk) begin
         walk_pick <= lowest(hole_valid & ~hole_walked);
     end
 
-    reg [31:0] walk_start;
-    reg [31:0] walk_end;
+    // Gather the picked hole a cycle before it can be requested
+    reg [31:0] picked_start;
+    reg [31:0] picked_end;
 
     always @* begin : select_walk
         integer k;
-        walk_start = 32'd0;
-        walk_end = 32'd0;
+        picked_start = 32'd0;
+        picked_end = 32'd0;
         for (k = 0; k < SB_ENTRIES; k = k + 1) begin
-            walk_start = walk_start | ({32{walk_pick[k]}} & hole_start[32*k +: 32]);
-            walk_end = walk_end | ({32{walk_pick[k]}} & hole_end[32*k +: 32]);
+            picked_start = picked_start | ({32{walk_pick[k]}} & hole_start[32*k +: 32]);
+            picked_end = picked_end | ({32{walk_pick[k]}} & hole_end[32*k +: 32]);
         end
     end
 
-    wire walk_hit = |(walk_pick & hole_valid & ~hole_walked);
-    wire walk_load = walk_hit & room & ~fast_request & ~stage_b;
-    wire [SB_ENTRIES-1:0] take_pick = walk_pick & {SB_ENTRIES{walk_load}};
+    always @(posedge clk) begin
+        walk_entry <= walk_pick;
+        walk_start <= picked_start;
+        walk_end <= picked_end;
+    end
+
+    // Request it while still unwalked and untouched by the last update, outside update cycles and descriptor checks
+    wire walk_hit = |(walk_entry & hole_valid & ~hole_walked & ~hole_moved);
+    wire walk_load = walk_hit & room & ~check_valid & ~stage_b;
+    wire [SB_ENTRIES-1:0] take_pick = walk_entry & {SB_ENTRIES{walk_load}};
 
     // Lookup request register
     always @(posedge clk) begin
@@ -482,13 +615,11 @@ module hole_scoreboard #(
             lk_valid_q <= 1'b0;
     end
 
+    // Load the data whenever the register is free, so that the choice rests on check_valid alone
     always @(posedge clk) begin
-        if (fast_load) begin
-            lk_start_q <= fast_start;
-            lk_end_q <= fast_end;
-        end else if (walk_load) begin
-            lk_start_q <= walk_start;
-            lk_end_q <= walk_end;
+        if (room) begin
+            lk_start_q <= check_valid ? fast_start : walk_start;
+            lk_end_q <= check_valid ? fast_end : walk_end;
         end
     end
 
@@ -506,6 +637,15 @@ module hole_scoreboard #(
                 .rst(rst),
                 .classify(stage_a),
                 .update(stage_b),
+                .updated(stage_done),
+                .next_left(compare_left[32*C +: 26]),
+                .next_right(compare_right[32*C +: 26]),
+                .next_una(compare_una[32*C +: 26]),
+                .new_start_below(new_start_below),
+                .right_below(right_below),
+                .una_below(una_below),
+                .below_left(below_left),
+                .below_new_end(below_new_end),
                 .edge_left(copy_left[32*C +: 32]),
                 .edge_right(copy_right[32*C +: 32]),
                 .edge_una(copy_una[32*C +: 32]),
@@ -524,6 +664,8 @@ module hole_scoreboard #(
                 .walked(hole_walked[e]),
                 .hole_start(hole_start[32*e +: 32]),
                 .hole_end(hole_end[32*e +: 32]),
+                .held_below_end(hole_held_below_end[3*e +: 3]),
+                .moved(hole_moved[e]),
                 .kill(hole_kill[e]),
                 .kill_now(hole_kill_now[e]),
                 .split(hole_split[e]),
