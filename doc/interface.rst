@@ -88,7 +88,10 @@ first cycle after that.
        release
 
 Both resets can be asserted in any order and overlap in any way. Each clock
-must run during its reset's minimum low time.
+must run during its reset's minimum low time. At power-up, ``reg_rst_n`` must
+already be low when ``core_rst_n`` is released, so that the core's first
+configuration copy comes from registers that have been reset. The crossings
+assume that ``core_clk`` is more than three times faster than ``reg_clk``.
 
 A reset of the core alone (``core_rst_n``) empties the frame ring, the hole
 scoreboard, the resend queue and every pipeline, and sets the next sequence
@@ -101,7 +104,8 @@ register block out of reset. The register block and its registers are not
 changed. The frame store must be reset with the core (its AXI ARESETn is
 ``core_rst_n``): write data owed after an accepted ``fs_aw`` transfer is not
 sent, and the block expects no ``fs_b`` or ``fs_r`` response for a transaction
-accepted before the reset.
+accepted before the reset. While in reset the time stamp is zero, and it runs
+from the first cycle after the reset.
 
 A reset of the register block alone (``reg_rst_n``) returns every register to
 its default and ends any access in progress without ``cfg_ack``. The core keeps
@@ -166,10 +170,12 @@ significant byte first, as an Ethernet FCS is sent. A frame whose beat count,
 EOF position or ``fc_rx_bytes`` disagrees with ``fc_rx_len`` is outside this
 specification.
 
-``fc_rx_ready`` is low while the ring of 8,192 frames is full, while the core
+``fc_rx_ready`` is low before the SOF beat of a frame that would make more than
+8,192 live frames, while the core
 waits for its configuration copy, and while either output path (the TCP
 transmit stream or the frame store writes) has no room. It can fall and rise
-in the middle of a frame. Beats of one frame may arrive with idle cycles
+in the middle of a frame, and it falls for one or two cycles in every frame,
+because the stream grows by the 28-byte header. Beats of one frame may arrive with idle cycles
 between them.
 
 A frame whose CRC is wrong is still stored and sent, since its sequence space
@@ -312,9 +318,11 @@ can always follow it. Resends do not look at ``tcp_tx_new_ok``.
 Order of resends and new frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At a frame boundary a waiting resend goes first. After ``MERGE_LIMIT``
-resends in a row while a new frame is waiting and ``tcp_tx_new_ok`` allows
-it, the new frame goes next. The order of resends among themselves follows the
+At a frame boundary a waiting resend goes first. The merge counts the
+resends sent since the last new frame. When that count has reached
+``MERGE_LIMIT`` (0 acting as 1), a new frame is waiting and ``tcp_tx_new_ok``
+allows it, the new frame goes next. A frame can start in the cycle after the
+previous frame's last beat was taken. The order of resends among themselves follows the
 order of their descriptors (below) and is otherwise free.
 
 ACK descriptors from the TCP engine (east)
@@ -380,10 +388,13 @@ resend more than needed and never lose a lost byte. A hole is walked once:
 each frame that holds a byte of it gets one resend descriptor. The pieces of a
 split keep the walk state of the hole they came from.
 
-``tcp_ack_ready`` is high when the scoreboard can take a descriptor. A
+A ``tcp_ack_count`` of 5 to 7 acts as 4. ``tcp_ack_ready`` is high when the
+scoreboard can take a descriptor. A
 descriptor with ``b`` blocks occupies the scoreboard for ``max(2, 2b)``
 cycles, so back-to-back four-block descriptors are accepted one every eight
-cycles (0.5 blocks a cycle).
+cycles (0.5 blocks a cycle). A timeout descriptor occupies it for the same
+time, although its blocks are ignored. The checks use ``snd_nxt`` as it is in
+the accepting cycle.
 
 First resend latency. Count cycle 0 as the cycle in which a descriptor is
 accepted. When the descriptor reveals a new hole (a block with
@@ -418,7 +429,11 @@ use ID 0, INCR bursts of 16-byte beats (``awsize`` = ``arsize`` = 4), at most
 ``wstrb`` is all ones except on the frame's last beat, where it marks the
 valid bytes. The block may offer W beats before their AW transfer. Responses
 return in order because all transactions use one ID. A response other than
-OKAY is counted in ``STAT_AXI_ERR`` and otherwise treated as OKAY.
+OKAY is counted in ``STAT_AXI_ERR`` and otherwise treated as OKAY; ``fs_bid``,
+``fs_rid`` and ``fs_rlast`` are not checked, since the block counts beats by
+burst. At most 64 write bursts wait for a response, and at most 8 frames and
+80 read beats are outstanding. A frame's writes count as answered when the
+response to its last burst arrives.
 
 A resend reads the frame's ``ceil((28 + length) / 16)`` beats with the same
 burst split. No read of a frame is issued before every write burst of that
@@ -592,4 +607,6 @@ is empty. A copy reaches the core at most 12 ``reg_clk`` cycles plus 8
 The status registers (0x040 to 0x05C) are a snapshot that the core takes and
 hands over the same way, again and again. A read returns a snapshot at most 24
 ``reg_clk`` cycles plus 16 ``core_clk`` cycles old. With the core idle, two
-reads that far apart return the same value.
+reads that far apart return the same value. After a core reset the status
+registers keep the last snapshot from before the reset until the first one
+after it, at most 4 ``reg_clk`` plus 40 ``core_clk`` cycles after release.

@@ -219,14 +219,17 @@ Hole scoreboard
 
 The scoreboard holds ``SB_ENTRIES`` holes, each with start, end, a valid bit
 and a walk state, and the highest SACKed byte ``H``. Each SACK block takes two
-cycles. In the first, its two edges, registered and replicated so that each
-copy drives at most ten entries, are compared with every hole (four 26-bit
-compares an entry), and the overlap is classified as none, whole, head, tail
-or split. A priority encoder finds a free entry in the same cycle. In the
-second cycle every entry updates and a split takes the free entry. The next
-block is compared only after that update, so no bypass is needed. The
-cumulative ack trims the holes in the slot of the first block, with two
-compares an entry, so an ACK with four blocks takes eight cycles.
+cycles of the port and three steps. In the compare step, which runs during
+the previous block's update, the block's two edges, from registered copies
+that each drive at most ten entries, are compared with every hole (four
+26-bit compares an entry). In the classify step the overlap is classified as
+none, whole, head, tail or split from those registered compare bits. An entry
+that the previous update changed takes its bits from 15 compares of the
+values that update wrote, which is the only bypass. A priority encoder finds a
+free entry in the same step. In the update step every entry updates and a
+split takes the free entry. The cumulative ack trims the holes in the slot of
+the first block, so an ACK with four blocks occupies the port for eight
+cycles.
 
 ``H`` is raised to the cumulative ack whenever the ack passes it. Without that,
 a long loss-free stretch would leave ``H`` more than 2^25 bytes behind and a
@@ -253,11 +256,13 @@ First resend within 13 cycles
 
 The lowest new hole of the whole ACK is found from all four blocks at once, so
 the lookup starts in the same cycle whichever block reveals the hole, while
-the scoreboard applies the blocks in order at its own rate. Every SRAM address
-and write bus gets a cycle of its own, because the macros' 50 ps hold at every
-corner needs three or four buffers of padding on each input, and the x1 rule
-removes the delay cells. With the lookup idle the pipeline runs as follows,
-cycle 0 being the cycle in which the ACK is accepted at the port.
+the scoreboard applies the blocks in order at its own rate. Every SRAM input
+comes straight from a flop, because the macros' 50 ps hold at every corner
+needs three or four buffers of padding on each input and the x1 rule removes
+the delay cells. Two serial SRAM reads therefore each need an address cycle,
+and the read data from the array is registered next to the banks before it
+crosses the die. With the lookup idle the pipeline runs as follows, cycle 0
+being the cycle in which the ACK is accepted at the port.
 
 .. list-table::
    :header-rows: 1
@@ -265,28 +270,35 @@ cycle 0 being the cycle in which the ACK is accepted at the port.
    * - cycle
      - step
    * - 1
-     - ACK register
+     - ACK register; window compares of the four blocks against both
+       candidates for ``snd_una``, against ``H`` and against each other
    * - 2
-     - window check of the four blocks, their compares with ``H``, the
-       cumulative ack and each other
+     - appending blocks and the ``H`` before each found; lowest new hole into
+       the lookup request register
    * - 3
-     - lowest new hole into the lookup request register
+     - hole offered to the lookup
    * - 4
-     - hole start against the 64 summary entries, into 64 result flops
+     - hole start against the 64 summary entries and the displaced entry
    * - 5
-     - circular priority encode, group-start address to the table
+     - last word in ring order chosen, group-start address registered
    * - 6
-     - group-start read and the four compares, row address registered
+     - group-start read
    * - 7
-     - row address across the array to the banks
+     - the four group compares
    * - 8
-     - row read and the 32 compares next to the banks, results registered
+     - last group in ring order chosen, row address to the banks
    * - 9
-     - priority encode and gather of the selected entry
+     - row read, compares in three short groups next to the banks
    * - 10
+     - groups joined, encode and gather inside each column pair, registered
+   * - 11
+     - the four column pairs joined on the way to the lookup
+   * - 12
      - descriptor written into the resend queue
 
-That is 10 cycles, and leaves 3 for register stages across the index array.
+That is 12 cycles of the 13 allowed. The bench bounds it from the ports: the
+first read request for the frame follows the queue write by at least six
+cycles (queue input register, prefetch, and the builder's three checks).
 
 Resend path
 ~~~~~~~~~~~
@@ -340,6 +352,27 @@ main job. They were model-checked in Murphi before the scoreboard and lookup
 RTL was written, and the Wels-RTE protocol models document gives the models,
 what they leave out and what they found. New frames leave in sequence order,
 and resends go out whole between them.
+
+The models settled these rules, which the RTL keeps:
+
+- A frame's writes are answered when the response to its last burst arrives.
+  Responses come in order, so all earlier bursts are answered then too.
+- A group or a frame takes part in a compare only while its first frame is
+  live. The oldest frame's group always does.
+- A resend read must not find its slot reused. The message model first failed
+  here, when the builder checked the ack only as it took the descriptor. In
+  the RTL the builder marks the frame busy from the cycle after it takes the
+  descriptor, and the credit walk samples the busy marks no earlier than the
+  ack that it compares, so a frame about to be read is never credited.
+- A lookup must not read a group-start entry whose write is still waiting.
+  The pipeline model first failed here. The RTL lookup waits until the
+  group's start write has been committed, which costs about three cycles in
+  that case only.
+- A hole extended while it is being walked must be walked again. The
+  pipeline model first failed here, with a walk pointer written back over the
+  extension. The RTL has no walk pointer: the lookup walks one hole at a time,
+  and an extension clears the hole's walk state, so the whole hole is walked
+  again.
 
 Memories
 --------
