@@ -234,7 +234,7 @@ set_propagated_clock [all_clocks]
 # Repair setup and hold
 # The hold margin covers the fast corner's spread between the estimate and extraction.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 

@@ -30,7 +30,7 @@ if {[info exists ::env(ECO_EDITS)]} {
   puts "Sourcing $::env(ECO_EDITS)"
   source $::env(ECO_EDITS)
 }
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 

@@ -58,12 +58,15 @@ $(FLOW_DIR)/6_route.odb: flow/route.tcl $(FLOW_DIR)/5_grt.odb $(FLOW_SETUP)
 $(FLOW_DIR)/7_eco.odb: flow/eco.tcl $(FLOW_DIR)/6_route.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/eco.tcl)
 
-# Merge the GDS and draw the layout with the open tools
-$(FLOW_DIR)/wels_rte.gds: flow/finish.py $(FLOW_DIR)/6_route.odb
-	$(KLAYOUT) -zz -r flow/finish.py -rd def_file=$(FLOW_DIR)/6_route.def -rd gds_file=$@
+# The last stage: the ECO on the routed design
+FINAL ?= 7_eco
 
-$(FLOW_DIR)/wels_rte.png: flow/finish.tcl $(FLOW_DIR)/6_route.odb
-	QT_QPA_PLATFORM=offscreen FINISH_DEF=$(FLOW_DIR)/6_route.def FINISH_PNG=$@ $(OPENROAD) -no_splash flow/finish.tcl
+# Merge the GDS and draw the layout with the open tools
+$(FLOW_DIR)/wels_rte.gds: flow/finish.py $(FLOW_DIR)/$(FINAL).odb
+	$(KLAYOUT) -zz -r flow/finish.py -rd def_file=$(FLOW_DIR)/$(FINAL).def -rd gds_file=$@
+
+$(FLOW_DIR)/wels_rte.png: flow/finish.tcl $(FLOW_DIR)/$(FINAL).odb
+	QT_QPA_PLATFORM=offscreen FINISH_DEF=$(FLOW_DIR)/$(FINAL).def FINISH_PNG=$@ $(OPENROAD) -no_splash flow/finish.tcl
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/3_place.odb
@@ -77,3 +80,16 @@ check-floorplan-bad:
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1
 	grep "MISS: fc_rx_valid .* on the east edge, wanted west" $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check_floorplan failed on the bad case, as it should"
+
+# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC
+VIEW_DIR ?= build/views
+.PHONY: views
+
+views: $(FLOW_DIR)/$(FINAL).odb $(FLOW_DIR)/wels_rte.gds flow/views.tcl
+	mkdir -p $(VIEW_DIR)
+	for corner in slow typical fast; do \
+	  FLOW_DIR=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_DB=$(FINAL).odb SDC_FILE=$(FLOW_SDC) \
+	    $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	  tail -1 $(VIEW_DIR)/views_$$corner.log; \
+	done
+	cp $(FLOW_DIR)/wels_rte.gds constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/

@@ -22,7 +22,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_stage grt-before-repair
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 10
   detailed_placement
