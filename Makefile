@@ -47,8 +47,8 @@ include flow/flow.mk
 # Routed-layout gate
 .PHONY: check-route early ci model signoff views selftest
 
-check-route: $(FLOW_DIR)/6_route.odb
-	set -o pipefail; FLOW_DIR=$(FLOW_DIR) CHECK_DB=6_route.odb CHECK_ROUTE_LOG=$(FLOW_DIR)/6_route.log \
+check-route: $(FLOW_DIR)/$(FINAL).odb
+	set -o pipefail; FLOW_DIR=$(FLOW_DIR) CHECK_DB=$(FINAL).odb CHECK_ROUTE_LOG=$(FLOW_DIR)/$(FINAL).log \
 	  NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) DONT_USE_FILE=$(FLOW_DONT_USE) NUM_CORES=$(FLOW_THREADS) \
 	  $(PNR) scripts/check_route.tcl 2>&1 | tee $(FLOW_DIR)/check_route.log
 
@@ -67,7 +67,7 @@ selftest: cells-bad xcheck-bad check-floorplan-bad
 ci:
 	signoff run signoff/wels_rte.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
 	$(MAKE) synth cells xcheck selftest
-	$(MAKE) route check-floorplan
+	$(MAKE) eco finish check-floorplan
 	$(MAKE) early
 	$(MAKE) check-route
 	$(MAKE) equiv
