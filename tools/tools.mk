@@ -55,7 +55,7 @@ xcheck-bad: tb/xcheck_tb.sv tests/cases/xcheck_bad_top.v
 
 # Equivalence of the last netlist of the flow with the RTL
 # Scan is held off: scan_en is 0 and scan_out is taken off both sides.
-EQ_NETLIST ?= build/flow/6_route.v
+EQ_NETLIST ?= build/flow/7_eco.v
 EQ_DIR ?= build/eq
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
   $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
