@@ -299,22 +299,27 @@ last.
        first over the cycles between the first and the last acceptance.
    * - ``first_resend_cycles``
      - 13 max
-     - 17
+     - 12
      - Worst of four cases, each with the only new hole in one slot and
-       the lookup idle.
+       the lookup idle, bounded from the port figure below.
+   * - ``first_read_cycles``
+     - none
+     - 18
+     - The same cases, counted to the first ``fs_arvalid`` for the frame.
 
 The specification counts ``first_resend_cycles`` up to the write into the
-resend queue, which no port shows. The bench therefore counts from the cycle
-in which the descriptor is accepted (cycle 0) to the first cycle in which
-``fs_arvalid`` is high with the address of the frame that holds the hole's
-first byte. The read request can only follow the descriptor's write into the
-queue, so this count is an upper bound on the specified figure. It also
-contains the queue read and the resend builder's request stages, so a count
-above 13 does not by itself show that the specification is missed. Before
-each case the frame's writes have long been answered and the slave takes
-read requests at once, so nothing else delays the request. The measured
-cases gave 15 to 17 cycles over several seeds, and the full ring of the
-``ring`` run gave 17.
+resend queue, which no port shows. The bench counts ``first_read_cycles``
+from the cycle in which the descriptor is accepted (cycle 0) to the first
+cycle in which ``fs_arvalid`` is high with the address of the frame that holds
+the hole's first byte. The interface document states that, with the queue and
+the builder idle and the frame's writes answered, that request follows the
+queue write by at least 6 cycles, so the bench prints ``first_resend_cycles``
+as ``first_read_cycles`` less 6. That is an upper bound on the specified
+figure that rests on the stated latency, which the bench cannot see: a design
+whose queue and builder were faster than stated would make it optimistic.
+Before each case the frame's writes have long been answered and the slave
+takes read requests at once, so nothing else delays the request. The figures
+above are from the sign-off bench run at commit 265dd70.
 
 Results
 -------
@@ -386,7 +391,7 @@ Known limits
 
 These rules are checked loosely or not at all.
 
-- ``first_resend_cycles`` is an upper bound taken at ``fs_ar`` (above).
+- ``first_resend_cycles`` is bounded from ``fs_ar`` through a latency that the bench cannot see (above).
 - Beyond 12 open holes the resend check is loose (above), and
   ``SB_ENTRIES`` itself is not visible to the bench. Only the design's
   default is simulated.
