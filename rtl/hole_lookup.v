@@ -162,9 +162,16 @@ module hole_lookup (
     endgenerate
 
     always @(posedge clk) begin
-        if (fill_accept & fill_same)
-            fill_data[gs_wr_fn[6:5]*64 +: 64] <= gs_wr_entry;
-        else if (fill_state == FILL_READ_DATA)
+        // A case keeps each part-select constant, which every reader of the
+        // RTL builds alike.
+        if (fill_accept & fill_same) begin
+            case (gs_wr_fn[6:5])
+                2'd0: fill_data[63:0] <= gs_wr_entry;
+                2'd1: fill_data[127:64] <= gs_wr_entry;
+                2'd2: fill_data[191:128] <= gs_wr_entry;
+                default: fill_data[255:192] <= gs_wr_entry;
+            endcase
+        end else if (fill_state == FILL_READ_DATA)
             fill_data <= fill_merged;
     end
 
