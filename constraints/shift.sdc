@@ -66,11 +66,11 @@ set_input_delay {*}$core_side -max 2000 [get_ports core_rst_n]
 set_input_delay {*}$core_side -min 0 [get_ports core_rst_n]
 set_input_delay {*}$register_side -max 2000 [get_ports reg_rst_n]
 set_input_delay {*}$register_side -min 0 [get_ports reg_rst_n]
+# Bound both resets to one shift period, because they still assert asynchronously in test mode.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # Skip removal on both resets, because the tester holds them still through shift and their synchronizers are out of the chains.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Crossings between the clocks
 # Skip hold from reg_clk to core_clk in shift, because the only such path that shift uses is the chain's change of clock, and its lockup latch holds the data for half a period; the rest only feed synchronizers and held copies, which shift does not use.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# Skip hold from core_clk to reg_clk in shift, because no chain passes that way and these paths only feed synchronizers and status copies.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
