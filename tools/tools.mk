@@ -91,3 +91,4 @@ equiv: $(EQ_NETLIST) $(RTL)
 	  "report_json: eq_report.json" \
 	  "log_file: eq.log" > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+include tools/scan_sim.mk
