@@ -306,7 +306,9 @@ Resend path
 The lookup walks a hole from the frame that holds its first byte to the last
 frame that starts before its end, and queues one descriptor a frame. The
 resend builder drops a descriptor whose frame the cumulative ack has already
-passed. Otherwise it waits until ``write_done_count`` has passed the frame,
+passed, and compares the ack again before the frame's first read burst, so a
+frame that the ack passed while it waited is skipped without a read. Otherwise
+it waits until ``write_done_count`` has passed the frame,
 because AXI4 does not order a read behind a write whose response is
 outstanding, and a read issued earlier could return the slot's previous
 occupant. It then reads the frame's beats from its slot, with up to 8 frames
@@ -363,7 +365,11 @@ The models settled these rules, which the RTL keeps:
   here, when the builder checked the ack only as it took the descriptor. In
   the RTL the builder marks the frame busy from the cycle after it takes the
   descriptor, and the credit walk samples the busy marks no earlier than the
-  ack that it compares, so a frame about to be read is never credited.
+  ack that it compares, so a frame about to be read is never credited. The
+  builder also compares the ack again before the first burst and skips a
+  passed frame, which frees its busy mark without a read. Its list entry is
+  reused only once every older entry has finished, because the frames read
+  ahead of it can still be in flight.
 - A lookup must not read a group-start entry whose write is still waiting.
   The pipeline model first failed here. The RTL lookup waits until the
   group's start write has been committed, which costs about three cycles in

@@ -55,10 +55,17 @@ module resend_builder (
     reg  [12:0]  frame_pos [0:7];
     reg  [31:0]  frame_seq [0:7];
     reg  [7:0]   frame_last [0:7];
+    reg  [25:0]  frame_end [0:7];
     reg  [1:0]   frame_words [0:7];
     reg  [2:0]   alloc_ptr;
     reg  [2:0]   issue_ptr;
-    reg  [2:0]   read_ptr;
+    wire [2:0]   read_ptr;
+    reg  [2:0]   read_order [0:7];
+    reg  [2:0]   order_wr;
+    reg  [2:0]   order_rd;
+    reg  [7:0]   frame_done;
+    reg  [2:0]   retire_ptr;
+    wire         retire;
     reg  [3:0]   frame_count;
     reg  [3:0]   issue_count;
 
@@ -91,6 +98,9 @@ module resend_builder (
     wire         issue_final;
     wire [4:0]   issue_beats;
     wire         issue_go;
+    wire         issue_ready;
+    wire         issue_skip;
+    wire [25:0]  issue_margin;
 
     // Read beats
     reg          beat_valid;
@@ -233,7 +243,13 @@ module resend_builder (
     assign check_drop = check_valid & ~check_first & ~check_second & check_passed;
     assign check_commit = check_valid & ~check_first & ~check_second & ~check_passed & check_written;
 
+    always @(posedge clk) begin
+        if (check_commit)
+            frame_end[alloc_ptr] <= check_end;
+    end
+
     // Track the busy slots
+    // A frame skipped at issue is never read, so its slot is freed at once.
     always @(posedge clk) begin
         if (rst) begin
             frame_valid <= 8'd0;
@@ -242,6 +258,8 @@ module resend_builder (
                 frame_valid[alloc_ptr] <= 1'b1;
             if (check_drop)
                 frame_valid[alloc_ptr] <= 1'b0;
+            if (issue_skip)
+                frame_valid[issue_ptr] <= 1'b0;
             if (read_done)
                 frame_valid[read_ptr] <= 1'b0;
         end
@@ -254,10 +272,35 @@ module resend_builder (
             alloc_ptr <= alloc_ptr + 3'd1;
     end
 
+    // Retire frames in the order they were taken
+    // A skipped frame can finish before the frames read ahead of it, so its
+    // entry is reused only once every older entry has finished too.
+    always @(posedge clk) begin
+        if (rst) begin
+            frame_done <= 8'd0;
+        end else begin
+            if (issue_skip)
+                frame_done[issue_ptr] <= 1'b1;
+            if (read_done)
+                frame_done[read_ptr] <= 1'b1;
+            if (retire)
+                frame_done[retire_ptr] <= 1'b0;
+        end
+    end
+
+    assign retire = frame_done[retire_ptr];
+
+    always @(posedge clk) begin
+        if (rst)
+            retire_ptr <= 3'd0;
+        else if (retire)
+            retire_ptr <= retire_ptr + 3'd1;
+    end
+
     always @(posedge clk) begin
         if (rst)
             frame_count <= 4'd0;
-        else if (check_commit != read_done)
+        else if (check_commit != retire)
             frame_count <= check_commit ? frame_count + 4'd1 : frame_count - 4'd1;
     end
 
@@ -266,7 +309,13 @@ module resend_builder (
     assign issue_last = frame_last[issue_ptr];
     assign issue_final = issue_burst == issue_last[7:4];
     assign issue_beats = issue_final ? {1'b0, issue_last[3:0]} + 5'd1 : 5'd16;
-    assign issue_go = ~fs_arvalid & (issue_count != 4'd0) & (outstanding <= READ_BEATS - 7'd16);
+    assign issue_ready = ~fs_arvalid & (issue_count != 4'd0) & (outstanding <= READ_BEATS - 7'd16);
+
+    // Compare the ack again before the frame's first burst
+    // A frame that the ack passed while it waited is skipped without a read.
+    assign issue_margin = una_seen - frame_end[issue_ptr];
+    assign issue_skip = issue_ready & (issue_burst == 4'd0) & ~issue_margin[25];
+    assign issue_go = issue_ready & ~issue_skip;
 
     assign fs_arid = 4'd0;
     assign fs_arsize = 3'd4;
@@ -298,14 +347,14 @@ module resend_builder (
     always @(posedge clk) begin
         if (rst)
             issue_ptr <= 3'd0;
-        else if (issue_go & issue_final)
+        else if ((issue_go & issue_final) | issue_skip)
             issue_ptr <= issue_ptr + 3'd1;
     end
 
     always @(posedge clk) begin
         if (rst)
             issue_count <= 4'd0;
-        else if (check_commit != (issue_go & issue_final))
+        else if (check_commit != ((issue_go & issue_final) | issue_skip))
             issue_count <= check_commit ? issue_count + 4'd1 : issue_count - 4'd1;
     end
 
@@ -364,12 +413,28 @@ module resend_builder (
             beat_index <= beat_eof ? 8'd0 : beat_index + 8'd1;
     end
 
+    // Keep the order of the frames read
+    // Skipped frames never enter it, so read beats always find their frame.
+    always @(posedge clk) begin
+        if (issue_go && issue_burst == 4'd0)
+            read_order[order_wr] <= issue_ptr;
+    end
+
     always @(posedge clk) begin
         if (rst)
-            read_ptr <= 3'd0;
-        else if (read_done)
-            read_ptr <= read_ptr + 3'd1;
+            order_wr <= 3'd0;
+        else if (issue_go && issue_burst == 4'd0)
+            order_wr <= order_wr + 3'd1;
     end
+
+    always @(posedge clk) begin
+        if (rst)
+            order_rd <= 3'd0;
+        else if (read_done)
+            order_rd <= order_rd + 3'd1;
+    end
+
+    assign read_ptr = read_order[order_rd];
 
     // Check the CRC again
     stream_crc u_crc (
