@@ -78,7 +78,8 @@
       "+test=resets +seed=8",
       "+test=stress +seed=9",
       "+test=stress +seed=10",
-      "+test=stress +seed=11"
+      "+test=stress +seed=11",
+      "+test=models +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

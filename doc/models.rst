@@ -146,29 +146,29 @@ Each case below was found by a model, fixed in the model as stated, and must be 
      - messages
      - The builder took a descriptor for frame 0 before the ack passed it. The ack then passed frame 0, the credit walk released slot 0 since no read was in flight, and frame 2 was ingested into it. The builder issued its read and sent frame 0 with frame 2's first burst.
      - Compare the ack again in the cycle of the AR (see above).
-     - Hold ``fs_arready`` low while the builder holds a descriptor, deliver an ACK whose cumulative ack passes that frame, and keep ``fc_rx`` busy so that the slot is reused. No resend of the frame leaves and its credit returns exactly once.
+     - Hold ``fs_arready`` low while the builder holds a descriptor, deliver an ACK whose cumulative ack passes that frame, and keep ``fc_rx`` busy so that the slot is reused. No resend of the frame leaves and its credit returns exactly once. The run ``+test=models +seed=12`` does this in its reused-slot phase.
    * - Stale group-start entry
      - pipeline
      - In the first lap, frame 4 (the first of group 1) was ingested and its group-start word write waited behind the lookup's group-start read. The lookup, which looked for byte 0, read the entry of group 1 from the SRAM, which had never been written, and could have picked the wrong row.
      - Take group 0 from the summary and the word being filled from the fill flops.
-     - Start a lookup so that its group-start read falls one to three cycles after the first frame of a group is ingested, both in the first lap after reset and at a lap change with the ring full. The resend is the frame that holds the hole's first byte.
+     - Start a lookup so that its group-start read falls one to three cycles after the first frame of a group is ingested, both in the first lap after reset and at a lap change with the ring full. The resend is the frame that holds the hole's first byte. The run ``+test=models +seed=12`` does this in its first-lap and lap-change phases.
    * - Walk skips an extended hole
      - pipeline
      - With both scoreboard entries in use, an ACK with blocks [1,2) and [5,6) split hole [0,4) and then appended beyond the highest SACKed byte, which extended hole [2,4) to [2,5) and restarted its walk. The early lookup for byte 4 then wrote its walk back as 5, so lost unit 2 was never resent.
      - Write the walk back only when the hole's walk pointer equals the looked-up byte.
-     - Fill every scoreboard entry (``SB_ENTRIES``), then send an ACK whose last block lies beyond the highest SACKed byte so that the append extends the highest hole. Every lost byte of the extended hole is resent.
+     - Fill every scoreboard entry (``SB_ENTRIES``), then send an ACK whose last block lies beyond the highest SACKed byte so that the append extends the highest hole. Every lost byte of the extended hole is resent. The run ``+test=models +seed=12`` does this in its extended-hole phase.
    * - New frame blocks the resend
      - messages, merge without ``tcp_tx_new_ok``
      - With a one-frame window, frame 2 was lost and the merge offered new frame 3 while the window was full. The resend of frame 2, which would open the window, waited behind frame 3 for good (liveness violated after 3,818,373 states).
      - Start a new frame only when ``tcp_tx_new_ok`` was high.
-     - Let the TCP model hold a window smaller than the ring, drop one frame and keep new frames waiting. The resend leaves while ``tcp_tx_new_ok`` is low and the transfer completes.
+     - Let the TCP model hold a window smaller than the ring, drop one frame and keep new frames waiting. The resend leaves while ``tcp_tx_new_ok`` is low and the transfer completes. The run ``+test=window +seed=7`` does this in its first phase.
    * - Discarded SACKed data without a timeout
      - messages, ACKs without ``tcp_ack_rto``
      - The receiver SACKed frame 3 and then discarded it. The scoreboard held no hole for frame 3, so the cumulative ack stopped there.
      - ``tcp_ack_rto`` (as specified).
-     - Drop a frame and its first resend, and separately drop the last frame before an idle gap. Both runs end with the cumulative ack at ``snd_nxt`` and every credit returned.
+     - Drop a frame and its first resend, and separately drop the last frame before an idle gap. Both runs end with the cumulative ack at ``snd_nxt`` and every credit returned. The run ``+test=timeout +seed=6`` does this in its first two phases.
    * - Timeout that keeps the SACK state
      - messages, timeout appending only from the highest SACKed byte
      - The receiver SACKed frame 2, which set the highest SACKed byte to ``snd_nxt``, and then discarded it. The timeout appended nothing and frame 2 was never resent (liveness violated after 10,200,340 states).
      - On ``tcp_ack_rto`` replace every hole with one unwalked hole from the cumulative ack to ``snd_nxt`` and ignore the ACK's SACK blocks.
-     - SACK a frame, withdraw it from the receiver, then assert ``tcp_ack_rto``. The frame is resent and the transfer completes.
+     - SACK a frame, withdraw it from the receiver, then assert ``tcp_ack_rto``. The frame is resent and the transfer completes. The run ``+test=timeout +seed=6`` does this in its third phase.

@@ -65,12 +65,13 @@ Bench components
      - ``tb_tcp_engine``
      - Takes ``tcp_tx`` with a chosen share of ready cycles, keeps the window
        and drives ``tcp_tx_new_ok`` by the window rule, loses chosen frames,
-       resends or byte ranges, reassembles the byte stream after a delay, and
+       frame tails, resends or byte ranges, reassembles the byte stream after a delay, and
        sends ACK descriptors with up to four SACK blocks and the RTO flag.
    * - ``tb/tb_frame_store.sv``
      - ``tb_frame_store``
      - AXI4 slave holding one 4 KB slot per ring position, with random or
-       fixed latency, back-pressure, held write responses, error responses
+       fixed latency, back-pressure, held write responses, a held read
+       address channel, error responses
        and a corrupted read on request. It is reset with ``core_rst_n``.
    * - ``tb/tb_reg_driver.sv``
      - ``tb_reg_driver``
@@ -258,6 +259,94 @@ to R12 and the cases S1 to S4 are those of *Wels-RTE design review*.
        latency and errors, with a reneging receiver, a configuration write,
        a core reset and a register reset on the way.
      - Everything at once
+   * - ``+test=models +seed=12``
+     - The counterexamples of *Wels-RTE protocol models*, in four phases
+       (below).
+     - Resend of a reused slot, stale group-start entry, walk skips an
+       extended hole
+
+Protocol model counterexamples
+------------------------------
+
+Each counterexample in *Wels-RTE protocol models*, section
+"Counterexamples", has a directed test with the stimulus given there. Three
+of them are phases of the ``models`` run, which turns off the engine's own
+ACKs and sends its own descriptors, so that it knows which holes exist. The
+other three were already run exactly as stated by the ``window`` and
+``timeout`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - case
+     - run and phase
+     - stimulus and checks
+   * - Stale group-start entry, first lap
+     - ``models``, first lap
+     - From reset, for 30 groups in turn, the frames before a group's first
+       frame are sent, one of them three frames before the group with its
+       tail lost from a random byte. A descriptor that reveals the hole from
+       that byte is accepted from 6 cycles after to 8 cycles before the SOF
+       of the group's first frame, a different lead each time and each lead
+       twice. The only resend must be the frame that holds the hole's first
+       byte.
+   * - Walk skips an extended hole
+     - ``models``, extended hole
+     - 52 single lost frames, more than the largest scoreboard accepted (48
+       entries), then 16 lost frames in a row and one more lost frame. Back
+       to back descriptors of four blocks open one hole for each single loss.
+       Then one descriptor SACKs a received frame inside the highest hole,
+       appends the run of 16 beyond the highest SACKed byte and appends the
+       last loss beyond that, so that the highest hole is extended twice. It
+       follows the opening descriptors at once, after 24 cycles and after
+       200 cycles. Every lost frame must be resent with no further ACK and
+       no RTO.
+   * - Stale group-start entry, lap change
+     - ``models``, lap change
+     - The ring is filled from the first frame of a group-start word with
+       the cumulative ack held there. In each of 30 trials the group's first
+       frame of the old lap is credited, so that the ring has one free
+       slot, and the descriptor is timed against the SOF of the group's
+       first frame of the new lap as in the first lap. The hole is in the
+       next frame of the old lap (the oldest frame) or in the next group.
+       The only resend must be the frame that holds the hole's first byte.
+   * - Resend of a reused slot
+     - ``models``, reused slot
+     - With the ring full and fc_rx waiting, the oldest frame ``F`` is walked
+       once, then ``fs_arready`` is held low and the read of frame ``F + 8``
+       is left waiting at the port. An RTO walks the window again from
+       ``F``, so that its descriptor waits behind that read. A descriptor
+       with the cumulative ack at ``snd_nxt`` follows 64 cycles later, and
+       ``fs_arready`` stays low for 300 more cycles. Frame ``F`` must not be
+       read or resent after that ACK, and only frame ``F + 8``, whose read
+       was already requested, may be resent. The credit checks apply as in
+       every run.
+   * - New frame blocks the resend
+     - ``window``, first phase
+     - A 24 KB window, one lost frame and 180 new frames waiting. A resend
+       must start while ``tcp_tx_new_ok`` has been low for 48 cycles, and the
+       phase drains.
+   * - Discarded SACKed data without a timeout
+     - ``timeout``, first two phases
+     - A frame and its first resend lost, then the last frame before an idle
+       gap lost. Each phase drains, and ``STAT_SND_UNA`` is read equal to
+       ``STAT_SND_NXT``.
+   * - Timeout that keeps the SACK state
+     - ``timeout``, third phase
+     - The receiver discards everything it has SACKed above a lost frame.
+       The RTO must resend the next frame, which was SACKed, and the phase
+       drains.
+
+The group-start phases cannot see the lookup's pipeline, so they sweep the
+lead of the descriptor over the SOF instead. In the first lap the first read
+of the frame comes 21 cycles after the descriptor when the descriptor is
+accepted from 3 cycles after to 1 cycle before the SOF, and 18 cycles
+otherwise. The 3 extra cycles show that those leads meet the group-start
+write. Less the 6 cycles of the queue and the builder they leave 15 cycles,
+so the 13-cycle first resend of *Wels-RTE interface* cannot be shown from the
+ports in that case. At a lap change the first read comes after 18 cycles at
+every lead of the sweep.
 
 Figures
 -------
@@ -324,7 +413,8 @@ above are from the sign-off bench run at commit 265dd70.
 Results
 -------
 
-All runs pass on the RTL at full size. Cycles are ``core_clk`` cycles.
+All runs but ``models`` pass on the RTL at full size. Cycles are
+``core_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -382,9 +472,25 @@ All runs pass on the RTL at full size. Cycles are ``core_clk`` cycles.
      - 899
 
 Frames lost in a core reset get no credit, which is why ``resets`` returns
-fewer credits than frames. The eleven runs took 23 s of CPU together in
-Verilator on a shared build machine, 17 s of it in ``far_ack``, whose 40 MB
-take 2.5 million cycles.
+fewer credits than frames.
+
+The ``models`` run first failed in its reused-slot phase. The descriptor with
+the cumulative ack at ``snd_nxt`` was accepted at cycle 65,775, and frame
+2,848, the held one, was read at cycle 66,079 and resent at cycle 66,096,
+after ``fs_arready`` was released. The six frames after it were read and
+resent as well. No credit was returned while ``fs_arready`` was held low, so
+no slot was reused and every resend carried its own frame's data, but the
+builder issued the read of a descriptor that the ack had passed while it
+waited, where *Wels-RTE protocol models* requires the ack to be compared again
+before the AR and the descriptor to be dropped. The resend builder now
+compares the ack again before a frame's first burst and skips a passed frame
+without a read. With that change all four phases pass, and the run ends after
+99,006 cycles with 11,080 frames, 311 resends and 11,080 credits.
+
+Before the builder change the twelve runs took 25.7 s together in Verilator
+on a shared build machine: 24 s of CPU for the eleven others, 19 s of it in
+``far_ack``, whose 40 MB take 2.5 million cycles, and 1 s for ``models`` up to
+its failure. The whole ``models`` run takes about 1 s more.
 
 Known limits
 ------------
@@ -392,6 +498,9 @@ Known limits
 These rules are checked loosely or not at all.
 
 - ``first_resend_cycles`` is bounded from ``fs_ar`` through a latency that the bench cannot see (above).
+- The bench cannot see whether a descriptor waits in the resend queue or in
+  the builder. The reused-slot phase keeps one waiting as long as it can,
+  behind a read held at the port, and judges only what leaves the ports.
 - Beyond 12 open holes the resend check is loose (above), and
   ``SB_ENTRIES`` itself is not visible to the bench. Only the design's
   default is simulated.

@@ -85,6 +85,7 @@ module tb_frame_store (
   int b_hold_cycles;
   bit w_hold;
   bit r_hold;
+  bit ar_hold;
   int b_errors_pending;
   int r_errors_pending;
   int corrupt_slot;
@@ -137,6 +138,7 @@ module tb_frame_store (
     b_hold_cycles = 0;
     w_hold = 0;
     r_hold = 0;
+    ar_hold = 0;
     b_errors_pending = 0;
     r_errors_pending = 0;
     corrupt_slot = -1;
@@ -518,7 +520,7 @@ module tb_frame_store (
 
       fs_awready <= !w_hold ? (aw_ready_percent >= 100 || int'($urandom % 100) < aw_ready_percent) : 1;
       fs_wready <= !w_hold && (w_ready_percent >= 100 || int'($urandom % 100) < w_ready_percent);
-      fs_arready <= ar_ready_percent >= 100 || int'($urandom % 100) < ar_ready_percent;
+      fs_arready <= !ar_hold && (ar_ready_percent >= 100 || int'($urandom % 100) < ar_ready_percent);
     end
   end
 

@@ -54,6 +54,7 @@ module tb_tcp_engine (
 
   // Losses chosen by the tests
   bit drop_new [int unsigned];
+  int unsigned drop_tail [int unsigned];
   int drop_resend [int unsigned];
   int unsigned drop_from[$];
   int unsigned drop_to[$];
@@ -169,6 +170,7 @@ module tb_tcp_engine (
     last_progress = cycle;
     rto_due = 0;
     drop_new.delete();
+    drop_tail.delete();
     drop_resend.delete();
     drop_from.delete();
     drop_to.delete();
@@ -269,6 +271,12 @@ module tb_tcp_engine (
     if (!is_resend) begin
       if (drop_new.exists(f.ordinal) || (new_loss_permille > 0 && int'($urandom % 1000) < new_loss_permille))
         return;
+
+      // Keep only the first bytes of a frame whose tail is lost
+      if (drop_tail.exists(f.ordinal)) begin
+        deliveries.push_back('{cycle + deliver_delay, f.seq_rel, f.seq_rel + drop_tail[f.ordinal]});
+        return;
+      end
     end else begin
       if (resend_loss_permille > 0 && int'($urandom % 1000) < resend_loss_permille)
         return;

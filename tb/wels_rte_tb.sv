@@ -489,6 +489,7 @@ module wels_rte_tb;
     u_store.b_hold_slot = -1;
     u_store.w_hold = 0;
     u_store.r_hold = 0;
+    u_store.ar_hold = 0;
   endtask
 
   function automatic int unsigned ordinal_after(int offset);
@@ -1469,6 +1470,396 @@ module wels_rte_tb;
     check_status_idle("workload");
   endtask
 
+  // Counterexamples of the protocol models
+
+  int model_tag;
+  initial model_tag = 5000;
+
+  // Step a quarter cycle past the edge, clear of the components' own updates
+  task automatic quarter_past();
+    @(posedge core_clk);
+    #(0.25 * core_period);
+  endtask
+
+  // First ordinal at or after k whose ring position is a multiple of size
+  function automatic int unsigned next_aligned(int unsigned k, int unsigned size);
+    while ((model.slot_base + k) % size != 0)
+      k++;
+    return k;
+  endfunction
+
+  // Queue a frame whose first transmission reaches the receiver only up to byte kept
+  function automatic void add_cut_frame(int unsigned len, int unsigned kept);
+    u_tcp.drop_tail[ordinal_after(0)] = kept;
+    u_source.add(len, 7'($urandom), 0);
+  endfunction
+
+  function automatic int unsigned cut_point(int unsigned len);
+    return 20 + 4 * ($urandom % (len / 4));
+  endfunction
+
+  task automatic wait_credits(int unsigned count, string what);
+    longint start;
+    start = cycle;
+    while (model.credit_count < count) begin
+      @(posedge core_clk);
+      if (cycle - start > 5000)
+        bench_fail($sformatf("%s: %0d credits after 5000 cycles, expected %0d; %s", what, model.credit_count,
+                             count, model.summary()));
+    end
+  endtask
+
+  // Reveal the hole from byte kept of frame h to its end, with the ACK accepted lead cycles
+  // before the SOF of the next new frame, which starts a group. Only frame h may be resent.
+  task automatic group_start_trial(string what, int unsigned h, int unsigned kept, int lead, int unsigned len);
+    fc_frame f;
+    int unsigned n;
+    int tag;
+    int unsigned resends_before;
+    longint start;
+    longint accepted;
+    longint sof;
+    longint ar;
+    bit [31:0] cum;
+    bit [255:0] sack;
+    f = model.frame(h);
+    n = ordinal_after(0);
+    if ((model.slot_base + n) % 32 != 0)
+      bench_fail($sformatf("%s: new frame %0d does not start a group", what, n));
+    tag = model_tag++;
+    cum = model.isn + f.seq_rel + kept;
+    sack = {192'h0, block(f.end_rel(), model.frame(h + 1).end_rel())};
+    resends_before = model.resends_total;
+    u_store.first_ar_cycle.delete();
+
+    // Launch the ACK and the group's first frame with the chosen lead
+    quarter_past();
+    if (lead < 0) begin
+      u_source.add(len, 7'($urandom), 0);
+      repeat (-lead) quarter_past();
+      u_tcp.push_ack(cum, 1, sack, 0, tag);
+    end else begin
+      u_tcp.push_ack(cum, 1, sack, 0, tag);
+      repeat (lead) quarter_past();
+      u_source.add(len, 7'($urandom), 0);
+    end
+    start = cycle;
+    while (!u_tcp.inject_accept.exists(tag) || model.frame(n) == null) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000)
+        bench_fail($sformatf("%s: ACK or frame %0d not accepted within 2000 cycles", what, n));
+    end
+    accepted = u_tcp.inject_accept[tag];
+    sof = model.frame(n).sof_cycle;
+
+    // Expect the frame that holds the hole's first byte, and nothing else
+    wait_first_ar(f.slot, 5000, what, ar);
+    wait_frame_resent(f, 1, 20000, what);
+    if (model.resends_total - resends_before != 1)
+      bench_fail($sformatf("%s: %0d resends for the hole in frame %0d, expected only that frame",
+                           what, model.resends_total - resends_before, h));
+    note($sformatf("%s: ACK %0d cycles before the SOF of frame %0d (position %0d); frame %0d resent, first read %0d cycles after the ACK",
+                   what, sof - accepted, n, (model.slot_base + n) % RING_FRAMES, h, ar - accepted));
+  endtask
+
+  // Lookups that meet the start of a group in the first lap after reset
+  task automatic models_first_lap();
+    int unsigned start;
+    int unsigned cut;
+    int unsigned len;
+    int unsigned kept;
+
+    note("group-start entries in the first lap: ACKs accepted around the SOF of each group's first frame");
+    u_tcp.ack_enable = 0;
+    u_store.set_fast();
+
+    // Learn the first slot from the first write
+    u_source.add(short_length(), 7'($urandom), 0);
+    wait_sent("first frame", 5000);
+    while (!model.base_known)
+      @(posedge core_clk);
+
+    for (int t = 0; t < 30; t++) begin
+      start = next_aligned(ordinal_after(0) + 3, 32);
+      cut = start - 3;
+      kept = 0;
+      while (ordinal_after(0) < start) begin
+        len = short_length();
+        if (ordinal_after(0) == cut) begin
+          kept = cut_point(len);
+          add_cut_frame(len, kept);
+        end else
+          u_source.add(len, 7'($urandom), 0);
+      end
+      wait_sent("first lap", 20000);
+      cycles(40);
+      group_start_trial("first lap", cut, kept, t % 15 - 6, short_length());
+    end
+    u_tcp.ack_dirty = 1;
+    u_tcp.ack_enable = 1;
+    drain("first lap", 50000);
+  endtask
+
+  // More holes than any scoreboard holds, then an ACK that splits the highest hole and appends
+  // beyond the highest SACKed byte twice
+  task automatic models_extended_hole(int delay);
+    int unsigned base;
+    int unsigned lost[$];
+    int unsigned big;
+    int unsigned x;
+    int unsigned middle;
+    int count;
+    int waiting;
+    int tag;
+    longint start;
+    bit [31:0] cum;
+    bit [255:0] sack;
+
+    note($sformatf("%0d single-frame holes, then an extending ACK %0d cycles after the last of them",
+                   LARGEST_HOLES + 4, delay));
+    u_tcp.ack_enable = 0;
+    base = ordinal_after(0);
+
+    // Lost frames between received ones, a run of 16 lost frames, and one more lost frame
+    lost.delete();
+    for (int i = 0; i < LARGEST_HOLES + 4; i++)
+      lost.push_back(base + 1 + 2 * i);
+    big = base + 2 * (LARGEST_HOLES + 4) + 1;
+    for (int i = 0; i < 16; i++)
+      lost.push_back(big + i);
+    x = big + 17;
+    lost.push_back(x);
+    foreach (lost[i])
+      u_tcp.drop_new[lost[i]] = 1;
+    push_frames(x + 9 - base, 3);
+    wait_sent("extended hole", 50000);
+    cycles(60);
+
+    // Open one hole a block, four blocks an ACK, back to back
+    cum = model.isn + model.frame(lost[0]).seq_rel;
+    count = 0;
+    sack = '0;
+    for (int i = 0; i < LARGEST_HOLES + 4; i++) begin
+      sack[64 * count +: 64] = block(model.frame(lost[i]).end_rel(), model.frame(lost[i] + 1).end_rel());
+      count++;
+      if (count == 4 || i == LARGEST_HOLES + 3) begin
+        tag = model_tag++;
+        u_tcp.push_ack(cum, count, sack, 0, tag);
+        count = 0;
+        sack = '0;
+      end
+    end
+    if (delay > 0) begin
+      start = cycle;
+      while (!u_tcp.inject_accept.exists(tag)) begin
+        @(posedge core_clk);
+        if (cycle - start > 2000)
+          bench_fail("extended hole: the last opening ACK was not accepted");
+      end
+      cycles(delay);
+    end
+
+    // Split the highest hole at a received frame, then extend it past the run and past frame x
+    middle = lost[LARGEST_HOLES + 2] + 1;
+    sack = '0;
+    sack[63:0] = block(model.frame(middle).seq_rel, model.frame(middle).end_rel());
+    sack[127:64] = block(model.frame(big + 15).end_rel(), model.frame(x).seq_rel);
+    sack[191:128] = block(model.frame(x).end_rel(), model.frame(x + 8).end_rel());
+    tag = model_tag++;
+    u_tcp.push_ack(cum, 3, sack, 0, tag);
+    start = cycle;
+    while (!u_tcp.inject_accept.exists(tag)) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000)
+        bench_fail("extended hole: the extending ACK was not accepted");
+    end
+    waiting = 0;
+    foreach (lost[i])
+      if (model.frame(lost[i]).resends == 0)
+        waiting++;
+    note($sformatf("extending ACK accepted with %0d of %0d lost frames not yet resent", waiting, lost.size()));
+
+    // Every lost frame must come back from the walks alone
+    start = cycle;
+    foreach (lost[i])
+      while (model.frame(lost[i]).resends == 0) begin
+        poll();
+        if (cycle - start > 30000)
+          bench_fail($sformatf("extended hole: lost frame %0d (%0d of the run, seq %h) never resent; %s", lost[i], i,
+                               model.isn + model.frame(lost[i]).seq_rel, model.summary()));
+      end
+    note($sformatf("every one of %0d lost frames resent; the highest hole ended at frame %0d", lost.size(), x));
+    u_tcp.ack_dirty = 1;
+    u_tcp.ack_enable = 1;
+    drain("extended hole", 100000);
+  endtask
+
+  // Fill the ring from a group-start table word, then restart groups of the new lap with lookups around them
+  task automatic models_lap_change(output int unsigned oldest);
+    int unsigned first;
+    int unsigned total;
+    int unsigned starts[$];
+    bit same_group[$];
+    int unsigned kept[$];
+    int unsigned s;
+    int unsigned h;
+    int unsigned next;
+    longint start;
+    longint accepted;
+
+    note("group-start entries at a lap change with the ring full");
+    first = next_aligned(ordinal_after(0), 128);
+    while (ordinal_after(0) < first)
+      u_source.add(MIN_FRAME, 7'($urandom), 0);
+    drain("lap change set-up", 50000);
+    u_tcp.ack_enable = 0;
+
+    // Plan the trials: the hole in the oldest frame of the group being restarted, or in the next group
+    s = first;
+    for (int t = 0; t < 30; t++) begin
+      starts.push_back(s);
+      same_group.push_back(t % 2 == 0);
+      kept.push_back(cut_point(MIN_FRAME));
+      u_tcp.drop_tail[s + (t % 2 == 0 ? 1 : 33)] = kept[t];
+      s += (t % 2 == 0) ? 32 : 64;
+    end
+    starts.push_back(s);
+
+    // Fill the ring with the cumulative ack held at the first frame
+    total = first + RING_FRAMES;
+    start = cycle;
+    while (ordinal_after(0) < total) begin
+      @(posedge core_clk);
+      if (u_source.queued() < 200)
+        for (int i = 0; i < 400 && ordinal_after(0) < total; i++)
+          u_source.add(MIN_FRAME, 7'($urandom), 0);
+      if (cycle - start > 100000)
+        bench_fail($sformatf("lap change: ring not filled; %s", model.summary()));
+    end
+    wait_sent("ring fill", 100000);
+    if (model.live_frames() != RING_FRAMES)
+      bench_fail($sformatf("lap change: %0d frames live after the fill, expected %0d", model.live_frames(), RING_FRAMES));
+    note($sformatf("ring full from frame %0d (position %0d)", first, (model.slot_base + first) % RING_FRAMES));
+
+    for (int t = 0; t < 30; t++) begin
+      s = starts[t];
+      h = s + (same_group[t] ? 1 : 33);
+
+      // Credit the group's first frame only, so that its slot is the one free slot
+      inject_ack(model.isn + model.frame(s + 1).seq_rel, 0, '0, 0, model_tag++, accepted);
+      wait_credits(s + 1, "lap change");
+      cycles(30);
+      group_start_trial(same_group[t] ? "lap change, hole in the old lap of the same group" :
+                        "lap change, hole in the next group", h, kept[t], t / 2 - 6, MIN_FRAME);
+
+      // Credit up to the next trial's group and fill the ring again
+      next = starts[t + 1];
+      inject_ack(model.isn + model.frame(next).seq_rel, 0, '0, 0, model_tag++, accepted);
+      wait_credits(next, "lap change");
+      while (ordinal_after(0) < next + RING_FRAMES)
+        u_source.add(MIN_FRAME, 7'($urandom), 0);
+      wait_sent("lap change refill", 20000);
+      if (model.live_frames() != RING_FRAMES)
+        bench_fail($sformatf("lap change: %0d frames live after the refill, expected %0d", model.live_frames(), RING_FRAMES));
+    end
+    oldest = starts[30];
+  endtask
+
+  // A held descriptor whose frame the cumulative ack passes while its slot can be reused
+  task automatic models_reused_slot(int unsigned oldest);
+    fc_frame f;
+    fc_frame e;
+    int unsigned resends_before;
+    int unsigned e_resends;
+    int unsigned credits_before;
+    longint start;
+    longint accepted;
+    longint ar;
+    longint passed_at;
+    longint resend_at;
+    bit [31:0] cum;
+    bit f_credited_in_hold;
+
+    note("resend of a reused slot: fs_arready low while the builder holds a descriptor");
+    f = model.frame(oldest);
+    e = model.frame(oldest + 8);
+
+    // Keep fc_rx busy behind the full ring
+    push_frames(40, 1);
+    start = cycle;
+    while (!(fc_rx_valid && !fc_rx_ready)) begin
+      @(posedge core_clk);
+      if (cycle - start > 200)
+        bench_fail("reused slot: fc_rx not held back by the full ring");
+    end
+
+    // Walk frame f once, which raises the highest SACKed byte to frame e
+    inject_ack(model.isn + f.seq_rel, 1, {192'h0, block(f.end_rel(), e.seq_rel)}, 0, model_tag++, accepted);
+    wait_frame_resent(f, 1, 5000, "reused slot");
+    cycles(50);
+
+    // Hold the read address channel and let the read of frame e wait there
+    u_store.ar_hold = 1;
+    u_store.first_ar_cycle.delete();
+    inject_ack(model.isn + f.seq_rel, 1, {192'h0, block(e.end_rel(), model.frame(oldest + 9).end_rel())}, 0,
+               model_tag++, accepted);
+    wait_first_ar(e.slot, 2000, "reused slot", ar);
+    note($sformatf("read of frame %0d waits at fs_ar from cycle %0d", e.ordinal, ar));
+
+    // Walk the whole window again from frame f, whose descriptor now waits behind that read
+    inject_ack(model.isn + f.seq_rel, 0, '0, 1, model_tag++, accepted);
+    cycles(64);
+
+    // Acknowledge everything sent while the descriptor is held
+    resends_before = model.resends_total;
+    e_resends = e.resends;
+    credits_before = model.credit_count;
+    cum = model.isn + model.nxt;
+    inject_ack(cum, 0, '0, 0, model_tag++, passed_at);
+    cycles(300);
+    if (!(fs_arvalid && !fs_arready && fs_araddr[24:12] == e.slot))
+      bench_fail("reused slot: the read of frame e no longer waits at fs_ar");
+    f_credited_in_hold = f.credited;
+    note($sformatf("during the hold: %0d credits, frame %0d %s, %0d frames of the new lap taken on fc_rx",
+                   model.credit_count - credits_before, f.ordinal, f.credited ? "credited" : "not credited",
+                   model.sof_count - (oldest + RING_FRAMES)));
+
+    // Release the channel and watch for a read or resend of frame f
+    u_store.ar_hold = 0;
+    resend_at = -1;
+    start = cycle;
+    while (cycle - start < 2000 && resend_at < 0) begin
+      @(posedge core_clk);
+      if (tcp_tx_valid && tcp_tx_sof && tcp_tx_resend && tcp_tx_seq == model.isn + f.seq_rel)
+        resend_at = cycle;
+    end
+    u_tcp.ack_dirty = 1;
+    u_tcp.ack_enable = 1;
+    drain("reused slot", 100000);
+    if (u_store.first_ar_cycle.exists(f.slot) || f.resends != 1)
+      bench_fail($sformatf("reused slot: frame %0d (ends at %h) read at cycle %0d and resent at cycle %0d, after the ACK with cum %h accepted at cycle %0d passed it",
+                           f.ordinal, model.isn + f.end_rel(),
+                           u_store.first_ar_cycle.exists(f.slot) ? u_store.first_ar_cycle[f.slot] : -1,
+                           resend_at, cum, passed_at));
+    if (model.resends_total - resends_before != e.resends - e_resends)
+      bench_fail($sformatf("reused slot: %0d resends after the ACK passed every frame, of which %0d of frame %0d, whose read was already requested",
+                           model.resends_total - resends_before, e.resends - e_resends, e.ordinal));
+    note($sformatf("frame %0d not resent, its credit returned once%s; frame %0d resent %0d times from its waiting read",
+                   f.ordinal, f_credited_in_hold ? " while its descriptor was held" : " after the hold",
+                   e.ordinal, e.resends - e_resends));
+  endtask
+
+  task automatic test_models();
+    int unsigned oldest;
+    int delays[3] = '{0, 24, 200};
+    cycle_limit = cycle + 400000;
+    models_first_lap();
+    foreach (delays[i])
+      models_extended_hole(delays[i]);
+    models_lap_change(oldest);
+    models_reused_slot(oldest);
+  endtask
+
   initial begin
     real value;
     string name;
@@ -1516,6 +1907,7 @@ module wels_rte_tb;
         test_reset_phase();
       end
       "stress": test_stress();
+      "models": test_models();
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
     note(model.summary());

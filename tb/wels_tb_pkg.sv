@@ -14,6 +14,9 @@ package wels_tb_pkg;
   // Smallest scoreboard the design accepts. The hole model is exact up to this many holes.
   localparam int EXACT_HOLES = 12;
 
+  // Largest scoreboard the design accepts
+  localparam int LARGEST_HOLES = 48;
+
   // Register map
   localparam bit [9:0] REG_ID = 10'h000;
   localparam bit [9:0] REG_FS_BASE = 10'h004;
