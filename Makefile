@@ -20,8 +20,10 @@ help:
 	@echo "make xcheck     four-state run: no control output unknown after reset"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make synth      synthesis on the approved cell list"
-	@echo "make cells      cell-list report on the final netlist"
-	@echo "make flow       floorplan to GDS"
+	@echo "make cells      cell-list report on the synthesized netlist"
+	@echo "make finish     floorplan to GDS and the layout picture"
+	@echo "make views      hand-off views: GDS, LEF, Liberty, SPEF, netlist, SDC"
+	@echo "make own-checks the project's own checks on the finished layout"
 	@echo "make signoff    everything from a clean checkout, then the sign-off command"
 	@echo "make ci         what CI runs"
 
@@ -30,12 +32,16 @@ build/cells/approved.txt build/cells/dont_use.txt &: scripts/cell_list.tcl
 	mkdir -p build/cells
 	tclsh scripts/cell_list.tcl list
 
-.PHONY: synth cells cells-bad
+.PHONY: synth cells cells-final cells-bad
 
 synth: build/synth/wels_rte.v
 
 cells: build/synth/wels_rte.v build/cells/approved.txt
 	tclsh scripts/cell_list.tcl report build/synth/wels_rte.v | tee build/cells/report.txt
+
+# Report the final netlist of the layout against the list
+cells-final: $(FLOW_DIR)/$(FINAL).v build/cells/approved.txt
+	set -o pipefail; tclsh scripts/cell_list.tcl report $(FLOW_DIR)/$(FINAL).v | tee build/cells/final_report.txt
 
 # See the cell-list report fail on a bad netlist
 cells-bad: build/cells/approved.txt
@@ -43,9 +49,10 @@ cells-bad: build/cells/approved.txt
 	grep '^FAIL:' build/cells/bad_report.txt
 	@echo "cell list report failed on the bad netlist, as it should"
 include flow/flow.mk
+include flow/clock.mk
 
 # Routed-layout gate
-.PHONY: check-route early ci model signoff views selftest
+.PHONY: check-route early ci model signoff own-checks views selftest
 
 check-route: $(FLOW_DIR)/$(FINAL).odb
 	set -o pipefail; FLOW_DIR=$(FLOW_DIR) CHECK_DB=$(FINAL).odb CHECK_ROUTE_LOG=$(FLOW_DIR)/$(FINAL).log \
@@ -61,13 +68,27 @@ model:
 	$(MAKE) -f model/model.mk model
 
 # The own checks, each seen to fail on a bad input
-selftest: cells-bad xcheck-bad check-floorplan-bad
+selftest: cells-bad xcheck-bad check-floorplan-bad scan-sim-bad clock-check-bad
+
+# The own checks on the finished layout
+own-checks: cells-final xcheck check-floorplan check-route scan-sim clock-check equiv selftest
+
+# Everything from a clean checkout to GDS, the own checks, then the sign-off command
+SIGNOFF_ARGS ?= -j 4
+# An own check that fails does not stop the sign-off command, but fails the target.
+signoff: build/synth/wels_rte.v
+	$(MAKE) eco finish views
+	status=0; \
+	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/wels_rte.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # What CI runs
 ci:
-	signoff run signoff/wels_rte.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+	signoff run signoff/wels_rte.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 	$(MAKE) synth cells xcheck selftest
 	$(MAKE) eco finish check-floorplan
 	$(MAKE) early
 	$(MAKE) check-route
+	$(MAKE) cells-final scan-sim clock-check
 	$(MAKE) equiv
