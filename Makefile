@@ -39,10 +39,6 @@ synth: build/synth/wels_rte.v
 cells: build/synth/wels_rte.v build/cells/approved.txt
 	tclsh scripts/cell_list.tcl report build/synth/wels_rte.v | tee build/cells/report.txt
 
-# Report the final netlist of the layout against the list
-cells-final: $(FLOW_DIR)/$(FINAL).v build/cells/approved.txt
-	set -o pipefail; tclsh scripts/cell_list.tcl report $(FLOW_DIR)/$(FINAL).v | tee build/cells/final_report.txt
-
 # See the cell-list report fail on a bad netlist
 cells-bad: build/cells/approved.txt
 	! tclsh scripts/cell_list.tcl report tests/cases/cell_list_bad.v > build/cells/bad_report.txt
@@ -50,6 +46,10 @@ cells-bad: build/cells/approved.txt
 	@echo "cell list report failed on the bad netlist, as it should"
 include flow/flow.mk
 include flow/clock.mk
+
+# Report the final netlist of the layout against the list
+cells-final: $(FLOW_DIR)/$(FINAL).v build/cells/approved.txt
+	set -o pipefail; tclsh scripts/cell_list.tcl report $(FLOW_DIR)/$(FINAL).v | tee build/cells/final_report.txt
 
 # Routed-layout gate
 .PHONY: check-route early ci model signoff own-checks views selftest
