@@ -35,13 +35,16 @@ Power
 -----
 
 The block's grid runs M1 and M2 rails, M5 straps over the macros, M6 and M7
-straps, and M8 and M9 straps of 1.6 um every 50 um for each rail (VDD on M9 at
-x = 51.36 + 50k um, VSS at x = 26.36 + 50k um). The sign-off configuration
-feeds each rail from bump sites on its M9 straps at y = 25, 75, 125 and 175 um,
-one 16 um pad a rail every 50 um, with three feed points along the strap
-under each pad. Static IR drop is held to 2% of the supply in the block. The
-top's own drop adds to it, so the chip's budget must leave the block that
-share. Each macro is taken at 2.5 mW.
+straps, and M8 and M9 bundles of four 1.8 um straps every 50 um for each rail.
+The bundles are centred at x = 16.36 + 50k um (VSS) and 41.36 + 50k um (VDD)
+on M9, and at y = 14.0 + 50k um (VSS) and 39.0 + 50k um (VDD) on M8, in die
+coordinates. The block expects one 16 um pad a rail every 50 um on a staggered
+grid, each pad centred on the crossing of its own rail's bundles, so VSS pads
+at (16.36 + 50i, 14.0 + 50j) um and VDD pads at (41.36 + 50i, 39.0 + 50j) um.
+The sign-off configuration feeds each rail at three points along each of the
+four M9 straps under every pad. Static IR drop is held to 2% of the supply in
+the block. The top's own drop adds to it, so the chip's budget must leave the
+block that share. Each macro is taken at 2.5 mW.
 
 Clocks
 ------

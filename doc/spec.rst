@@ -519,9 +519,46 @@ layer that crosses their horizontal M4 supply pins, and M6 and M7 straps
 carry the current across the block. M8 and M9 straps at the top's pitch carry
 the top's power over the block. The top feeds the block from its bump sites on
 M9, one 16 um pad for each rail every 50 um, and the sign-off configuration
-places the sources there. Static IR drop is held to 2% of each rail at the
-sign-off workload with 2.5 mW added for each macro. The chip's drop adds to the
-block's, so the top must keep its own share within its budget.
+places the sources there. Static IR drop is held to 2% of each rail (14 mV) at
+the sign-off workload with 2.5 mW added for each macro. The chip's drop adds to
+the block's, so the top must keep its own share within its budget.
+
+The grid is sized from the current. The block draws about 150 mW, so each rail
+carries about 215 mA over 0.061 mm2, about 9 mA for each pad's 50 by 50 um
+tile. From a pad the current runs along its rail's M8 straps for up to 25 um,
+then along M7 for up to 25 um to the cells. With the sheet resistance of
+0.4 ohm a square on M7 to M9, a single 1.6 um M8 strap would drop about
+14 mV over that distance and a 0.544 um M7 strap about 9 mV, which is why the
+first grid read 11.3% on VDD, whose pads did not sit on its own M8 straps.
+The grid therefore runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - reason
+   * - M1, M2
+     - rails along every row
+     - cell supply pins
+   * - M5
+     - 0.12 um every 2.7 um, over the macros too
+     - a rail reaches M5 only through single-cut stacks, so large cells need
+       them close
+   * - M6
+     - 0.288 um every 5.4 um
+     - joins the M5 straps
+   * - M7
+     - 1.2 um every 10.8 um
+     - carries each tile's current 25 um to the M8 bundle, about 4 mV
+   * - M8, M9
+     - four 1.8 um straps a rail every 50 um, under the rail's pads
+     - the layers' maximum width is 2 um, so a bundle stands for one wide
+       strap, about 3 mV along M8
+
+The VSS pads are centred 14.2 um from the core's left edge and 11.84 um from
+its bottom edge, the VDD pads 25 um further in both directions, so each pad
+lies on the crossing of its own rail's M8 and M9 bundles.
 
 Clock tree
 ----------

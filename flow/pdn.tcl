@@ -11,16 +11,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay the core grid
 # M5 is the only layer that crosses the macros' horizontal M4 supply pins, so its straps run over
-# the macros as well. M8 and M9 carry the top's straps: each rail has one every 50 um, centred
-# under the top's 16 um pads, VDD 25 um from the core's lower-left corner and VSS 25 um further.
+# the macros as well. They come every 2.7 um, because a rail reaches M5 only through single-cut
+# stacks, and the large clock buffers beside the macros dropped 15 mV there at twice the pitch. M7 straps are twice the minimum pair width, because M7 carries each cell's
+# current up to 25 um to the nearest M8 bundle of its rail.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.2
+add_pdn_stripe -grid core -layer M7 -width 1.2 -spacing 0.48 -pitch 10.8 -offset 1.0
+
+# Lay the top's straps
+# Each rail has a 16 um pad every 50 um on M9, VSS pads and VDD pads on a staggered 25 um grid.
+# Under each pad the rail runs as a bundle of four straps on M8 and on M9, because the layers'
+# maximum width is 2 um. Bundle centres from the core's lower-left corner: VSS at 14.2 um and
+# VDD at 39.2 um in x, VSS at 11.84 um and VDD at 36.84 um in y, each every 50 um.
+set bundle_straps {-6 -2 2 6}
+foreach {net x_centre y_centre} {VSS 14.2 11.84 VDD 39.2 36.84} {
+  foreach shift $bundle_straps {
+    add_pdn_stripe -grid core -layer M8 -width 1.8 -pitch 50 -offset [expr {$y_centre + $shift}] -nets $net
+    add_pdn_stripe -grid core -layer M9 -width 1.8 -pitch 50 -offset [expr {$x_centre + $shift}] -nets $net
+  }
+}
 
 # Connect the layers
 # The cut pitches keep the via arrays above M6 within the deck's spacing rules.
