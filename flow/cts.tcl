@@ -240,7 +240,7 @@ repair_timing -hold -hold_margin 15
 
 # Bring the core clock's mean insertion into 350 to 370 ps
 # The neighbours time flop to flop against a tree balanced to that arrival. SLVT buffers go in at the
-# root below core_clk's pin, about 15 ps each, while the latest pin stays 2 ps under the 380 ps cap, and then chain
+# root below core_clk's pin, about 15 ps each, while the latest pin stays under its target, and then chain
 # buffers are turned to RVT or LVT, 5 to 12 ps slower each, until the mean reaches 357 ps. This comes
 # after the repair, which moves the tree a little, and shifts every register and macro alike. The
 # tree is read at the slow corner without derates, and the constraints are sourced again after it.
@@ -252,9 +252,12 @@ report_insertion reg_clk {}
 set root_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
 set root_location [list [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}] \
   [expr {[$root_box yMin] / double($dbu) - 4.0}]]
+# The latest pin is held to 372 ps on estimated wires, because extraction of the routed tree adds
+# about 4 ps.
+set latest_target 372.0
 set step 15.0
 set delay_buffers {}
-while {$latest + $step <= 378.0 && $mean + $step <= 370.0 && [llength $delay_buffers] < 24} {
+while {$latest + $step <= $latest_target && $mean + $step <= 370.0 && [llength $delay_buffers] < 24} {
   lappend delay_buffers [insert_buffer -net core_clk -buffer_cell BUFx2_ASAP7_75t_SL \
     -location $root_location -buffer_name core_clk_delay -net_name core_clk_delay]
   detailed_placement
@@ -272,7 +275,7 @@ foreach buffer $delay_buffers {
     detailed_placement
     estimate_parasitics -placement
     lassign [report_insertion core_clk $macro_pins] mean latest
-    if {$latest <= 378.0} {
+    if {$latest <= $latest_target} {
       break
     }
   }
