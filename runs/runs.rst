@@ -55,6 +55,33 @@ cells, taps and macros fill.
      - 72 edges at global route
      - 0
      - 68.2%
+   * - 05 port buffers, slew margins, ECO stage
+     - 265dd70
+     - ECO on the routed design
+     - +0.4
+     - 0
+     - +12.4
+     - 84 edges at global route
+     - 0
+     - 68.5%
+   * - 06 power grid bundles
+     - ca0d089
+     - ECO on the routed design
+     - +3.5
+     - 0
+     - +11.7
+     - 80 edges at global route
+     - 0
+     - 68.7%
+   * - 07 second ack compare, M5 pitch, tree target
+     - 7a24a56
+     - ECO on the routed design
+     - +16.2
+     - 0
+     - +13.5
+     - 73 edges at global route
+     - 0
+     - 69.0%
 
 Records
 -------
@@ -64,3 +91,4 @@ Records
    01_first_synthesis
    02_first_layout
    03_timing_fixes
+   04_grid_and_tree
