@@ -31,6 +31,13 @@ if {[info exists ::env(ECO_EDITS)]} {
   source $::env(ECO_EDITS)
 }
 repair_design -slew_margin 20 -cap_margin 20
+
+# Repair the scan enable's tree on the routed wires
+# The repair leaves nets under case analysis alone, and only extraction shows the slew at the far SE
+# pins, so scan_en and test_mode are released for one more repair and the constraints read again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+read_sdc $::env(SDC_FILE)
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 
