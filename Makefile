@@ -52,12 +52,20 @@ cells-final: $(FLOW_DIR)/$(FINAL).v build/cells/approved.txt
 	set -o pipefail; tclsh scripts/cell_list.tcl report $(FLOW_DIR)/$(FINAL).v | tee build/cells/final_report.txt
 
 # Routed-layout gate
-.PHONY: check-route early ci model signoff own-checks views selftest
+.PHONY: check-route check-route-bad early ci model signoff own-checks views selftest
 
 check-route: $(FLOW_DIR)/$(FINAL).odb
 	set -o pipefail; FLOW_DIR=$(FLOW_DIR) CHECK_DB=$(FINAL).odb CHECK_ROUTE_LOG=$(FLOW_DIR)/$(FINAL).log \
 	  NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) DONT_USE_FILE=$(FLOW_DONT_USE) NUM_CORES=$(FLOW_THREADS) \
 	  $(PNR) scripts/check_route.tcl 2>&1 | tee $(FLOW_DIR)/check_route.log
+
+# See the gate fail on a core clock that the layout cannot meet
+check-route-bad: $(FLOW_DIR)/$(FINAL).odb
+	! FLOW_DIR=$(FLOW_DIR) CHECK_DB=$(FINAL).odb CHECK_ROUTE_LOG=$(FLOW_DIR)/$(FINAL).log \
+	  NETLIST=$(FLOW_NETLIST) SDC_FILE=tests/cases/route_tight_clock.sdc DONT_USE_FILE=$(FLOW_DONT_USE) NUM_CORES=$(FLOW_THREADS) \
+	  $(PNR) scripts/check_route.tcl > $(FLOW_DIR)/check_route_bad.log 2>&1
+	grep "MISS flow_setup_slack" $(FLOW_DIR)/check_route_bad.log
+	@echo "check_route failed on the tightened clock, as it should"
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/3_place.odb
@@ -71,7 +79,7 @@ model:
 selftest: cells-bad xcheck-bad check-floorplan-bad scan-sim-bad clock-check-bad
 
 # The own checks on the finished layout
-own-checks: cells-final xcheck check-floorplan check-route scan-sim clock-check equiv selftest
+own-checks: cells-final xcheck check-floorplan check-route check-route-bad scan-sim clock-check equiv selftest
 
 # Everything from a clean checkout to GDS, the own checks, then the sign-off command
 SIGNOFF_ARGS ?= -j 4
@@ -89,6 +97,6 @@ ci:
 	$(MAKE) synth cells xcheck selftest
 	$(MAKE) eco finish check-floorplan
 	$(MAKE) early
-	$(MAKE) check-route
+	$(MAKE) check-route check-route-bad
 	$(MAKE) cells-final scan-sim clock-check
 	$(MAKE) equiv

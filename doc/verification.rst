@@ -492,6 +492,55 @@ on a shared build machine: 24 s of CPU for the eleven others, 19 s of it in
 ``far_ack``, whose 40 MB take 2.5 million cycles, and 1 s for ``models`` up to
 its failure. The whole ``models`` run takes about 1 s more.
 
+Checks on the netlist and the layout
+------------------------------------
+
+Besides the bench, ``make own-checks`` runs the project's checks on the final
+netlist and layout. Each has a bad input in ``tests/cases`` on which it must
+fail, and ``make selftest`` runs those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad input
+   * - ``xcheck``
+     - a four-state run from reset in which no control output is unknown
+     - a top whose ready output no reset reaches
+   * - ``scan-sim``
+     - shifts a random pattern through the 16 chains of the final netlist at
+       the 5 ns shift clock, with the cell and SRAM models, and compares each
+       scan output with the stream expected from the chain list (length and
+       the inversion of the SDFH flops)
+     - a small netlist whose chain 9 skips a flop
+   * - ``clock-check``
+     - extracts the routed layout and reads the arrival at every flop and
+       macro clock pin at SS and FF in both modes: insertion at most 380 ps,
+       skew at most 60 ps, clock gates and the gated share of flops, the port
+       registers' arrival, and the slew on the tree where the constraints
+       limit it (they set no clock-path limit, and the check says so)
+     - a small layout with one flop behind twenty buffers
+   * - ``check-floorplan``
+     - macro and pin placement, utilization, scan chain balance and enables,
+       routing layers and straps
+     - a pin on the wrong edge
+   * - ``check-route``
+     - unrouted nets, router violations, placement, both supplies, and the
+       worst setup and hold slack, each unless ``signoff/pending`` lists it
+     - the core clock's setup uncertainty raised by 100 ps
+   * - ``cells-final``
+     - every instance of the final netlist on the approved list, SLVT share
+     - a netlist with an unlisted cell and half its cells SLVT
+   * - ``equiv``
+     - the final netlist equal to the RTL with ``scan_en`` held at 0
+     - none of the project's own; the proof fails on any difference
+
+The scan shift runs with zero delays, so it checks the wiring, length,
+polarity and lockup latch of each chain, not shift timing, which the shift
+constraints cover. It does not check the order of cells within a chain, and
+it does not apply capture cycles.
+
 Known limits
 ------------
 

@@ -88,7 +88,7 @@ reason = "the lockup latch where a scan chain passes from reg_clk flops to core_
 
 [[allow]]
 what = "constant_output"
-names = ["fs_awid", "fs_awsize", "fs_awburst", "fs_awlen", "fs_awaddr", "fs_arid", "fs_arsize", "fs_arburst", "fs_arlen", "fs_araddr", "fs_wstrb"]
+names = ["fs_awid", "fs_awsize", "fs_awburst", "fs_awlen", "fs_awaddr", "fs_arid", "fs_arsize", "fs_arburst", "fs_wstrb"]
 reason = "the specification fixes the AXI IDs at 0 and the bursts at INCR of at most 16 beats of 16 bytes starting on a 256-byte boundary, so the IDs, sizes, burst types, the top bits of the lengths and the low address bits are constant, and every last beat holds at least four bytes, so wstrb[0] is always 1"
 
 [[allow]]
