@@ -549,8 +549,10 @@ The grid therefore runs:
      - 0.288 um every 5.4 um
      - joins the M5 straps
    * - M7
-     - 1.2 um every 10.8 um
-     - carries each tile's current 25 um to the M8 bundle, about 4 mV
+     - 0.544 um every 5.4 um
+     - carries each tile's current 25 um to the M8 bundle, about 4 mV; the
+       deck allows M7 0.64 um at most, so the straps are doubled instead of
+       widened
    * - M8, M9
      - four 1.8 um straps a rail every 50 um, under the rail's pads
      - the layers' maximum width is 2 um, so a bundle stands for one wide

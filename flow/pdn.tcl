@@ -12,14 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Lay the core grid
 # M5 is the only layer that crosses the macros' horizontal M4 supply pins, so its straps run over
 # the macros as well. They come every 2.7 um, because a rail reaches M5 only through single-cut
-# stacks, and the large clock buffers beside the macros dropped 15 mV there at twice the pitch. M7 straps are twice the minimum pair width, because M7 carries each cell's
-# current up to 25 um to the nearest M8 bundle of its rail.
+# stacks, and the large clock buffers beside the macros dropped 15 mV there at twice the pitch.
+# M7 carries each cell's current up to 25 um to the nearest M8 bundle of its rail, so its straps
+# come every 5.4 um. They stay 0.544 um wide, because the deck allows M7 0.64 um at most.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.2 -spacing 0.48 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0
 
 # Lay the top's straps
 # Each rail has a 16 um pad every 50 um on M9, VSS pads and VDD pads on a staggered 25 um grid.
