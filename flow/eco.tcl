@@ -78,6 +78,27 @@ read_sdc $::env(SDC_FILE)
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 
+# Buffer every input port again where a repair left logic on its net
+# The timing repair at global route can move a gate onto a port's net, and the top expects a
+# buffer at every switching port. Clock ports, the test ports under case analysis and unread
+# inputs are skipped, as the port buffering skipped them.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk reg_clk scan_en test_mode}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  puts "Buffering input port [$bterm getName] again, [llength $loads] loads"
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx3_ASAP7_75t_SL \
+    -buffer_name port_buffer -net_name port_net
+}
+
 # Legalize the new and resized cells alone
 set changed {}
 foreach inst [$block getInsts] {
