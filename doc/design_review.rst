@@ -167,5 +167,7 @@ named as in the verification document.
        380 ps, short of hold margin that the block's own timing hides.
      - medium
      - The tree aims at a mean of 350 to 370 ps with the port registers
-       near the mean; the clock script reports their arrival.
-     - The clock script after the clock tree.
+       near the mean; the clock script reports their arrival. Not yet met:
+       in run 10 the port registers arrive at 321.5 ps on average at SS,
+       58.5 ps before 380 ps, so this stays open.
+     - ``make clock-check`` on the routed layout (run 10).

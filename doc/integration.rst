@@ -56,6 +56,13 @@ to 370 ps. Both neighbors time flop to flop against a tree balanced to 380 ps,
 so the top should balance its own flops at the block's edge to that arrival.
 The port budgets of the block count from its mean clock arrival.
 
+The tree does not reach that aim yet. In run 10 the port registers are
+clocked at 312.8 to 330.2 ps at SS (mean 321.5 ps) and at 191.2 to 210.0 ps at
+FF, so a neighbor that assumes 380 ps at SS loses up to 67 ps of hold margin
+on the block's outputs and gains as much setup on them. Time the top with the
+block's Liberty views, which carry the real arrivals, rather than with the
+380 ps assumption.
+
 In scan shift both clocks come from the tester at 5 ns, in phase.
 
 Timing budgets

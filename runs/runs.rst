@@ -82,6 +82,33 @@ cells, taps and macros fill.
      - 73 edges at global route
      - 0
      - 69.0%
+   * - 08 scan enable tree repaired in the ECO
+     - 7a24a56
+     - ECO on the routed design
+     - +16.2
+     - 0
+     - +12.2
+     - 73 edges at global route
+     - 0
+     - 69.0%
+   * - 09 M7 straps within the deck's width
+     - 7a24a56
+     - ECO on the routed design
+     - +15.4
+     - 0
+     - +12.7
+     - 68 edges at global route
+     - 0
+     - 69.0%
+   * - 10 port buffers restored in the ECO
+     - 7a24a56
+     - ECO on the routed design
+     - +8.3
+     - 0
+     - +12.7
+     - 68 edges at global route
+     - 0
+     - 69.0%
 
 Records
 -------
@@ -92,3 +119,4 @@ Records
    02_first_layout
    03_timing_fixes
    04_grid_and_tree
+   05_signoff_run3
