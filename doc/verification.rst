@@ -201,7 +201,9 @@ to R12 and the cases S1 to S4 are those of *Wels-RTE design review*.
    * - ``+test=workload +seed=1``
      - Sustained traffic in phases that measure the figures below, then a
        busy tail with losses and back-pressure, which also gives the
-       activity for power.
+       activity for power. After the four-block descriptors, 32
+       back-to-back descriptors without blocks must be accepted over no
+       more than 62 cycles, one every two cycles.
      - R6, R12
    * - ``+test=frames +seed=2``
      - Register defaults, masks, read-only and unmapped addresses. A
@@ -216,10 +218,27 @@ to R12 and the cases S1 to S4 are those of *Wels-RTE design review*.
      - Holds the cumulative ack on frame 1001 (odd, in the fourth group of
        its group-start word) until the ring of 8,192 frames fills and
        ``fc_rx_ready`` stays low, then SACKs past it. Every credit must then
-       come in order to its port. Then a frame of the second lap is lost
+       come in order to its port. A frame in group-start word 59 is also
+       lost during the fill, and the SACK after the held frame's resend
+       must have it resent. In the second lap, 12 scattered losses are
+       delivered 3,000 cycles late, so that their holes lie several words
+       below the newest frame. Then a frame of the second lap is lost
        while the slave holds its write responses for 3,000 cycles, and the
-       RTO resend must wait for them and carry that frame's data.
-     - R1, S1
+       RTO resend must wait for them and carry that frame's data. Last, the
+       frame 100 positions before the ring position wraps after two laps
+       is lost, and a frame 150 earlier is lost with its first resend, so
+       that the oldest live frame lies in the word before. The engine's
+       ACKs stop, and once 500 more frames have left, one descriptor
+       reveals the later loss. Its first ``fs_arvalid`` must come within
+       19 cycles, and no other frame may be resent for it. An RTO then
+       repairs the earlier loss. Then the ring is filled again with the
+       cumulative ack held on the first frame of group 1 of a word, so that
+       the new lap has entered only group 0 of that word, and a frame 40
+       later (group 2 of the old lap) is lost. With the engine's ACKs off,
+       one descriptor reveals the held frame and, after its resend, another
+       reveals the lost frame alone. That first ``fs_arvalid`` must also
+       come within 19 cycles.
+     - R1, S1, lookup
    * - ``+test=far_ack +seed=4``
      - A SACK episode, then cumulative acks in 2 MB steps over 40 MB, then
        a loss that must be resent from SACK alone.
@@ -228,13 +247,16 @@ to R12 and the cases S1 to S4 are those of *Wels-RTE design review*.
      - 13 and then 60 scattered losses with a 4,000-cycle round trip, so
        that all holes are open at once (the run fails if they are not), then
        byte-range losses across frame boundaries, one starting at byte 10 of
-       an FCIP header.
+       an FCIP header. Then runs of three lost seven-beat frames (72 to 84
+       bytes) are resent with ``tcp_tx_ready`` high half the time and gaps
+       between R beats, and every resend must carry its own frame's
+       ``tcp_tx_seq`` and bytes.
      - R3, S4
    * - ``+test=timeout +seed=6``
      - A frame and its first resend lost, then the last frame before an idle
        gap lost, then a receiver that discards its SACKed data. Each ends
        with ``STAT_SND_UNA`` equal to ``STAT_SND_NXT`` and every credit
-       returned.
+       returned. Last, a cut below a block (below).
      - R4, S3
    * - ``+test=window +seed=7``
      - A 24 KB window with a 2,500-cycle round trip and one loss (a resend
@@ -251,7 +273,9 @@ to R12 and the cases S1 to S4 are those of *Wels-RTE design review*.
        cycle. Core and register resets at random phases with valid high.
        Both resets together at their minimum length, in either order. A core
        reset in each ``core_clk`` cycle, and a register reset in each
-       ``reg_clk`` cycle, of a configuration copy.
+       ``reg_clk`` cycle, of a configuration copy. Eight register resets in
+       traffic, each followed by a status read in its first cycle, which
+       must return the default or a snapshot that the core held.
      - R9, R10, R11
    * - ``+test=stress +seed=9``, ``=10``, ``=11``
      - Six rounds of random lengths, CRC errors, gaps, back-pressure, window
@@ -337,6 +361,19 @@ other three were already run exactly as stated by the ``window`` and
      - The receiver discards everything it has SACKed above a lost frame.
        The RTO must resend the next frame, which was SACKed, and the phase
        drains.
+
+Cut below a block
+-----------------
+
+The last phase of the ``timeout`` run checks the order of the cumulative ack
+and the first block within one descriptor. With ``fs_arready`` held low, an
+RTO over 700 frames keeps the lookup busy, so later holes stay unwalked. The
+engine's own ACKs are off. One descriptor appends the hole of frame ``k``,
+which waits at the lookup's input. The next appends the hole of frames
+``k + 2`` to ``k + 7``. The third moves the cumulative ack to a byte ``C``
+in frame ``k + 4`` (bit 4 of ``C`` clear) and SACKs from ``C + 16`` to the end
+of frame ``k + 12``. The hole must keep the 16 bytes from ``C``, so frame
+``k + 4`` must be resent once ``fs_arready`` is released.
 
 The group-start phases cannot see the lookup's pipeline, so they sweep the
 lead of the descriptor over the SOF instead. In the first lap the first read
@@ -426,7 +463,7 @@ All runs but ``models`` pass on the RTL at full size. Cycles are
      - resends
      - credits
    * - ``workload``
-     - 159,742
+     - 158,426
      - 2,087
      - 290
      - 2,087
@@ -436,35 +473,35 @@ All runs but ``models`` pass on the RTL at full size. Cycles are
      - 5
      - 293
    * - ``ring``
-     - 58,338
-     - 9,601
-     - 10
-     - 9,601
+     - 152,011
+     - 25,701
+     - 32
+     - 25,701
    * - ``far_ack``
      - 2,545,319
      - 18,704
      - 2
      - 18,704
    * - ``losses``
-     - 27,385
-     - 670
-     - 575
-     - 670
+     - 30,665
+     - 830
+     - 631
+     - 830
    * - ``timeout``
-     - 7,019
-     - 140
-     - 38
-     - 140
+     - 13,229
+     - 856
+     - 43
+     - 856
    * - ``window``
      - 42,742
      - 576
      - 62
      - 576
    * - ``resets``
-     - 72,463
-     - 2,179
+     - 74,248
+     - 2,303
      - 18
-     - 2,121
+     - 2,245
    * - ``stress`` (seed 9)
      - 88,552
      - 899
@@ -491,6 +528,12 @@ Before the builder change the twelve runs took 25.7 s together in Verilator
 on a shared build machine: 24 s of CPU for the eleven others, 19 s of it in
 ``far_ack``, whose 40 MB take 2.5 million cycles, and 1 s for ``models`` up to
 its failure. The whole ``models`` run takes about 1 s more.
+
+With the added phases in ``workload``, ``ring``, ``losses``, ``timeout`` and
+``resets`` the twelve runs took 31.6 s together in Verilator, three at a time
+on the same machine, 22 s of it in ``far_ack``. The ``ring`` run grew most,
+from 58,338 to 152,011 cycles, because it now fills the ring a second time
+and runs past the position wrap.
 
 Checks on the netlist and the layout
 ------------------------------------

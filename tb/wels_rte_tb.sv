@@ -722,7 +722,11 @@ module wels_rte_tb;
     longint ar;
     fc_frame f;
     int unsigned k;
+    int unsigned gap;
+    int unsigned base;
     longint rtos;
+    localparam int unsigned GAP_SLOT = 59 * 128 + 40;
+    localparam int unsigned WRAP_POSITION = 2 * 8192 - 100;
     cycle_limit = cycle + 400000;
 
     note("filling the ring while the cumulative ack holds on frame 1001");
@@ -733,9 +737,16 @@ module wels_rte_tb;
     total = hold + RING_FRAMES + 40;
     pushed = ordinal_after(0);
     low_run = 0;
+    gap = 0;
     start = cycle;
     while (low_run < 300) begin
       @(posedge core_clk);
+
+      // Lose one frame in group-start word 59 once the first slot is known
+      if (gap == 0 && model.sof_count > hold + 8) begin
+        gap = hold + (GAP_SLOT + RING_FRAMES - (model.slot_base + hold) % RING_FRAMES) % RING_FRAMES;
+        u_tcp.drop_new[gap] = 1;
+      end
       if (u_source.queued() < 200 && pushed < total) begin
         push_frames(400, 1);
         pushed += 400;
@@ -759,14 +770,31 @@ module wels_rte_tb;
     cycles(100);
     f = model.frame(hold);
     u_store.first_ar_cycle.delete();
-    inject_ack(model.isn + f.seq_rel, 1, {192'h0, block(f.end_rel(), u_tcp.new_end)}, 0, 1, accepted);
+    inject_ack(model.isn + f.seq_rel, 1, {192'h0, block(f.end_rel(), model.frame(gap).seq_rel)}, 0, 1, accepted);
     wait_first_ar(f.slot, 20000, "R1", ar);
     note($sformatf("R1 resend: first read of slot %0d at %0d cycles after the ACK", f.slot, ar - accepted));
     u_tcp.sack_enable = 1;
     u_tcp.ack_dirty = 1;
     wait_frame_resent(f, 1, 20000, "R1");
+
+    // The engine's own SACK now appends the hole of the frame lost in word 59
+    wait_frame_resent(model.frame(gap), 1, 20000, "hole in group-start word 59");
+    note($sformatf("frame %0d in slot %0d (group-start word 59) resent from SACK", gap, model.frame(gap).slot));
     drain("R1", 300000);
     note($sformatf("every credit returned in order to its port: %s", model.summary()));
+
+    // Find second-lap holes through group-start words rewritten at the lap change
+    note("second lap: scattered losses found several words back");
+    u_tcp.deliver_delay = 3000;
+    base = ordinal_after(0);
+    for (int i = 0; i < 12; i++)
+      u_tcp.drop_new[base + 40 + 45 * i + i % 4] = 1;
+    push_frames(900, 1);
+    drain("second-lap losses", 200000);
+    for (int i = 0; i < 12; i++)
+      if (model.frame(base + 40 + 45 * i + i % 4).resends == 0)
+        bench_fail($sformatf("second-lap lost frame %0d was never resent", base + 40 + 45 * i + i % 4));
+    u_tcp.deliver_delay = 24;
 
     note("second lap: resend whose writes are unanswered when the RTO arrives");
     k = ordinal_after(0);
@@ -791,6 +819,98 @@ module wels_rte_tb;
     u_store.b_hold_slot = -1;
     u_tcp.rto_cycles = 0;
     drain("second lap", 100000);
+
+    // Lose a frame of the last group-start word before the position wraps after two laps, and a frame
+    // and its first resend in the word before, so that the oldest live word is not the hole's. Stop the
+    // engine's ACKs before the later loss, so that one descriptor reveals it while the newest frame is
+    // past the wrap.
+    note("loss just before the position wraps after two laps");
+    base = ordinal_after(0);
+    gap = base + (WRAP_POSITION + 2 * RING_FRAMES - (model.slot_base + base) % (2 * RING_FRAMES)) % (2 * RING_FRAMES);
+    u_tcp.drop_new[gap] = 1;
+    u_tcp.drop_new[gap - 150] = 1;
+    u_tcp.drop_resend[gap - 150] = 1;
+    start = cycle;
+    while (ordinal_after(0) < gap + 500) begin
+      @(posedge core_clk);
+      if (u_source.queued() < 200)
+        push_frames(400, 1);
+      if (model.new_sent >= gap)
+        u_tcp.ack_enable = 0;
+      if (cycle - start > 100000)
+        bench_fail($sformatf("wrap: frames not sent; %s", model.summary()));
+    end
+    wait_sent("wrap", 100000);
+    cycles(100);
+    f = model.frame(gap);
+    u_store.first_ar_cycle.delete();
+    inject_ack(model.isn + model.frame(gap - 150).seq_rel, 2,
+               {128'h0, block(f.end_rel(), model.frame(gap + 20).end_rel()),
+                block(model.frame(gap - 149).seq_rel, f.seq_rel)}, 0, 2, accepted);
+    wait_first_ar(f.slot, 5000, "loss before the wrap", ar);
+    note($sformatf("frame %0d: first read of slot %0d at %0d cycles after the ACK", gap, f.slot, ar - accepted));
+    if (ar - accepted > 13 + QUEUE_TO_READ)
+      bench_fail($sformatf("loss before the wrap: first read %0d cycles after the ACK, more than %0d", ar - accepted,
+                           13 + QUEUE_TO_READ));
+    wait_frame_resent(f, 1, 20000, "loss before the wrap");
+    u_tcp.rto_cycles = 300;
+    u_tcp.ack_dirty = 1;
+    u_tcp.ack_enable = 1;
+    drain("wrap", 100000);
+    u_tcp.rto_cycles = 0;
+
+    // Fill the ring again with the ack held on the first frame of group 1 of a word, so that the new
+    // lap has entered that word's group 0 only, then find a hole in the old lap's group 2
+    note("ring full with the new lap in group 0 of the held frame's word");
+    u_tcp.sack_enable = 0;
+    base = ordinal_after(200);
+    hold = base + (32 + 128 - (model.slot_base + base) % 128) % 128;
+    k = hold + 40;
+    u_tcp.drop_new[hold] = 1;
+    u_tcp.drop_new[k] = 1;
+    total = hold + RING_FRAMES + 40;
+    pushed = ordinal_after(0);
+    low_run = 0;
+    start = cycle;
+    while (low_run < 300) begin
+      @(posedge core_clk);
+      if (u_source.queued() < 200 && pushed < total) begin
+        push_frames(400, 1);
+        pushed += 400;
+      end
+      if (fc_rx_valid && !fc_rx_ready)
+        low_run++;
+      else
+        low_run = 0;
+      if (cycle - start > 200000)
+        bench_fail($sformatf("second fill: ring never filled; %s", model.summary()));
+    end
+    f = model.frame(model.sof_count - 1);
+    note($sformatf("ring full: newest frame %0d in slot %0d, held frame %0d in slot %0d, lost frame %0d in slot %0d",
+                   f.ordinal, (model.slot_base + f.ordinal) % RING_FRAMES, hold, (model.slot_base + hold) % RING_FRAMES,
+                   k, (model.slot_base + k) % RING_FRAMES));
+    u_tcp.ack_enable = 0;
+    cycles(100);
+
+    // Reveal the held frame's hole, then the lost frame's alone with the lookup idle
+    f = model.frame(hold);
+    inject_ack(model.isn + f.seq_rel, 1, {192'h0, block(f.end_rel(), model.frame(k).seq_rel)}, 0, 3, accepted);
+    wait_frame_resent(f, 1, 20000, "held frame of the second fill");
+    cycles(200);
+    f = model.frame(k);
+    u_store.first_ar_cycle.delete();
+    inject_ack(model.isn + model.frame(hold).seq_rel, 2, {128'h0, block(f.end_rel(), u_tcp.new_end),
+               block(model.frame(hold).end_rel(), f.seq_rel)}, 0, 4, accepted);
+    wait_first_ar(f.slot, 5000, "old-lap hole in a word that the new lap entered", ar);
+    note($sformatf("frame %0d of the old lap: first read of slot %0d at %0d cycles after the ACK", k, f.slot, ar - accepted));
+    if (ar - accepted > 13 + QUEUE_TO_READ)
+      bench_fail($sformatf("old-lap hole in a word that the new lap entered: first read %0d cycles after the ACK, more than %0d",
+                           ar - accepted, 13 + QUEUE_TO_READ));
+    wait_frame_resent(f, 1, 20000, "old-lap hole in a word that the new lap entered");
+    u_tcp.ack_enable = 1;
+    u_tcp.sack_enable = 1;
+    u_tcp.ack_dirty = 1;
+    drain("second fill", 300000);
   endtask
 
   // R2 loss 40 MB after a SACK episode
@@ -911,11 +1031,28 @@ module wels_rte_tb;
     if (model.frame(base + 75).resends == 0)
       bench_fail("the frame whose header lost bytes 10 onwards was never resent");
     note("partial header loss repaired by a whole-frame resend");
+
+    // Resend runs of seven-beat frames while the stream and the read data stall
+    note("runs of three seven-beat frames resent against back-pressure");
+    u_tcp.ready_percent = 50;
+    u_store.set_random(80, 8, 12, 40);
+    base = ordinal_after(0);
+    for (int i = 0; i < 160; i++)
+      u_source.add(72 + 4 * ($urandom % 4), 7'($urandom), 0);
+    for (int i = 4; i < 150; i += 6)
+      for (int j = 0; j < 3; j++)
+        u_tcp.drop_new[base + i + j] = 1;
+    drain("seven-beat resends", 200000);
+    u_tcp.ready_percent = 100;
+    note("every seven-beat resend carried its own sequence number");
   endtask
 
   // R4 and S3 recovery by the retransmission timeout
   task automatic test_timeout();
     int unsigned k;
+    int unsigned base;
+    int unsigned cut;
+    longint accepted;
     longint start;
     bit [31:0] value_una;
     bit [31:0] value_nxt;
@@ -966,6 +1103,43 @@ module wels_rte_tb;
     if (model.frame(k + 1).resends == 0)
       bench_fail("frames above the cumulative ack were not resent after the RTO");
     check_status_idle("reneging");
+
+    // Keep the lookup busy on a long RTO walk so that a new hole stays unwalked
+    note("hole trimmed by the cumulative ack and cut by a block 16 bytes above it");
+    u_tcp.rto_cycles = 0;
+    u_tcp.ack_enable = 0;
+    u_store.set_fast();
+    base = ordinal_after(0);
+    push_frames(700, 1);
+    wait_sent("cut set-up", 100000);
+    cycles(100);
+    u_store.ar_hold = 1;
+    inject_ack(model.isn + model.una, 0, '0, 1, 3000, accepted);
+    cycles(100);
+    k = ordinal_after(0);
+    push_frames(16, 1);
+    wait_sent("cut set-up", 100000);
+    cycles(60);
+
+    // Occupy the lookup's input with the hole of frame k, then append the hole of frames k + 2 to
+    // k + 7 and move the ack into it
+    cut = model.frame(k + 4).seq_rel;
+    if (cut[4])
+      cut += 16;
+    u_tcp.push_ack(model.isn + model.frame(base).seq_rel, 1,
+                   {192'h0, block(model.frame(k + 1).seq_rel, model.frame(k + 1).end_rel())}, 0, 3001);
+    u_tcp.push_ack(model.isn + model.frame(base).seq_rel, 1,
+                   {192'h0, block(model.frame(k + 8).seq_rel, model.frame(k + 12).end_rel())}, 0, 3002);
+    u_tcp.push_ack(model.isn + cut, 1, {192'h0, block(cut + 16, model.frame(k + 12).end_rel())}, 0, 3003);
+    while (!u_tcp.inject_accept.exists(3003))
+      @(posedge core_clk);
+    cycles(100);
+    u_store.ar_hold = 0;
+    wait_frame_resent(model.frame(k + 4), 1, 20000, "bytes left below a block 16 bytes above the ack");
+    note($sformatf("frame %0d resent for the 16 bytes at %h left below the block", k + 4, model.isn + cut));
+    u_tcp.ack_dirty = 1;
+    u_tcp.ack_enable = 1;
+    drain("cut by a block", 200000);
   endtask
 
   // R5, S2 tight window, and MERGE_LIMIT
@@ -1131,6 +1305,18 @@ module wels_rte_tb;
     u_reg.read_status();
     drain("after register reset", 300000);
     note("frames kept the configuration copy the core held");
+
+    note("status read in the first cycle after a register reset, traffic running");
+    push_frames(120, 3);
+    for (int i = 0; i < 8; i++) begin
+      cycles(100 + $urandom % 300);
+      reg_reset(4);
+      u_reg.access(0, REG_STAT_FRAMES_IN + 10'(4 * (i % 2)), 0, 1, data, done);
+      if (!done)
+        bench_fail("the status read in the first cycle after the register reset did not complete");
+    end
+    drain("status after register resets", 300000);
+    note("each status read returned its default or a snapshot");
 
     note("configuration rewritten after the register reset");
     c.hdr_spec0 = $urandom;
@@ -1399,6 +1585,16 @@ module wels_rte_tb;
     span = u_tcp.inject_accept[1063] - u_tcp.inject_accept[1000];
     note($sformatf("64 descriptors of four blocks accepted over %0d cycles", span));
     $display("FIGURE sack_blocks_per_cycle %s", ratio(4 * 63, span));
+
+    // Check the two-cycle rate of descriptors with no blocks
+    for (int i = 0; i < 32; i++)
+      u_tcp.push_ack(model.isn + model.frame(o).seq_rel, 0, '0, 0, 1100 + i);
+    while (!u_tcp.inject_accept.exists(1131))
+      @(posedge core_clk);
+    span = u_tcp.inject_accept[1131] - u_tcp.inject_accept[1100];
+    note($sformatf("32 descriptors without blocks accepted over %0d cycles", span));
+    if (span > 2 * 31)
+      bench_fail($sformatf("32 back-to-back descriptors without blocks took %0d cycles, expected one every 2 cycles", span));
     u_tcp.ack_dirty = 1;
     u_tcp.ack_enable = 1;
     drain("SACK phase", 100000);
