@@ -84,3 +84,9 @@ min = 0.495
 [[goal]]
 figure = "bench_first_resend_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: die 307.80 x 205.20 um
+[[goal]]
+figure = "die_area_um2"
+min = 63160
+max = 63161
