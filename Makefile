@@ -46,6 +46,7 @@ cells-bad: build/cells/approved.txt
 	@echo "cell list report failed on the bad netlist, as it should"
 include flow/flow.mk
 include flow/clock.mk
+include flow/views.mk
 
 # Report the final netlist of the layout against the list
 cells-final: $(FLOW_DIR)/$(FINAL).v build/cells/approved.txt
