@@ -396,15 +396,61 @@ cycles (0.5 blocks a cycle). A timeout descriptor occupies it for the same
 time, although its blocks are ignored. The checks use ``snd_nxt`` as it is in
 the accepting cycle.
 
-First resend latency. Count cycle 0 as the cycle in which a descriptor is
-accepted. When the descriptor reveals a new hole (a block with
-``left > max(H, cum)``) and the lookup is idle, the descriptor for the frame
-that holds the first byte of the lowest new hole is written into the resend
-queue by cycle 13, whichever block revealed it. The queue write is not seen
-at the ports: with the queue and the resend builder idle and the frame's
-writes answered, the first ``fs_arvalid`` for the descriptor follows its queue
-write by at least 6 cycles, so an ``fs_arvalid`` in cycle 19 or earlier shows
-that the latency was met.
+First resend latency
+~~~~~~~~~~~~~~~~~~~~
+
+Count cycle 0 as the cycle in which a descriptor is accepted. When the
+descriptor reveals a new hole (a block with ``left > max(H, cum)``), the
+lookup takes the lowest new hole of the whole descriptor, whichever block
+revealed it, and writes a resend descriptor for the frame that holds the
+hole's first byte into the resend queue. The queue holds it in its input
+register by the cycle in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - in the resend queue by cycle
+     - first ``fs_arvalid`` for the frame by cycle
+   * - no contention
+     - 13
+     - 19
+   * - group-start write in flight, otherwise no contention
+     - 15
+     - 21
+   * - resend queue full, or lookup busy
+     - no bound
+     - no bound
+
+There is no contention when all of these hold at cycle 0:
+
+- The lookup is idle. It holds no hole, and no earlier hole waits to be
+  walked.
+- No group-start write is in flight (below).
+- The resend queue holds fewer than 256 descriptors.
+
+Ingest writes a group start for every frame whose ring position (the slot in
+``fs_awaddr``) is a multiple of 32. The write is in flight for the descriptor
+when the frame's index entry is written in cycle 4 or earlier and its group
+start is committed in cycle 3 or later. The entry is written at least 3
+cycles after ``fc_rx`` accepts the frame's first beat, and exactly 3 cycles
+after it when ingest is not held back. The group start is committed 2 cycles
+after the entry, or 5 cycles after it when the position is a multiple of 128.
+With ingest not held back, the write is therefore in flight for a descriptor
+accepted from 1 cycle before to 2 cycles after that first beat, or to 5
+cycles after it at a multiple of 128. No write is in flight when every frame
+at such a position whose first beat was accepted by cycle 1 has had its last
+beat taken on ``tcp_tx`` before cycle 0, for example while ``fc_rx`` is idle.
+A write in flight delays the descriptor by exactly 3 cycles, once, however
+many group starts follow.
+
+The queue write is not seen at the ports. The last column holds when, in
+addition, the queue and the resend builder are idle and the frame's writes
+have been answered. The first ``fs_arvalid`` for the descriptor (the first
+cycle in which it is high with the address of the frame's first burst) then
+comes exactly 6 cycles after the queue's input register takes the descriptor,
+and later otherwise. That cycle less 6 is therefore an upper bound on the
+cycle of the queue write.
 
 Frame store, AXI4 master (south)
 --------------------------------
