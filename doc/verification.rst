@@ -376,14 +376,16 @@ of frame ``k + 12``. The hole must keep the 16 bytes from ``C``, so frame
 ``k + 4`` must be resent once ``fs_arready`` is released.
 
 The group-start phases cannot see the lookup's pipeline, so they sweep the
-lead of the descriptor over the SOF instead. In the first lap the first read
-of the frame comes 21 cycles after the descriptor when the descriptor is
-accepted from 3 cycles after to 1 cycle before the SOF, and 18 cycles
-otherwise. The 3 extra cycles show that those leads meet the group-start
-write. Less the 6 cycles of the queue and the builder they leave 15 cycles,
-so the 13-cycle first resend of *Wels-RTE interface* cannot be shown from the
-ports in that case. At a lap change the first read comes after 18 cycles at
-every lead of the sweep.
+lead of the descriptor over the SOF of a group's first frame instead. In the
+first lap the first read of the frame comes 21 cycles after the descriptor
+when the descriptor is accepted from 3 cycles after to 1 cycle before the SOF,
+and 18 cycles otherwise. Those leads meet the group-start write in flight, for
+which *Wels-RTE interface*, section "First resend latency", allows 15 cycles
+to the queue and 21 to the first read, so the phase agrees with it. The
+interface document counts that write as contention, so these cases do not
+enter ``first_resend_cycles``. At a lap change the first read comes after 18
+cycles at every lead of the sweep, because with the ring full the hole lies
+in the oldest frames, far from the group being written.
 
 Figures
 -------
@@ -426,26 +428,33 @@ last.
    * - ``first_resend_cycles``
      - 13 max
      - 12
-     - Worst of four cases, each with the only new hole in one slot and
-       the lookup idle, bounded from the port figure below.
+     - Worst of four cases without contention, each with the only new hole
+       in one slot, bounded from the port figure below.
    * - ``first_read_cycles``
      - none
      - 18
      - The same cases, counted to the first ``fs_arvalid`` for the frame.
 
-The specification counts ``first_resend_cycles`` up to the write into the
-resend queue, which no port shows. The bench counts ``first_read_cycles``
-from the cycle in which the descriptor is accepted (cycle 0) to the first
-cycle in which ``fs_arvalid`` is high with the address of the frame that holds
-the hole's first byte. The interface document states that, with the queue and
-the builder idle and the frame's writes answered, that request follows the
-queue write by at least 6 cycles, so the bench prints ``first_resend_cycles``
-as ``first_read_cycles`` less 6. That is an upper bound on the specified
-figure that rests on the stated latency, which the bench cannot see: a design
-whose queue and builder were faster than stated would make it optimistic.
-Before each case the frame's writes have long been answered and the slave
-takes read requests at once, so nothing else delays the request. The figures
-above are from the sign-off bench run at commit 265dd70.
+``first_resend_cycles`` is the worst case of the workload without
+contention. Before each case the phase waits until every frame has left and
+200 cycles more, so ``fc_rx`` is idle and no group-start write is in flight,
+the lookup, the resend queue and the builder are idle, and the frame's writes
+have long been answered. The cases that meet a group-start write are those of
+the group-start phases (above), and they are not part of this figure.
+
+The specification counts ``first_resend_cycles`` from the cycle in which the
+descriptor is accepted (cycle 0) to the first cycle in which the resend
+queue's input register holds the resend descriptor, which no port shows. The
+bench counts ``first_read_cycles`` from cycle 0 to the first cycle in which
+``fs_arvalid`` is high with the address of the frame that holds the hole's
+first byte, whatever ``fs_arready`` does. With the queue and the builder idle
+that request comes exactly 6 cycles after the queue's input register takes
+the descriptor (*Wels-RTE interface*, section "First resend latency"), so the
+bench prints ``first_resend_cycles`` as ``first_read_cycles`` less 6. No
+other cycle is left out or corrected. The 6 cycles rest on the stated
+latency, which the bench cannot see, so a design whose queue and builder were
+faster than stated would make the figure optimistic. The figures above are
+from the sign-off bench run at commit 265dd70.
 
 Results
 -------
@@ -590,6 +599,11 @@ Known limits
 These rules are checked loosely or not at all.
 
 - ``first_resend_cycles`` is bounded from ``fs_ar`` through a latency that the bench cannot see (above).
+- The first-lap group-start phase checks which frame is resent but not the
+  21-cycle bound of a descriptor that meets a group-start write. Its leads of
+  4 and 5 cycles after the SOF fall on groups 1 to 3 of a word only, where
+  the write is no longer in flight, so the end of the window for group 0
+  (5 cycles after the SOF) is not exercised.
 - The bench cannot see whether a descriptor waits in the resend queue or in
   the builder. The reused-slot phase keeps one waiting as long as it can,
   behind a read held at the port, and judges only what leaves the ports.
