@@ -29,6 +29,8 @@ set mode [file rootname [file tail $sdc_file]]
 set insertion_limit 380.0
 set skew_limit 60.0
 set neighbour_arrival 380.0
+set port_earliest 350.0
+set port_mean_floor 360.0
 set port_prefixes {fc_ tcp_ fs_}
 
 set misses {}
@@ -388,102 +390,67 @@ foreach line $details {
   puts $line
 }
 
-# Find the registers behind an input port
-proc input_registers {net registers} {
-  set found {}
-  set queue [list $net]
-  set visited {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $visited $net]} {
-      continue
-    }
-    dict set visited $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[dict exists $registers [$inst getName]]} {
-        if {[[$iterm getMTerm] getName] eq "D"} {
-          dict set found [$inst getName] 1
-        }
-        continue
-      }
-      if {[[$inst getMaster] isBlock] || [is_gate $inst]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
-# Find the registers ahead of an output port
-proc output_registers {net registers} {
-  set found {}
-  set queue [list $net]
-  set visited {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $visited $net]} {
-      continue
-    }
-    dict set visited $net 1
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[dict exists $registers [$inst getName]]} {
-      dict set found [$inst getName] 1
-      continue
-    }
-    if {[[$inst getMaster] isBlock] || [is_gate $inst]} {
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend queue [$input getNet]
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
-# Report the port registers' arrival
+# Find the port registers
+# The timer walks from the input ports to the first data pins and back from the output ports to the first clock pins.
+# It names instances without the escapes that the DEF puts in, so the layout's names are matched with the escapes taken out.
 puts ""
 puts "Tracing the port registers"
+set register_names {}
+dict for {name clocks} $register_clocks {
+  dict set register_names [string map {\\ ""} $name] $name
+}
+set port_registers {}
+set other_clock 0
 if {"core_clk" in $found_clocks} {
   set core_arrival {}
   foreach sink [dict get $sinks core_clk] {
     dict set core_arrival [lindex $sink 2] [lindex $sink 0]
   }
-  set port_registers {}
-  set other_clock 0
   foreach prefix $port_prefixes {
+    set inputs [get_ports -quiet $prefix* -filter "direction == input"]
+    set outputs [get_ports -quiet $prefix* -filter "direction == output"]
+    if {[llength $inputs] + [llength $outputs] == 0} {
+      miss "${prefix} ports" "the layout has no ${prefix}* port"
+      continue
+    }
+    set pins {}
+    if {[catch {
+      if {[llength $inputs]} {
+        lappend pins {*}[get_fanout -from $inputs -endpoints_only]
+      }
+      if {[llength $outputs]} {
+        lappend pins {*}[get_fanin -to $outputs -startpoints_only]
+      }
+    } message]} {
+      give_up "can't trace the ${prefix}* ports: $message"
+    }
+
+    # Keep the flops and macros among the pins found
     set count 0
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      if {![string match $prefix* [$bterm getName]] || $net eq "NULL"} {
+    set found {}
+    foreach pin $pins {
+      if {[get_property $pin is_port]} {
         continue
       }
-      if {[$bterm getIoType] eq "INPUT"} {
-        set registers [input_registers $net $register_clocks]
-      } else {
-        set registers [output_registers $net $register_clocks]
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(SDF|DFF)} $master] && $master ni $macro_masters} {
+        continue
       }
-      foreach name $registers {
-        if {![dict exists $core_arrival $name]} {
-          incr other_clock
-        } elseif {![dict exists $port_registers $name]} {
-          dict set port_registers $name [dict get $core_arrival $name]
-          incr count
-        }
+      set cell_name [get_full_name $cell]
+      if {[dict exists $found $cell_name]} {
+        continue
+      }
+      dict set found $cell_name 1
+      if {![dict exists $register_names $cell_name]} {
+        give_up "port register $cell_name is not among the clocked registers of the layout"
+      }
+      set name [dict get $register_names $cell_name]
+      if {![dict exists $core_arrival $name]} {
+        incr other_clock
+      } elseif {![dict exists $port_registers $name]} {
+        dict set port_registers $name [dict get $core_arrival $name]
+        incr count
       }
     }
     puts "Port registers of ${prefix}*: $count"
@@ -491,22 +458,50 @@ if {"core_clk" in $found_clocks} {
   if {$other_clock} {
     puts "Port registers on other clocks, left out: $other_clock"
   }
-  if {[dict size $port_registers] == 0} {
-    miss "port registers" "no port register found on core_clk behind the [join $port_prefixes {, }] ports"
-  } else {
-    set times [lsort -real [dict values $port_registers]]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set latest [lindex $times end]
-    puts [format "Port registers: %d, arrival min %.1f, mean %.1f, max %.1f ps, mean %+.1f ps from the %.0f ps that the neighbours assume" \
-      [llength $times] [lindex $times 0] $mean $latest [expr {$mean - $neighbour_arrival}] $neighbour_arrival]
-    if {$latest > $neighbour_arrival} {
-      dict for {name time} $port_registers {
-        if {$time == $latest} {
-          set latest_name $name
-        }
+}
+
+# Report the port registers' arrival
+if {[dict size $port_registers] == 0} {
+  miss "port registers" "no port register found on core_clk behind the [join $port_prefixes {, }] ports"
+} else {
+  set times [lsort -real [dict values $port_registers]]
+  set count [llength $times]
+  set earliest [lindex $times 0]
+  set latest [lindex $times end]
+  set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+  puts [format "Port registers at %s in %s mode: %d, arrival min %.1f, mean %.1f, max %.1f ps" \
+    $corner $mode $count $earliest $mean $latest]
+
+  # Hold the port registers to their window at SS
+  # The fast corner is reported only, because the neighbours time against the slow tree.
+  if {$corner eq "SS"} {
+    puts [format "Port register window at SS: %.0f to %.0f ps, mean at least %.0f ps" \
+      $port_earliest $neighbour_arrival $port_mean_floor]
+    set early {}
+    set late {}
+    dict for {name time} $port_registers {
+      if {$time < $port_earliest} {
+        lappend early [list $time $name]
       }
-      miss "port arrival" [format "port register %s arrives at %.1f ps, over %.0f ps" $latest_name $latest $neighbour_arrival]
+      if {$time > $neighbour_arrival} {
+        lappend late [list $time $name]
+      }
     }
+    if {[llength $early]} {
+      lassign [lindex [lsort -real -index 0 $early] 0] time name
+      miss "port early" [format "%d of %d port registers arrive before %.0f ps, the earliest %s at %.1f ps" \
+        [llength $early] $count $port_earliest $name $time]
+    }
+    if {[llength $late]} {
+      lassign [lindex [lsort -real -decreasing -index 0 $late] 0] time name
+      miss "port late" [format "%d of %d port registers arrive after %.0f ps, the latest %s at %.1f ps" \
+        [llength $late] $count $neighbour_arrival $name $time]
+    }
+    if {$mean < $port_mean_floor} {
+      miss "port mean" [format "port registers' mean arrival %.1f ps, under %.0f ps" $mean $port_mean_floor]
+    }
+  } else {
+    puts "Port register window not applied at $corner"
   }
 }
 
