@@ -448,8 +448,8 @@ if {"core_clk" in $found_clocks} {
       set name [dict get $register_names $cell_name]
       if {![dict exists $core_arrival $name]} {
         incr other_clock
-      } elseif {![dict exists $port_registers $name]} {
-        dict set port_registers $name [dict get $core_arrival $name]
+      } elseif {![dict exists $port_registers $cell_name]} {
+        dict set port_registers $cell_name [dict get $core_arrival $name]
         incr count
       }
     }
