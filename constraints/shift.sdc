@@ -72,5 +72,15 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Crossings between the clocks
-# Skip hold from reg_clk to core_clk in shift, because the only such path that shift uses is the chain's change of clock, and its lockup latch holds the data for half a period; the rest only feed synchronizers and held copies, which shift does not use.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Core-side synchronizer first stages and held configuration copies
+set copy_ends [get_pins {
+    u_cfg_regs.u_core.u_copy_send_sync.meta*/D
+    u_cfg_regs.u_core.u_snap_taken_sync.meta*/D
+    u_cfg_regs.u_core.cfg_fs_base*/D
+    u_cfg_regs.u_core.cfg_isn*/D
+    u_cfg_regs.u_core.cfg_hdr_*/D
+    u_cfg_regs.u_core.cfg_merge_limit*/D
+    u_cfg_regs.u_core.cfg_ts_*/D
+}]
+# Skip hold from reg_clk into these pins alone, because shift does not use them. The lockup latch where the scan chain changes clock keeps its hold check, as shift relies on it.
+set_false_path -hold -from [get_clocks reg_clk] -to $copy_ends
