@@ -47,6 +47,7 @@ cells-bad: build/cells/approved.txt
 include flow/flow.mk
 include flow/clock.mk
 include flow/views.mk
+include flow/pictures.mk
 
 # Report the final netlist of the layout against the list
 cells-final: $(FLOW_DIR)/$(FINAL).v build/cells/approved.txt
