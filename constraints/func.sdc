@@ -74,8 +74,9 @@ set_input_delay {*}$core_side -max 276 [get_ports scan_in*]
 set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_side -max 276 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
-# Skip the scan inputs into the chains' first flops, because scan_en is held low in this mode, so no flop takes SI. Chain 0 starts on a reg_clk flop, where the input's core budget and the crossings' bound would otherwise meet. Shift mode times these paths.
-set_false_path -from [get_ports scan_in*] -to [get_pins -hierarchical */SI]
+# Bound the scan inputs to one register clock period, because scan_en is held low in this mode, so no flop takes SI, and shift mode times them. Chain 0 starts on a reg_clk flop, where the input budget and the crossings' 690 ps bound would meet, and a false path would leave that crossing with no bound.
+# The ports reach only the chains' first SI pins, which appear at scan insertion, so only the ports are named.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*]
 
 # Resets
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
