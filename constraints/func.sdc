@@ -91,11 +91,11 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Crossings between core_clk and reg_clk
-# Bound core to register crossings to one core period, since the two clocks are asynchronous and every crossing is synchronized.
+# Bound core to register paths to one core period, since the two clocks are asynchronous and each crossing ends on a synchronizer or on a status register loaded after one.
 set_max_delay 690 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# Skip hold on core to register crossings, as no phase relation between the clocks exists.
+# Skip hold on core to register paths, as no phase relation between the clocks exists.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# Bound register to core crossings to one core period, for the same reason.
+# Bound register to core paths to one core period, since the clocks are asynchronous. They end on synchronizers, on held copies loaded after one, and on the SI pin behind the scan chain's lockup latch, which takes no data while scan_en is low.
 set_max_delay 690 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# Skip hold on register to core crossings, as no phase relation between the clocks exists.
+# Skip hold on register to core paths, as no phase relation between the clocks exists. Shift mode times the lockup latch's hold.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
