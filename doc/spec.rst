@@ -651,3 +651,133 @@ a hold margin that the block's own timing does not show. The tree therefore
 aims at a mean insertion of 350 to 370 ps at the slow corner with the port
 registers within 30 ps of the mean, and the project's clock script reports the
 port registers' arrival against the cap as well as insertion and skew.
+
+Timing exceptions
+-----------------
+
+The functional constraints treat ``core_clk`` and ``reg_clk`` as
+asynchronous. Paths between them are bounded to one core period by
+``set_max_delay -ignore_clock_latency`` and have no hold check. Each reset port
+is bounded to one period of its own clock in the same way, because it asserts
+asynchronously and its own synchronizer releases it. In shift mode the tester
+drives both clocks in phase, so paths between them are timed as synchronous.
+Only the core-side ends of the configuration copy and of the status handshake
+lose their hold check there, since shift does not use them. The lockup latch
+where scan chain 0 passes from ``reg_clk`` to ``core_clk`` flops keeps its
+hold check at every corner. It is timed from the falling ``reg_clk`` edge
+that opens it to the next rising ``core_clk`` edge, so its hold margin is
+half the shift period less the skew between the two trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - command
+     - from, to
+     - endpoints covered
+     - reason
+   * - func
+     - ``set_case_analysis 0``
+     - ``scan_en``, ``test_mode``
+     - the SE pins of 21,126 scan flops and 2,230 clock gates, and the two
+       reset bypasses
+     - only the tester raises them
+   * - func
+     - ``set_max_delay 4000``
+     - from ``scan_in*``
+     - 16, the first SI pin of each chain, one of them on a ``reg_clk`` flop
+     - no flop takes SI while ``scan_en`` is low, and shift mode times these
+       paths, so a bound serves where a false path would leave chain 0's
+       crossing with none
+   * - func
+     - ``set_max_delay 690``
+     - from ``core_rst_n``
+     - 880: RESETN of both ``u_core_rst_sync`` flops, 869 register D pins and
+       9 gated outputs
+     - asserts asynchronously, and a two-flop synchronizer releases it
+   * - func
+     - ``set_false_path -hold``
+     - from ``core_rst_n``
+     - the same 880
+     - the synchronizer handles release
+   * - func
+     - ``set_max_delay 4000``
+     - from ``reg_rst_n``
+     - 460: RESETN of both ``u_reg_rst_sync`` flops, 457 register D pins and
+       ``cfg_ack``
+     - asserts asynchronously, and a two-flop synchronizer releases it
+   * - func
+     - ``set_false_path -hold``
+     - from ``reg_rst_n``
+     - the same 460
+     - the synchronizer handles release
+   * - func
+     - ``set_max_delay 690``
+     - ``core_clk`` to ``reg_clk``
+     - 242: the first stages of ``u_copy_taken_sync``, ``u_copy_need_sync``
+       and ``u_snap_send_sync``, the 238 status registers ``stat_*``, and
+       chain 0's first SI pin, which the scan inputs' bound takes
+     - the clocks are asynchronous, and each crossing ends on a synchronizer
+       or on a register loaded after one
+   * - func
+     - ``set_false_path -hold``
+     - ``core_clk`` to ``reg_clk``
+     - the same 242
+     - no phase relation between the clocks
+   * - func
+     - ``set_max_delay 690``
+     - ``reg_clk`` to ``core_clk``
+     - 217: the first stages of ``u_core.u_copy_send_sync`` and
+       ``u_core.u_snap_taken_sync``, the 214 held copy registers
+       ``u_core.cfg_*`` (all but ``cfg_ok``), and the SI pin behind the
+       lockup latch
+     - as above, and the latch takes no data while ``scan_en`` is low
+   * - func
+     - ``set_false_path -hold``
+     - ``reg_clk`` to ``core_clk``
+     - the same 217
+     - no phase relation between the clocks, and shift mode times the latch
+   * - shift
+     - ``set_case_analysis 1``
+     - ``scan_en``, ``test_mode``
+     - the same pins as in func
+     - the tester keeps both raised through shift
+   * - shift
+     - ``set_max_delay 5000``
+     - from ``core_rst_n``, ``reg_rst_n``
+     - 1,340: RESETN of the four synchronizer flops, 1,326 register D pins
+       and 10 gated outputs
+     - both still assert asynchronously in test mode
+   * - shift
+     - ``set_false_path -hold``
+     - from ``core_rst_n``, ``reg_rst_n``
+     - the same 1,340
+     - the tester holds them still through shift, and their synchronizers are
+       out of the chains
+   * - shift
+     - ``set_false_path -hold``
+     - ``reg_clk`` to the core-side synchronizer and copy pins
+     - 216: the first stages of ``u_core.u_copy_send_sync`` and
+       ``u_core.u_snap_taken_sync`` and the 214 held copy registers
+     - shift does not use them
+
+The counts are the endpoints of the paths that each exception's ``-from`` and
+``-to`` select with the path exceptions taken out, found by the timer on the
+routed layout after the ECO (``7_eco``). The placed layout (``3_place``) gives
+the same numbers. Where two exceptions select one path, the one that names a
+port or pin decides. The path exceptions cover 6,510 endpoints in all,
+counting an endpoint once for each exception that selects it.
+
+The functional crossing exceptions stay on whole clocks. Their reason, that
+the clocks have no phase relation in that mode, holds for every path between
+them. Named pins would leave the lockup latch's path with the timer's own
+edge relation of 10 ps, the largest common divisor of 690 ps and 4 ns, and
+could not name the latch before scan insertion, when synthesis and the
+floorplan read the same file.
+
+Each reset port reaches register D pins and the gated outputs in the timer
+through the test-mode bypass, in the functional mode too. Synthesis folds the
+port into a gate whose other inputs are not constant, so ``test_mode`` held
+low blocks these paths in logic but not in timing. They stand for the
+asynchronous assertion, which really passes through the synchronizer flops'
+clear and which the timer does not follow, so the reset's bound covers them.
