@@ -85,10 +85,13 @@ package ref_model_pkg;
     int unsigned nxt;
     int unsigned high_sacked;
     hole_t holes[$];
-    bit exact;
-    int unsigned loose_high;
     int holes_peak;
-    int inexact_episodes;
+    int extensions;
+    int splits_kept;
+
+    // Resend order
+    int last_resent;
+    int unsigned resend_log[$];
 
     // Counters
     int unsigned crc_bad_eof;
@@ -145,7 +148,8 @@ package ref_model_pkg;
       resends_total = 0;
       credits_total = 0;
       holes_peak = 0;
-      inexact_episodes = 0;
+      extensions = 0;
+      splits_kept = 0;
       clear_epoch(0);
     endfunction
 
@@ -165,8 +169,8 @@ package ref_model_pkg;
       nxt = 0;
       high_sacked = 0;
       holes.delete();
-      exact = 1;
-      loose_high = 0;
+      last_resent = -1;
+      resend_log.delete();
       crc_bad_eof = 0;
       crc_bad_sent = 0;
       resent = 0;
@@ -572,9 +576,16 @@ package ref_model_pkg;
       // Take one walk grant
       if (f.grants > 0)
         f.grants--;
-      else if (f.seq_rel >= loose_high)
+      else
         bench_fail($sformatf("resend of frame %0d (seq %h) at cycle %0d that no hole asked for (resends so far %0d)",
                              f.ordinal, seq, offer_cycle, f.resends));
+
+      // A walk runs upwards, so going back or repeating a frame must start another walk
+      if (last_resent >= 0 && int'(f.ordinal) <= last_resent && !f.walk_start)
+        bench_fail($sformatf("resend of frame %0d at cycle %0d follows the resend of frame %0d, and no hole ever started in frame %0d",
+                             f.ordinal, offer_cycle, last_resent, f.ordinal));
+      last_resent = f.ordinal;
+      resend_log.push_back(f.ordinal);
       f.resends++;
       resent++;
       resends_total++;
@@ -597,6 +608,13 @@ package ref_model_pkg;
     endfunction
 
     // Scoreboard
+    function void mark_start(int unsigned rel);
+      int k;
+      k = find_frame(rel);
+      if (k >= 0)
+        frames[k].walk_start = 1;
+    endfunction
+
     function void grant_range(int unsigned from, int unsigned to);
       int k;
       k = find_frame(from);
@@ -608,20 +626,29 @@ package ref_model_pkg;
       end
     endfunction
 
+    // Remove a SACK block from the holes. A split that finds every entry in use keeps the whole hole.
     function void sack_remove(int unsigned l, int unsigned r);
       hole_t kept[$];
+      int count;
+      count = holes.size();
       foreach (holes[i]) begin
         hole_t h;
         h = holes[i];
         if (r <= h.s || l >= h.e)
           kept.push_back(h);
-        else begin
+        else if (h.s < l && r < h.e && count >= SB_ENTRIES) begin
+          kept.push_back(h);
+          splits_kept++;
+        end else begin
           if (h.s < l)
             kept.push_back('{h.s, l});
-          if (r < h.e)
+          if (r < h.e) begin
             kept.push_back('{r, h.e});
+            mark_start(r);
+          end
+
           // Grant again a frame that spans the split, since each piece may walk it
-          if (h.s < l && r < h.e && exact) begin
+          if (h.s < l && r < h.e) begin
             int k;
             k = find_frame(l - 1);
             if (k >= 0 && frames[k].end_rel() > r)
@@ -632,18 +659,34 @@ package ref_model_pkg;
       holes = kept;
     endfunction
 
+    // Open the hole [high_sacked, l), or extend the highest hole to l and walk it again when every entry is in use.
+    // The lowest new hole of a descriptor goes to the lookup at once, so it may be walked even when it finds no entry.
+    function void append_hole(int unsigned l, bit lowest_new);
+      if (holes.size() < SB_ENTRIES) begin
+        holes.push_back('{high_sacked, l});
+        grant_range(high_sacked, l);
+        mark_start(high_sacked);
+      end else begin
+        if (lowest_new) begin
+          grant_range(high_sacked, l);
+          mark_start(high_sacked);
+        end
+        holes[holes.size() - 1].e = l;
+        grant_range(holes[holes.size() - 1].s, l);
+        extensions++;
+      end
+    endfunction
+
     function void note_holes();
       if (holes.size() > holes_peak)
         holes_peak = holes.size();
-      if (holes.size() > EXACT_HOLES && exact) begin
-        exact = 0;
-        inexact_episodes++;
-      end
     endfunction
 
     function void ack_accepted(ack_desc_t d, longint cycle);
       int unsigned cum;
+      int appended;
       cum = d.cum - isn;
+      appended = 0;
 
       // Apply the cumulative ack
       if (una < cum && cum <= nxt) begin
@@ -660,6 +703,7 @@ package ref_model_pkg;
         holes = kept;
         if (high_sacked < una)
           high_sacked = una;
+        mark_start(una);
         while (passed < new_sent && frames[passed].end_rel() <= una) begin
           frames[passed].acked_cycle = cycle;
           passed++;
@@ -669,12 +713,12 @@ package ref_model_pkg;
       if (d.rto) begin
         // Replace every hole by the whole window
         holes.delete();
+        mark_start(una);
         if (una != nxt) begin
           holes.push_back('{una, nxt});
           grant_range(una, nxt);
         end
         high_sacked = nxt;
-        exact = 1;
       end else begin
         for (int k = 0; k < d.count && k < 4; k++) begin
           int unsigned l;
@@ -684,23 +728,16 @@ package ref_model_pkg;
           if (!(una <= l && l < r && r <= nxt))
             continue;
           if (l > high_sacked) begin
-            holes.push_back('{high_sacked, l});
-            if (exact)
-              grant_range(high_sacked, l);
+            append_hole(l, appended == 0);
+            appended++;
             note_holes();
           end
           sack_remove(l, r);
           note_holes();
           if (r > high_sacked)
             high_sacked = r;
-          if (!exact && high_sacked > loose_high)
-            loose_high = high_sacked;
         end
       end
-      if (!exact && high_sacked > loose_high)
-        loose_high = high_sacked;
-      if (una == high_sacked)
-        exact = 1;
       update_stats(cycle);
     endfunction
 
@@ -797,8 +834,9 @@ package ref_model_pkg;
     endfunction
 
     function string summary();
-      return $sformatf("frames %0d, resends %0d, credits %0d, snd_una %h, snd_nxt %h, live %0d, holes %0d (peak %0d)",
-                       sof_count, resent, credit_count, isn + una, isn + nxt, live_frames(), holes.size(), holes_peak);
+      return $sformatf("frames %0d, resends %0d, credits %0d, snd_una %h, snd_nxt %h, live %0d, holes %0d (peak %0d, %0d extended)",
+                       sof_count, resent, credit_count, isn + una, isn + nxt, live_frames(), holes.size(), holes_peak,
+                       extensions);
     endfunction
   endclass
 

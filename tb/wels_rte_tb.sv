@@ -976,6 +976,7 @@ module wels_rte_tb;
     int unsigned pos;
     int count;
     int frames;
+    int extensions;
     cycle_limit = cycle + 800000;
     u_tcp.window = 1024 * 1024;
     u_store.set_random(90, 8, 12, 5);
@@ -997,15 +998,18 @@ module wels_rte_tb;
         end
       end
       model.holes_peak = 0;
+      extensions = model.extensions;
       push_frames(frames, 3);
       drain("scattered losses", 400000);
       foreach (lost[i])
         if (model.frame(lost[i]).resends == 0)
           bench_fail($sformatf("lost frame %0d was never resent", lost[i]));
-      if (model.holes_peak < count)
+      if (model.holes_peak < (count < SB_ENTRIES ? count : SB_ENTRIES))
         bench_fail($sformatf("scenario not reached: at most %0d holes open at once, expected %0d", model.holes_peak, count));
-      note($sformatf("every lost frame resent; %0d holes were open at once%s", model.holes_peak,
-                     model.holes_peak > EXACT_HOLES ? ", beyond the exactly modelled range" : ""));
+      if (count > SB_ENTRIES && model.extensions == extensions)
+        bench_fail($sformatf("scenario not reached: %0d losses never filled the %0d entries", count, SB_ENTRIES));
+      note($sformatf("every lost frame resent; %0d holes were open at once, %0d appends extended the highest hole",
+                     model.holes_peak, model.extensions - extensions));
     end
     u_tcp.deliver_delay = 24;
 

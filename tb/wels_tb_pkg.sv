@@ -11,8 +11,9 @@ package wels_tb_pkg;
   localparam int MAX_BEATS = 136;
   localparam int QUEUE_TO_READ = 6;
 
-  // Smallest scoreboard the design accepts. The hole model is exact up to this many holes.
-  localparam int EXACT_HOLES = 12;
+  // Scoreboard depth of the default build. The full-scoreboard phases of the losses run
+  // fail when the design holds more or fewer holes.
+  localparam int SB_ENTRIES = 40;
 
   // Largest scoreboard the design accepts
   localparam int LARGEST_HOLES = 48;
@@ -167,6 +168,7 @@ package wels_tb_pkg;
     int grants;
     int resends;
     int corrupt_byte[$];
+    bit walk_start;
 
     // frame store
     int unsigned slot;
@@ -198,6 +200,7 @@ package wels_tb_pkg;
       sent = 0;
       grants = 0;
       resends = 0;
+      walk_start = 0;
       slot = 0;
       region = 0;
       bursts_written = 0;
