@@ -116,6 +116,7 @@ module tb_tcp_engine (
   // ACK descriptors
   ack_desc_t inject[$];
   longint inject_accept [int];
+  longint last_accept;
   ack_desc_t presented;
 
   initial begin
@@ -143,6 +144,7 @@ module tb_tcp_engine (
     rest_q = 0;
     used_q = 0;
     presented.tag = -1;
+    last_accept = 0;
     last_activity = 0;
     rtos_sent = 0;
     clear_stream();
@@ -329,6 +331,7 @@ module tb_tcp_engine (
     d.sack = '0;
     d.rto = rto_due;
     d.tag = -1;
+    d.gap = 0;
     if (sack_enable && !rto_due) begin
       recent_islands = islands;
       recent_islands.rsort(x) with (x.stamp);
@@ -371,7 +374,14 @@ module tb_tcp_engine (
     d.sack = sack;
     d.rto = rto;
     d.tag = tag;
+    d.gap = 0;
     inject.push_back(d);
+  endfunction
+
+  // Queue a descriptor to be accepted no sooner than gap cycles after the one before
+  function automatic void push_ack_after(int gap, bit [31:0] cum, int count, bit [255:0] sack, bit rto, int tag);
+    push_ack(cum, count, sack, rto, tag);
+    inject[inject.size() - 1].gap = gap;
   endfunction
 
   always @(posedge core_clk) begin
@@ -471,6 +481,7 @@ module tb_tcp_engine (
       model.ack_accepted(presented, cycle);
       if (presented.tag >= 0)
         inject_accept[presented.tag] = cycle;
+      last_accept = cycle;
       if (core_rst_n && model.una != una_seen) begin
         una_seen = model.una;
         last_progress = cycle;
@@ -486,8 +497,10 @@ module tb_tcp_engine (
     // Offer the next descriptor, holding one that is not taken
     if (tcp_ack_valid && !ack_go)
       ;
-    else if (inject.size() > 0 && live)
+    else if (inject.size() > 0 && live && cycle >= last_accept + inject[0].gap - 1)
       present(inject.pop_front());
+    else if (inject.size() > 0 && live)
+      tcp_ack_valid <= 0;
     else if (live && core_rst_n && ack_enable && ack_wanted()) begin
       present(build_ack());
       last_cum_sent = rcv_nxt;

@@ -967,6 +967,224 @@ module wels_rte_tb;
     drain("R2", 200000);
   endtask
 
+  // Full scoreboard
+
+  int sb_tag;
+  initial sb_tag = 6000;
+
+  function automatic string ordinals(int unsigned list[$]);
+    string text;
+    text = "";
+    foreach (list[i])
+      text = {text, (i > 0) ? " " : "", $sformatf("%0d", list[i])};
+    return (list.size() == 0) ? "none" : text;
+  endfunction
+
+  // Wait for exactly the listed resends, in this order, then for any that should not come
+  task automatic expect_resends(string what, int unsigned want[$], longint limit);
+    longint start;
+    bit same;
+    start = cycle;
+    while (model.resend_log.size() < want.size() && cycle - start <= limit)
+      @(posedge core_clk);
+    cycles(300);
+    same = model.resend_log.size() == want.size();
+    foreach (want[i])
+      if (same && model.resend_log[i] != want[i])
+        same = 0;
+    if (!same)
+      bench_fail($sformatf("%s: resent frames %s, expected %s", what, ordinals(model.resend_log), ordinals(want)));
+    model.resend_log.delete();
+  endtask
+
+  // Send one descriptor of up to four blocks, each SACKing one whole frame, and wait for its acceptance
+  task automatic sack_frames(bit [31:0] cum, int unsigned sacked[$], output longint accepted);
+    bit [255:0] sack;
+    sack = '0;
+    foreach (sacked[k])
+      sack[64 * k +: 64] = block(model.frame(sacked[k]).seq_rel, model.frame(sacked[k]).end_rel());
+    inject_ack(cum, sacked.size(), sack, 0, sb_tag++, accepted);
+  endtask
+
+  // R3 with every entry in use: one lost frame a hole, then one hole more
+  task automatic full_scoreboard();
+    int unsigned base;
+    int unsigned lost[$];
+    int unsigned kept[$];
+    int unsigned want[$];
+    int unsigned blocks[$];
+    int extended;
+    bit [31:0] cum;
+    longint accepted;
+
+    note($sformatf("scoreboard filled with %0d holes, then one more", SB_ENTRIES));
+    u_tcp.ack_enable = 0;
+    u_store.set_fast();
+    base = ordinal_after(0);
+    for (int i = 0; i <= SB_ENTRIES; i++) begin
+      lost.push_back(base + 1 + 2 * i);
+      kept.push_back(base + 2 + 2 * i);
+      u_tcp.drop_new[base + 1 + 2 * i] = 1;
+    end
+    for (int i = 0; i < 2 * SB_ENTRIES + 6; i++)
+      u_source.add(MIN_FRAME, 7'($urandom), 0);
+    wait_sent("full scoreboard", 50000);
+    cycles(60);
+    if (model.holes.size() != 0)
+      bench_fail($sformatf("full scoreboard: %0d holes open before the phase", model.holes.size()));
+    model.resend_log.delete();
+
+    // Open four holes a descriptor
+    extended = model.extensions;
+    cum = model.isn + model.frame(lost[0]).seq_rel;
+    for (int d = 0; d < SB_ENTRIES / 4; d++) begin
+      blocks.delete();
+      want.delete();
+      for (int k = 0; k < 4; k++) begin
+        blocks.push_back(kept[4 * d + k]);
+        want.push_back(lost[4 * d + k]);
+      end
+      sack_frames(cum, blocks, accepted);
+      expect_resends($sformatf("full scoreboard, holes %0d to %0d", 4 * d + 1, 4 * d + 4), want, 5000);
+    end
+    if (model.holes.size() != SB_ENTRIES || model.extensions != extended)
+      bench_fail($sformatf("full scoreboard: the model holds %0d holes and extended %0d", model.holes.size(),
+                           model.extensions - extended));
+    note($sformatf("%0d holes open, each frame resent once, the last hole new", SB_ENTRIES));
+
+    // Offer one hole more. The idle lookup takes it at once as the lowest new hole, then the
+    // highest hole is extended over the SACKed frame to it and walked again.
+    blocks = '{kept[SB_ENTRIES]};
+    want = '{lost[SB_ENTRIES], lost[SB_ENTRIES - 1], kept[SB_ENTRIES - 1], lost[SB_ENTRIES]};
+    sack_frames(cum, blocks, accepted);
+    expect_resends("full scoreboard, one hole more", want, 5000);
+    if (model.extensions != extended + 1)
+      bench_fail("full scoreboard: the model did not extend the highest hole");
+    note($sformatf("hole %0d resent from the lookup, then the highest hole extended and walked again: frames %s resent",
+                   SB_ENTRIES + 1, ordinals(want)));
+    u_tcp.ack_dirty = 1;
+    u_tcp.ack_enable = 1;
+    drain("full scoreboard", 50000);
+  endtask
+
+  // Full scoreboard built from split pieces. The highest piece lands in entry 24 above the hole in
+  // entry 5, and the last free entry goes to a split that follows a descriptor without blocks.
+  task automatic full_scoreboard_splits();
+    int unsigned pos;
+    int unsigned head_lost[24];
+    int unsigned middle[24];
+    int unsigned tail_lost[24];
+    int unsigned sacked[24];
+    int unsigned extra_middle;
+    int unsigned extra_lost;
+    int unsigned last_lost;
+    int unsigned last_sacked;
+    int unsigned want[$];
+    int unsigned blocks[$];
+    int kept_before;
+    bit [31:0] cum;
+    longint accepted;
+    longint first;
+
+    note("scoreboard filled with split pieces, the highest from a split, then one more hole");
+    u_tcp.ack_enable = 0;
+    u_store.set_fast();
+
+    // Lay out holes of a lost, a received and a lost frame, each closed by a received frame.
+    // The last hole holds one more received and lost pair.
+    pos = ordinal_after(1);
+    for (int i = 0; i < 24; i++) begin
+      head_lost[i] = pos;
+      middle[i] = pos + 1;
+      tail_lost[i] = pos + 2;
+      pos += 3;
+      if (i == 23) begin
+        extra_middle = pos;
+        extra_lost = pos + 1;
+        pos += 2;
+      end
+      sacked[i] = pos;
+      pos++;
+      u_tcp.drop_new[head_lost[i]] = 1;
+      u_tcp.drop_new[tail_lost[i]] = 1;
+    end
+    u_tcp.drop_new[extra_lost] = 1;
+    last_lost = pos;
+    last_sacked = pos + 1;
+    u_tcp.drop_new[last_lost] = 1;
+    while (ordinal_after(0) < last_sacked + 3)
+      u_source.add(MIN_FRAME, 7'($urandom), 0);
+    wait_sent("split pieces", 50000);
+    cycles(60);
+    if (model.holes.size() != 0)
+      bench_fail($sformatf("split pieces: %0d holes open before the phase", model.holes.size()));
+    model.resend_log.delete();
+
+    // Open the 24 holes, four a descriptor
+    cum = model.isn + model.frame(head_lost[0]).seq_rel;
+    for (int d = 0; d < 6; d++) begin
+      blocks.delete();
+      want.delete();
+      for (int k = 4 * d; k < 4 * d + 4; k++) begin
+        blocks.push_back(sacked[k]);
+        want.push_back(head_lost[k]);
+        want.push_back(middle[k]);
+        want.push_back(tail_lost[k]);
+        if (k == 23) begin
+          want.push_back(extra_middle);
+          want.push_back(extra_lost);
+        end
+      end
+      sack_frames(cum, blocks, accepted);
+      expect_resends($sformatf("split pieces, holes %0d to %0d", 4 * d + 1, 4 * d + 4), want, 5000);
+    end
+
+    // Split the highest hole, then holes 1 to 14, with nothing resent
+    want.delete();
+    blocks = '{middle[23]};
+    sack_frames(cum, blocks, accepted);
+    expect_resends("split pieces, split of the highest hole", want, 5000);
+    for (int d = 0; d < 4; d++) begin
+      blocks.delete();
+      for (int k = 4 * d; k < 4 * d + 4 && k < 14; k++)
+        blocks.push_back(middle[k]);
+      sack_frames(cum, blocks, accepted);
+    end
+    expect_resends("split pieces, splits of the lower holes", want, 5000);
+    if (model.holes.size() != SB_ENTRIES - 1)
+      bench_fail($sformatf("split pieces: the model holds %0d holes, expected %0d", model.holes.size(), SB_ENTRIES - 1));
+
+    // Send a descriptor without blocks, then two splits three cycles later. The first split takes
+    // the last free entry, so the second must keep the highest hole whole.
+    kept_before = model.splits_kept;
+    u_tcp.push_ack(cum, 0, '0, 0, sb_tag);
+    u_tcp.push_ack_after(3, cum, 2, {128'h0, block(model.frame(extra_middle).seq_rel, model.frame(extra_middle).end_rel()),
+                                     block(model.frame(middle[14]).seq_rel, model.frame(middle[14]).end_rel())}, 0, sb_tag + 1);
+    while (!u_tcp.inject_accept.exists(sb_tag + 1))
+      @(posedge core_clk);
+    first = u_tcp.inject_accept[sb_tag];
+    accepted = u_tcp.inject_accept[sb_tag + 1];
+    sb_tag += 2;
+    if (accepted - first != 3)
+      bench_fail($sformatf("split pieces: scenario not reached, the splits came %0d cycles after the empty descriptor",
+                           accepted - first));
+    expect_resends("split pieces, last free entry", want, 5000);
+    if (model.holes.size() != SB_ENTRIES || model.splits_kept != kept_before + 1)
+      bench_fail($sformatf("split pieces: the model holds %0d holes and kept %0d splits whole", model.holes.size(),
+                           model.splits_kept - kept_before));
+
+    // Offer one hole more, which the highest hole, still whole, must take in
+    blocks = '{last_sacked};
+    want = '{last_lost, tail_lost[23], extra_middle, extra_lost, sacked[23], last_lost};
+    sack_frames(cum, blocks, accepted);
+    expect_resends("split pieces, one hole more", want, 5000);
+    note($sformatf("the highest hole, a split piece kept whole, extended and walked again: frames %s resent",
+                   ordinals(want)));
+    u_tcp.ack_dirty = 1;
+    u_tcp.ack_enable = 1;
+    drain("split pieces", 50000);
+  endtask
+
   // R3 scattered losses and S4 byte-range losses
   task automatic test_losses();
     int unsigned base;
@@ -1049,6 +1267,11 @@ module wels_rte_tb;
     drain("seven-beat resends", 200000);
     u_tcp.ready_percent = 100;
     note("every seven-beat resend carried its own sequence number");
+
+    u_tcp.deliver_delay = 24;
+    u_store.set_random(90, 8, 12, 5);
+    full_scoreboard();
+    full_scoreboard_splits();
   endtask
 
   // R4 and S3 recovery by the retransmission timeout

@@ -65,6 +65,7 @@ package wels_tb_pkg;
     bit [255:0] sack;
     bit rto;
     int tag;
+    int gap;
   } ack_desc_t;
 
   function automatic config_t config_defaults();
