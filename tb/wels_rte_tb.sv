@@ -1977,6 +1977,9 @@ module wels_rte_tb;
 
     // Expect the frame that holds the hole's first byte, and nothing else
     wait_first_ar(f.slot, 5000, what, ar);
+    if (ar - accepted > 15 + QUEUE_TO_READ)
+      bench_fail($sformatf("%s: first read of frame %0d came %0d cycles after the ACK, more than %0d with a group-start write in flight",
+                           what, h, ar - accepted, 15 + QUEUE_TO_READ));
     wait_frame_resent(f, 1, 20000, what);
     if (model.resends_total - resends_before != 1)
       bench_fail($sformatf("%s: %0d resends for the hole in frame %0d, expected only that frame",
@@ -2002,7 +2005,7 @@ module wels_rte_tb;
     while (!model.base_known)
       @(posedge core_clk);
 
-    for (int t = 0; t < 30; t++) begin
+    for (int t = 0; t < 60; t++) begin
       start = next_aligned(ordinal_after(0) + 3, 32);
       cut = start - 3;
       kept = 0;
