@@ -114,7 +114,7 @@ proc unhang_macro {inst buffers} {
 # Hang each macro's clock pin on the register tree
 # The pin branches off the tree where the leaf does that clocks the flops launching the macro's inputs,
 # or one level higher, through buffers of its own; of the ways below, the one whose arrival comes
-# nearest the leaf's is kept. On the leaf itself, the macro's 25 fF pin and the wire to it made that
+# nearest 10 ps before the leaf's is kept. On the leaf itself, the macro's 25 fF pin and the wire to it made that
 # leaf 30 ps late. Where no such leaf comes from the macro's own clock net without a gate between,
 # the leaf of the nearest register on that net is taken.
 set_propagated_clock [all_clocks]
@@ -186,7 +186,8 @@ foreach entry $macro_clocks {
     continue
   }
 
-  # Try each way and keep the nearest to the leaf's arrival
+  # Try each way and keep the nearest to 10 ps before the leaf's arrival
+  # The balancing below can delay an early macro, but not speed up a late one.
   set target ""
   foreach iterm [$best getITerms] {
     if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
@@ -210,7 +211,7 @@ foreach entry $macro_clocks {
     set buffers [hang_macro $inst [lindex $way 0] [lrange $way 1 end]]
     estimate_parasitics -placement
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    set gap [expr {abs($arrival - $target)}]
+    set gap [expr {abs($arrival - $target + 10.0)}]
     unhang_macro $inst $buffers
     if {$chosen eq "" || $gap < [lindex $chosen 0]} {
       set chosen [list $gap $way $arrival]
@@ -226,6 +227,201 @@ foreach entry $macro_clocks {
   lappend macro_pins [get_pins [[lindex $entry 0] getName]/clk]
 }
 
+# Balance the core clock into a band under the cap
+# The neighbours time flop to flop against a tree balanced to 380 ps at SS, and the builder's tree
+# comes about 90 ps earlier, so the tree is delayed from the root down. Each pass walks the tree and
+# puts chains of small SLVT buffers ahead of the highest buffer or gate whose whole subtree lies
+# below its floor, as far as the latest sink in that subtree allows under the ceiling. The port
+# registers get a higher floor than the rest, so that they sit near the neighbours' arrival. Times are
+# read at the slow corner without derates on wires estimated from placement, which come out about
+# 8 ps later than the routed ones on average; the ECO stage corrects the port registers on the routed
+# wires, and the ceiling leaves room for the rest.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set band_ceiling 372.0
+set band_floor 352.0
+set port_floor 368.0
+# A pad adds 15 to 19 ps, and up to 30 where a small one drives a large buffer or gate: ahead of those
+# the pad is an x4. The plan counts 16 ps a pad against the floor and 24 against the ceiling, and later
+# passes fill in what is left.
+set pad_step 16.0
+set pad_room 24.0
+set pad_cell BUFx2_ASAP7_75t_SL
+
+# Find the registers on paths from and to the neighbours' ports
+set port_registers [port_registers]
+puts "Port registers: [dict size $port_registers]"
+
+# Return the clock tree below a net: its buffers and gates, and its sinks
+proc tree_children {net} {
+  set drivers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      lappend drivers $inst
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $drivers $sinks]
+}
+
+# Return the output net of a tree buffer or gate
+proc tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Read each sink's arrival and floor, and sum them up each subtree
+# Every node is a buffer or gate, keyed by name, with {earliest margin, latest arrival, children}.
+proc measure_subtree {inst} {
+  global nodes port_registers band_floor port_floor band_ceiling pad_room low_sinks low_port_sinks
+  set children {}
+  set need -1e9
+  set latest -1e9
+  set net [tree_output $inst]
+  if {$net ne "NULL"} {
+    lassign [tree_children $net] drivers sinks
+    foreach sink $sinks {
+      set sink_inst [$sink getInst]
+      set name [$sink_inst getName]
+      set arrival [get_property [get_pins $name/[[$sink getMTerm] getName]] arrival_max_rise]
+      set port [dict exists $port_registers [string map {\\ ""} $name]]
+      set floor [expr {$port ? $port_floor : $band_floor}]
+      set need [expr {max($need, $floor - $arrival)}]
+      if {$port && $floor - $arrival > 6.0 && $band_ceiling - $arrival >= 18.0} {
+        dict lappend low_port_sinks [$net getName] $sink
+      } elseif {!$port && $floor - $arrival > 6.0 && $band_ceiling - $arrival >= 28.0} {
+        dict lappend low_sinks [$net getName] $sink
+      }
+      set latest [expr {max($latest, $arrival)}]
+    }
+    foreach driver $drivers {
+      lappend children [$driver getName]
+      lassign [measure_subtree $driver] child_need child_latest
+      set need [expr {max($need, $child_need)}]
+      set latest [expr {max($latest, $child_latest)}]
+    }
+  }
+  dict set nodes [$inst getName] [list $need $latest $children]
+  return [list $need $latest]
+}
+
+# Plan the delay ahead of each node, from the root down
+proc plan_pads {name above} {
+  global nodes pads band_ceiling pad_step pad_room
+  lassign [dict get $nodes $name] need latest children
+  set count [expr {int(min(ceil(($need - $above) / $pad_step), floor(($band_ceiling - $latest - $above) / $pad_room)))}]
+  if {$count > 0} {
+    dict set pads $name $count
+    set above [expr {$above + $count * $pad_room}]
+  }
+  foreach child $children {
+    plan_pads $child $above
+  }
+}
+
+# Put a chain of buffers ahead of a node's clock input
+proc pad_node {name count} {
+  global pad_cell
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set pin [expr {[string match ICG* $master] ? "CLK" : "A"}]
+  set cell [expr {[regexp {^(BUFx2_|BUFx4_)} $master] ? $pad_cell : "BUFx4_ASAP7_75t_SL"}]
+  lassign [$inst getLocation] x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  for {set i 0} {$i < $count} {incr i} {
+    set input [[$inst findITerm $pin] getNet]
+    insert_buffer -net [get_nets [$input getName]] -load_pins [get_pins $name/$pin] -buffer_cell $cell \
+      -location $location -buffer_name clk_pad -net_name clk_pad_net
+  }
+}
+
+# Put a buffer ahead of a group of up to four sinks on one net, amid them
+proc pad_sinks {net_name sinks} {
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+  insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_SL \
+    -location $location -buffer_name clk_pad -net_name clk_pad_net
+}
+
+# Delay whole subtrees first, then the sinks that are left below their floor
+set root_net [[$block findBTerm core_clk] getNet]
+set added 0
+set stage subtrees
+for {set pass 1} {$pass <= 16} {incr pass} {
+  estimate_parasitics -placement
+  set nodes {}
+  set pads {}
+  set low_sinks {}
+  set low_port_sinks {}
+  lassign [tree_children $root_net] roots root_sinks
+  foreach root $roots {
+    measure_subtree $root
+  }
+  set count 0
+  if {$stage eq "subtrees"} {
+    foreach root $roots {
+      plan_pads [$root getName] 0.0
+    }
+    dict for {name chain} $pads {
+      pad_node $name $chain
+      incr count $chain
+    }
+    puts "Balance pass $pass: [dict size $pads] subtrees delayed by $count buffers"
+    if {$count == 0} {
+      set stage sinks
+    }
+  }
+  if {$stage eq "sinks"} {
+    dict for {net_name sinks} $low_sinks {
+      for {set first 0} {$first < [llength $sinks]} {incr first 4} {
+        pad_sinks $net_name [lrange $sinks $first [expr {$first + 3}]]
+        incr count
+      }
+    }
+    dict for {net_name sinks} $low_port_sinks {
+      foreach sink $sinks {
+        pad_sinks $net_name [list $sink]
+        incr count
+      }
+    }
+    puts "Balance pass $pass: [dict size $low_sinks] nets of sinks and [dict size $low_port_sinks] of port registers delayed by $count buffers"
+    if {$count == 0} {
+      break
+    }
+  }
+  incr added $count
+  detailed_placement
+}
+puts "Added $added balancing buffers to the core clock"
+estimate_parasitics -placement
+report_insertion core_clk $macro_pins
+set port_arrivals {}
+foreach name [dict keys $port_registers] {
+  lappend port_arrivals [get_property [get_pins $name/CLK] arrival_max_rise]
+}
+puts [format "Port registers: arrival %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$port_arrivals] \
+  [tcl::mathfunc::max {*}$port_arrivals] [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]]
+
 # Source the constraints again for the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -237,53 +433,6 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
-
-# Bring the core clock's mean insertion into 350 to 370 ps
-# The neighbours time flop to flop against a tree balanced to that arrival. SLVT buffers go in at the
-# root below core_clk's pin, about 15 ps each, while the latest pin stays under its target, and then chain
-# buffers are turned to RVT or LVT, 5 to 12 ps slower each, until the mean reaches 357 ps. This comes
-# after the repair, which moves the tree a little, and shifts every register and macro alike. The
-# tree is read at the slow corner without derates, and the constraints are sourced again after it.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-estimate_parasitics -placement
-lassign [report_insertion core_clk $macro_pins] mean latest
-report_insertion reg_clk {}
-set root_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
-set root_location [list [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}] \
-  [expr {[$root_box yMin] / double($dbu) - 4.0}]]
-# The latest pin is held to 372 ps on estimated wires, because extraction of the routed tree adds
-# about 4 ps.
-set latest_target 372.0
-set step 15.0
-set delay_buffers {}
-while {$latest + $step <= $latest_target && $mean + $step <= 370.0 && [llength $delay_buffers] < 24} {
-  lappend delay_buffers [insert_buffer -net core_clk -buffer_cell BUFx2_ASAP7_75t_SL \
-    -location $root_location -buffer_name core_clk_delay -net_name core_clk_delay]
-  detailed_placement
-  estimate_parasitics -placement
-  set before $mean
-  lassign [report_insertion core_clk $macro_pins] mean latest
-  set step [expr {$mean - $before}]
-}
-foreach buffer $delay_buffers {
-  if {$mean >= 357.0} {
-    break
-  }
-  foreach master {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
-    replace_cell $buffer $master
-    detailed_placement
-    estimate_parasitics -placement
-    lassign [report_insertion core_clk $macro_pins] mean latest
-    if {$latest <= $latest_target} {
-      break
-    }
-  }
-}
-puts "Added [llength $delay_buffers] delay buffers at the core clock's root"
-if {$mean < 350.0 || $latest > 380.0} {
-  puts "Warning: core_clk insertion misses its targets, a mean of 350 to 370 ps and 380 ps at most"
-}
 
 # Source the constraints again
 read_sdc $::env(SDC_FILE)

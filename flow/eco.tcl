@@ -30,6 +30,43 @@ if {[info exists ::env(ECO_EDITS)]} {
   puts "Sourcing $::env(ECO_EDITS)"
   source $::env(ECO_EDITS)
 }
+
+# Delay the port registers that the routed wires show early
+# The tree was balanced on estimated wires, which put some leaves up to 16 ps later than routing
+# does, so a port register below its window gets a buffer of its own ahead of its clock pin. Such a
+# buffer adds 20 to 24 ps. The window and the mean are held a few ps inside the specification's,
+# because sign-off's extraction reads up to 2 ps earlier at a leaf. Times are read at the slow corner
+# without derates.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set port_low 354.0
+set port_mean 363.0
+set port_cap 377.0
+set pad_delay 24.0
+set arrivals {}
+foreach name [dict keys [port_registers]] {
+  lappend arrivals [list [get_property [get_pins $name/CLK] arrival_max_rise] $name]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set total [tcl::mathop::+ {*}[lsearch -all -inline -index 0 -subindices $arrivals *]]
+set padded 0
+
+# Take the earliest first, until every one is in the window and the mean is above its floor
+foreach entry $arrivals {
+  lassign $entry arrival name
+  set mean [expr {$total / [llength $arrivals]}]
+  if {($arrival >= $port_low && $mean >= $port_mean) || $arrival + $pad_delay > $port_cap} {
+    break
+  }
+  set pin [get_pins $name/CLK]
+  lassign [[$block findInst [string map {\\ ""} $name]] getLocation] x y
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_SL \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_pad -net_name clk_pad_net
+  set total [expr {$total + $pad_delay}]
+  incr padded
+}
+puts [format "ECO: %d port registers delayed, mean arrival about %.1f ps" $padded [expr {$total / [llength $arrivals]}]]
+read_sdc $::env(SDC_FILE)
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair the scan enable's tree on the routed wires
@@ -75,8 +112,9 @@ set_dont_touch [get_nets $held_nets]
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
 unset_dont_touch [get_nets $held_nets]
 read_sdc $::env(SDC_FILE)
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 8
 
 # Buffer every input port again where a repair left logic on its net
 # The timing repair at global route can move a gate onto a port's net, and the top expects a

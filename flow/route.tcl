@@ -23,7 +23,9 @@ if {$step eq "global"} {
   report_stage grt-before-repair
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 5
+  # Mend hold first, because a setup repair that leaves hold worse than it found it is taken back.
+  repair_timing -hold -hold_margin 10
+  repair_timing -setup -setup_margin 20
   repair_timing -hold -hold_margin 10
   detailed_placement
   global_route -end_incremental -guide_file $flow_dir/5_grt.guide

@@ -101,3 +101,26 @@ proc report_stage {stage} {
   puts [format "%s: %d instances, utilization %.1f%% (cells, taps and macros over the core)" \
     $stage [llength [$block getInsts]] [expr {100.0 * $area / $core_area}]]
 }
+
+# Return the registers on paths from and to the neighbours' ports
+# The neighbours time flop to flop against the top's clock arrival, so these registers are held to it.
+proc port_registers {} {
+  set registers {}
+  foreach port [get_ports {fc_* tcp_* fs_*}] {
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        dict set registers [get_full_name $cell] 1
+      }
+    }
+  }
+  return $registers
+}
