@@ -109,6 +109,24 @@ cells, taps and macros fill.
      - 68 edges at global route
      - 0
      - 69.0%
+   * - 11 tree delayed to the top's arrival, port registers padded in the ECO (trial e1)
+     - 7a24a56
+     - ECO on the routed design
+     - +9.6
+     - 0
+     - +10.7
+     - 73 edges at global route
+     - 0
+     - 69.8%
+   * - 12 lower ceiling, ECO to a mean (trial e2)
+     - 7a24a56
+     - ECO on the routed design
+     - +13.2
+     - 0
+     - +12.3
+     - 70 edges at global route
+     - 0
+     - 69.7%
 
 Records
 -------
@@ -120,3 +138,4 @@ Records
    03_timing_fixes
    04_grid_and_tree
    05_signoff_run3
+   06_clock_at_top_arrival
