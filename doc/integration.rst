@@ -1,106 +1,331 @@
 Wels-RTE integration notes
 ==========================
 
-This document tells you what the top level must provide to place, feed,
-clock and time Wels-RTE. The ports and registers are in the Wels-RTE
-interface document.
+Wels-RTE is the retransmit engine of one 100 GbE FCIP tunnel port, and the
+switch has four of them. Each is a flat hard block that faces the FC core on
+its west edge, the TCP engine on its east edge and the frame store
+interconnect on its south edge. The clocks, resets, register port and test
+ports enter from the north. The ports and registers are described in the
+Wels-RTE interface document, and the views that you place are described at
+the end of these notes.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 307.80 x 205.20 um (core 303.48 x 200.88 um).
-Pins are on M4 and M5, each interface on its own edge:
+The block is a rectangle of 307.80 x 205.20 um. Its core lies 2.16 um inside
+each edge (303.48 x 200.88 um). Each interface lies on the edge that faces its
+neighbour. The pins of the west and east edges are on M4, and those of the
+north and south edges on M5.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
+     - layer
+     - ports
    * - west
-     - ``fc_`` (FC core)
+     - M4
+     - ``fc_`` (163 pins)
    * - east
-     - ``tcp_`` (TCP engine)
+     - M4
+     - ``tcp_`` (464 pins), kept below the group-start table in the
+       north-east corner
    * - south
-     - ``fs_``, write channels in the west half, read channels in the east
-       half
+     - M5
+     - ``fs_`` (394 pins), the write channels (``aw``, ``w``, ``b``) in the
+       west half and the read channels (``ar``, ``r``) in the east half
    * - north
-     - ``cfg_``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,
-       ``core_rst_n``, ``reg_rst_n``, ``reg_clk``, and ``core_clk`` at the
-       centre
+     - M5
+     - ``core_clk`` at the centre (x = 153.90 um), ``cfg_`` (77 pins),
+       ``reg_clk`` and ``reg_rst_n`` in the west part above the register
+       block, ``core_rst_n``, ``test_mode``, ``scan_en``, and each
+       ``scan_in[k]`` beside its ``scan_out[k]``, chain 0 in the west
 
-Signals use M1 to M7. M8 and M9 are free for the top's power straps, which
-the block expects at a 50 um pitch for each rail.
-
-Power
------
-
-The block's grid runs M1 and M2 rails, M5 straps over the macros, M6 and M7
-straps, and M8 and M9 bundles of four 1.8 um straps every 50 um for each rail.
-The bundles are centred at x = 16.36 + 50k um (VSS) and 41.36 + 50k um (VDD)
-on M9, and at y = 14.0 + 50k um (VSS) and 39.0 + 50k um (VDD) on M8, in die
-coordinates. The block expects one 16 um pad a rail every 50 um on a staggered
-grid, each pad centred on the crossing of its own rail's bundles, so VSS pads
-at (16.36 + 50i, 14.0 + 50j) um and VDD pads at (41.36 + 50i, 39.0 + 50j) um.
-The sign-off configuration feeds each rail at three points along each of the
-four M9 straps under every pad. Static IR drop is held to 2% of the supply in
-the block. The top's own drop adds to it, so the chip's budget must leave the
-block that share. Each macro is taken at 2.5 mW.
+The exact pin shapes are those of the abstract.
 
 Clocks
 ------
 
-``core_clk`` (690 ps) and ``reg_clk`` (4 ns) are asynchronous. The core
-clock tree reaches every flop and macro clock pin at most 380 ps after the
-pin at the slow corner, with at most 60 ps of skew, and aims at a mean of 350
-to 370 ps. Both neighbors time flop to flop against a tree balanced to 380 ps,
-so the top should balance its own flops at the block's edge to that arrival.
-The port budgets of the block count from its mean clock arrival.
+``core_clk`` (690 ps, 1.45 GHz) and ``reg_clk`` (4 ns) are asynchronous in
+functional mode. The crossings between them assume that ``core_clk`` is more
+than three times as fast as ``reg_clk``.
 
-The tree does not reach that aim yet. In run 10 the port registers are
-clocked at 312.8 to 330.2 ps at SS (mean 321.5 ps) and at 191.2 to 210.0 ps at
-FF, so a neighbor that assumes 380 ps at SS loses up to 67 ps of hold margin
-on the block's outputs and gains as much setup on them. Time the top with the
-block's Liberty views, which carry the real arrivals, rather than with the
-380 ps assumption.
-
-In scan shift both clocks come from the tester at 5 ns, in phase.
-
-Timing budgets
---------------
+The core tree reaches every flop and macro clock pin at most 380 ps after the
+``core_clk`` pin at SS, with at most 60 ps of skew, which are the
+specification's limits. The neighbours on ``core_clk`` time flop to flop as
+if the block's registers were clocked at 380 ps at SS. The port registers, the
+1,141 registers on paths from and to the ``fc_`` (165), ``tcp_`` (546) and
+``fs_`` (430) ports, are therefore held to 350 to 380 ps at SS with a mean of
+at least 360 ps. The figures below are those of trial e2, from the flow's
+extraction of the routed layout in functional mode, without derates.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - input and output budget (func)
-   * - ``tcp_``
-     - 280 ps
+   * - corner
+     - clock pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - SS
+     - ``core_clk``, 1,141 port registers
+     - 353.0
+     - 362.2
+     - 374.6
+   * - SS
+     - ``core_clk``, every flop and macro (20,447), skew 41.5 ps
+     - 335.0
+     - 350.9
+     - 376.5
+   * - SS
+     - ``reg_clk``, every flop (712)
+     - 144.0
+     - 148.4
+     - 154.1
+   * - FF
+     - ``core_clk``, 1,141 port registers
+     - 222.4
+     - 230.3
+     - 238.1
+   * - FF
+     - ``core_clk``, every flop and macro (20,447)
+     - 207.1
+     - 222.4
+     - 245.0
+   * - FF
+     - ``reg_clk``, every flop (712)
+     - 90.2
+     - 96.3
+     - 101.7
+
+Balance the flops of your tree at the block's edge to 380 ps at SS. The
+block's port registers then clock 5.4 to 27.0 ps before yours, 17.8 ps on
+average. Data from the block leaves that much early, which adds to the setup
+margin of each path from a block output and takes up to 27.0 ps from its hold
+margin. Data into the block is captured that much early, which takes up to
+27.0 ps from the setup margin of each path into the block and adds to its
+hold margin.
+
+At FF the port registers clock at 222.4 to 238.1 ps. Your tree is faster at FF
+as well, though not in the same ratio, and the SS skew does not carry over.
+Check hold at FF with your arrival at the edge flops. Each picosecond by
+which one of your flops clocks after 222.4 ps is taken from the hold margin of
+the block's outputs into it, and each picosecond by which it clocks before
+238.1 ps is taken from the hold margin of its paths into the block. Time the
+top with the block's timing models, which carry the real arrivals at each
+corner, rather than with the 380 ps assumption.
+
+The register port has no arrival target. Its budget counts from the block's
+mean ``reg_clk`` arrival, as below.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that a path may spend outside the
+block. For an input it runs from your launching clock edge to the input of
+the cell that drives the pin, and for an output from the pin to your capturing
+flop, its setup included. Budgets count from the mean clock arrival at the
+block's registers on the port's clock, at each corner, and not from the clock
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget in func
+     - budget in shift
    * - ``fc_``
+     - ``core_clk``
      - 345 ps
+     - 2.0 ns
+   * - ``tcp_``
+     - ``core_clk``
+     - 280 ps
+     - 2.0 ns
    * - ``fs_``
+     - ``core_clk``
      - 310 ps
+     - 2.0 ns
    * - ``cfg_``
-     - 1.6 ns on ``reg_clk``
-   * - all ports in shift
+     - ``reg_clk``
+     - 1.6 ns
+     - 2.0 ns
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 276 ps
+     - 2.0 ns
+   * - ``core_rst_n``, ``reg_rst_n``
+     - their own
+     - none, asynchronous
      - 2.0 ns
 
-The block assumes a BUFx4 driver on each input and a 4 fF load on each
-output.
+In shift all ports have 2.0 ns of the tester's 5 ns period. The scan ports
+carry a functional budget only so that every port has one, since they are
+used in shift alone. The minimum delay is 0 ps at all ports in both modes.
+The block's hold timing lets an input change from the block's mean clock
+arrival on, and the block's outputs do not change before it.
+
+The block is timed with a BUFx4_ASAP7_75t_R driving each input and 4 fF of
+load on each output, and its side of an input path includes that buffer's
+delay into the pin. With a weaker driver or a larger load the block's side is
+slower than signed off. Time such a port with the block's timing models and
+your driver and load.
 
 Resets
 ------
 
-Each reset is active low and asserts asynchronously. ``reg_rst_n`` must be
-low when ``core_rst_n`` is released at power-up. The frame store's AXI
-ARESETn must be ``core_rst_n``, since the block expects no response to a
-transaction from before a core reset.
+Both resets are active low. Each asserts asynchronously and is released
+through a two-flop synchronizer in its own clock domain. While a reset is low,
+and until its synchronizer releases, every valid, ready and acknowledge output
+of its domain is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum low time
+     - first transfer after release
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 4 cycles (2.76 ns)
+     - ``fs_bready`` and ``fs_rready`` on the third rising edge,
+       ``fc_rx_ready`` and ``tcp_ack_ready`` once the core holds its
+       configuration copy, at most 12 ``reg_clk`` cycles plus 8 ``core_clk``
+       cycles later with the register block out of reset
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 cycles (16 ns)
+     - ``cfg_req`` answered from the third rising edge
+
+Each clock must run while its reset is held low for the minimum time. Drive
+each reset from a glitch-free source, because a shorter low pulse is outside
+the specification. The block bounds the path from each reset pin to one period
+of its clock. Because release passes the synchronizer, the reset needs no
+timing relation to its clock at the pin. The two resets can be
+asserted in any order and overlap in any way.
+
+At power-up, start both clocks and assert both resets. Release ``core_rst_n``
+while ``reg_rst_n`` is still low, so that the core's first configuration copy
+comes from registers that have been reset, and then release ``reg_rst_n``.
+
+A core reset alone empties the frame ring, the hole scoreboard, the resend
+queue and every pipeline. Frames in flight are lost, and no credit is returned
+for them. A register reset alone returns every register to its default while
+the core keeps running on its last configuration copy. Because every register
+write sends the whole configuration to the core, rewrite all configuration
+registers after such a reset.
+
+Frame store at a core reset
+---------------------------
+
+When ``core_rst_n`` falls, frame store transactions can be outstanding. The
+block drops them all. Write data owed after an accepted ``fs_aw`` transfer is
+not sent, and the block expects no ``fs_b`` or ``fs_r`` response for a
+transaction accepted before the reset. The frame store must be reset with the
+core, as AXI4 resets master and slave together. Its AXI ARESETn must be
+``core_rst_n``.
+
+A frame store port that is not reset would take the block's next write data
+for the burst it was still waiting for. A response from before the reset
+would be counted against the block's new transactions, because the block
+counts responses by burst and checks no ID. The bench resets its frame store
+model with ``core_rst_n``, with W beats owed and with R beats outstanding, and
+no other arrangement has been verified.
+
+AXI4 requires ARESETn to be released on a rising edge of the port's clock,
+here ``core_clk``. The block itself accepts an asynchronous release. Release
+``core_rst_n`` from a ``core_clk`` flop, or let the frame store port
+synchronize its copy of the reset.
 
 Test
 ----
 
-``test_mode`` takes each reset past its synchronizer. ``scan_en`` shifts 16
-chains from ``scan_in[k]`` to ``scan_out[k]``, inverting, because the scan
-flops have only an inverted output.
+In scan shift the tester drives ``core_clk`` and ``reg_clk`` at 5 ns
+(200 MHz), in phase at the block's pins, and holds ``scan_en`` and
+``test_mode`` high. In functional mode both must be held low, because the
+block's functional timing takes them as constant low. ``test_mode`` takes each
+reset straight from its pin past its synchronizer, which gives the tester
+direct control of both resets. Hold them still through shift.
+
+The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, with 21,126
+flops in all. Every scan flop is an SDFH cell, whose only output is QN, so
+each flop inverts the bit that it passes on. A chain with an odd number of
+flops therefore returns the complement of the bits shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - clock, in shift order
+     - ``scan_out`` gives
+   * - 0
+     - 1,321
+     - 703 ``reg_clk`` flops, the lockup latch, 618 ``core_clk`` flops
+     - the complement
+   * - 1 to 5
+     - 1,321
+     - ``core_clk``
+     - the complement
+   * - 6 to 15
+     - 1,320
+     - ``core_clk``
+     - the bits shifted in
+
+Chain 0 is the only chain that changes clock. A lockup latch
+(DLLx1_ASAP7_75t_R, instance ``scan_lockup_0``) sits between its last
+``reg_clk`` flop and its first ``core_clk`` flop. It is clocked by
+``reg_clk``, is open while ``reg_clk`` is low and does not invert. It holds
+the last register-clock bit over the next rising ``core_clk`` edge, so its
+hold margin is half the shift period less the skew between the two clock
+trees. Inside the block the ``reg_clk`` tree is about 200 ps earlier than the
+``core_clk`` tree at SS. Skew that your test clock paths add between the two
+pins changes this margin. Keep the clocks in phase at the pins, as the shift
+timing assumes.
+
+Power
+-----
+
+The block takes its supply from your bumps on M9, one 16 um pad for each rail
+every 50 um. The pads form a staggered grid, with the VDD pads 25 um from the
+VSS pads in both directions, and each pad is centred on the crossing of its
+own rail's M8 and M9 bundles. In die coordinates of the unrotated block the
+VSS pads are at (16.36 + 50i, 14.0 + 50j) um and the VDD pads at
+(41.36 + 50i, 39.0 + 50j) um, for i from 0 to 5 and j from 0 to 3, which
+makes 24 pads a rail. Place the block so that your bump grid lands on these
+points.
+
+Below the pads the grid runs M1 and M2 rails, M5 straps over the macros, and
+M6 and M7 straps. On M8 and M9 each rail has a bundle of four 1.8 um straps at
+a 4 um pitch every 50 um. The bundles are centred at x = 16.36 + 50k um (VSS)
+and 41.36 + 50k um (VDD) on M9, and at y = 14.0 + 50k um (VSS) and
+39.0 + 50k um (VDD) on M8.
+
+The block draws about 150 mW. Its static IR drop from the pads to the cells is
+held to 2% of each rail (14 mV), with each of the 18 macros taken at 2.5 mW.
+The sign-off configuration feeds each rail at three points along each of the
+four M9 straps under every pad. The last measurement, in sign-off run 5, gave
+0.91% on VDD and 0.98% on VSS, and it will be repeated on the final layout.
+Your drop up to the pads adds to the block's. Plan against the 2% limit
+rather than the measured figure, so that your grid, bumps and package take at
+most the chip's static budget less 2% of each rail.
+
+Routing over the block
+----------------------
+
+Inside the block, signals use M2 to M7 and the supply uses M1 to M9. The
+abstract obstructs M1 to M7 over the whole die, and nothing of yours can
+cross the block on those layers. On M8 and M9 the block holds only its supply
+bundles, which the abstract gives as the ``VDD`` and ``VSS`` pins (16 straps a
+rail on M8 and 24 on M9). Connect your grid to them there.
+
+Each bundle is 13.8 um wide, which leaves 11.2 um of each layer free in two
+gaps every 50 um. The block's timing was closed with nothing above M7 but its
+supply straps. A signal of yours in those gaps adds coupling onto the block's
+M7 wires that its sign-off did not see. Keep your signals off the
+block, or time the block again with them in place.
 
 Hand-off views
 --------------
