@@ -429,7 +429,7 @@ supply pins must cover all M8 and M9 metal of the GDS and reach no further, and
 the obstructions must cover all M1 to M7 metal.
 
 The figures below are from the layout of the current flow whose ECO step
-reported -1.7 ps of setup slack at SS and +10.7 ps of hold slack at FF.
+reported +9.6 ps of setup slack at SS and +10.7 ps of hold slack at FF.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +442,7 @@ reported -1.7 ps of setup slack at SS and +10.7 ps of hold slack at FF.
    * - func
      - SS
      - 2,144
-     - 0.94
+     - 0.95
      - 0
    * - func
      - TT
@@ -452,28 +452,28 @@ reported -1.7 ps of setup slack at SS and +10.7 ps of hold slack at FF.
    * - func
      - FF
      - 2,144
-     - 0.42
+     - 0.43
      - 0
    * - shift
      - SS
      - 2,176
-     - 0.94
+     - 0.95
      - 0
    * - shift
      - TT
      - 2,176
-     - 0.73
+     - 0.75
      - 0
    * - shift
      - FF
      - 2,176
-     - 0.42
+     - 0.43
      - 0
 
 The abstract check passed on all 1,136 signal pins and both supply pins.
-``make views-check-bad`` shows that both checks fail on bad inputs. The SS
-functional model, checked as the FF one as a model written with both corners
-loaded would be, missed on 2,047 port slacks by up to 441 ps. The abstract in
+``make views-check-bad`` shows that both checks fail on bad inputs. Checked at
+FF, the SS functional model (which stands for a fast model written with both
+corners loaded) missed on 2,057 port slacks by up to 441 ps. The abstract in
 ``tests/cases/views_bad.lef`` fails on its size, a moved and a renamed pin, a
 pin on the wrong edge, missing M8 supply pins and an M8 obstruction.
 
