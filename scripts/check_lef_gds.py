@@ -18,7 +18,7 @@ supply_layers = ["M8", "M9"]
 die_layer = (235, 0)
 tolerance = 0.001
 
-# Edge of each interface, by name prefix; the rest are on the north edge
+# Edge of each interface by name prefix, with the rest on the north edge
 pin_edges = {"fc_": "west", "tcp_": "east", "fs_": "south"}
 
 misses = []
