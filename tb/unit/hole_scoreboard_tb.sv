@@ -329,6 +329,9 @@ module hole_scoreboard_tb;
 
     // Monitor every edge: lookup requests first, then descriptors
     longint accepted_at = -1;
+    logic [31:0] una_history[4];
+    int     history_cycles = 0;
+    int     stale_requests = 0;
     longint open_at = -1;
     longint fast_at = -1;
     longint fast_start_expected;
@@ -350,6 +353,22 @@ module hole_scoreboard_tb;
         longint s;
         longint e;
         cycle <= cycle + 1;
+
+        // Check that a new request starts no lower than snd_una four cycles before
+        // The ack trims the holes four cycles after it moves snd_una, so a walk may trail it that long.
+        if (lk_valid && !held_valid && !rst && history_cycles >= 4) begin
+            logic [31:0] behind;
+            behind = lk_start - una_history[3];
+            if (behind[31]) begin
+                stale_requests++;
+                fail($sformatf("request %h..%h starts below snd_una %h of four cycles before", lk_start, lk_end, una_history[3]));
+            end
+        end
+        una_history[3] = una_history[2];
+        una_history[2] = una_history[1];
+        una_history[1] = una_history[0];
+        una_history[0] = snd_una;
+        history_cycles = (rst || !dut.running) ? 0 : history_cycles + 1;
 
         // Keep a waiting request unchanged
         if (rst)
@@ -897,6 +916,50 @@ module hole_scoreboard_tb;
         quiet_ack(model_nxt, 0, 0, 0, "ack to snd_nxt");
     endtask
 
+    // Walk of an unwalked hole that the ack trims, with the lookup freed around the trim
+    task automatic test_trim_walk();
+        longint u;
+        longint l[4];
+        longint r[4];
+        int made;
+        $display("walk of a trimmed hole: lookup freed 2 to 10 cycles after the ack");
+        for (int delay = 2; delay <= 10; delay++) begin
+            start_up(32'h0F00_0000 + delay * 32'h0010_0000, 400000);
+            u = model_una;
+
+            // Fill entries 0 to 22, each hole walked
+            made = 0;
+            while (made < 23) begin
+                for (int k = 0; k < 4; k++) begin
+                    l[k] = (made < 23) ? u + 1000 * made + 500 : 0;
+                    r[k] = (made < 23) ? u + 1000 * made + 1000 : 0;
+                    if (made < 23)
+                        made++;
+                end
+                quiet_ack(u, (made % 4 == 0) ? 4 : made % 4, blocks4(l[0], r[0], l[1], r[1], l[2], r[2], l[3], r[3]), 0, "fill 23 entries");
+            end
+
+            // Hold the lookup on the fast hole in entry 23, so the hole in entry 24 stays unwalked
+            ready_mode = 2;
+            repeat (2) @(posedge clk);
+            drive_ack(u[31:0], 2, blocks4(u + 23500, u + 24000, u + 30000, u + 31000, 0, 0, 0, 0), 0);
+            release_ack();
+            wait_idle();
+            if (!lk_valid || dut.hole_walked[24] || !dut.hole_valid[24])
+                fail($sformatf("delay %0d: entry 24 is not an unwalked hole behind a held request", delay));
+
+            // Trim it by the ack and free the lookup delay cycles after the accept
+            drive_ack(u[31:0] + 32'd26000, 0, 0, 0);
+            release_ack();
+            repeat (delay - 1) @(posedge clk);
+            ready_mode = 0;
+            wait_quiet();
+            check_table($sformatf("trimmed walk, delay %0d", delay));
+            if (pending_s.size() != 0)
+                fail($sformatf("delay %0d: the trimmed hole was never requested", delay));
+        end
+    endtask
+
     // Back-to-back descriptors: occupancy and block rate
     task automatic test_rate();
         longint u;
@@ -1009,6 +1072,7 @@ module hole_scoreboard_tb;
         test_timeout();
         test_stalls();
         test_full_table();
+        test_trim_walk();
         test_losses(13);
         test_losses(60);
         test_rate();
