@@ -112,15 +112,27 @@ cycle of that copy's window.
 
 Scoreboard and resends. The model applies each accepted descriptor exactly as
 the specification orders it (cumulative ack, RTO, then the blocks) and keeps
-``snd_una``, ``snd_nxt``, the highest SACKed byte and the holes. Each hole
-that is created, and the one hole an RTO creates, grants one resend to every
-frame that holds a byte of it. A split that cuts through a frame grants that
-frame once more, because each piece may walk it. A resend without a grant
-fails. The hole table is exact while no more than 12 holes are open, the
-smallest scoreboard the design accepts. Beyond that the design may keep whole
-holes and walk an extended hole again, so the model then allows a resend of
-any frame below the highest SACKed byte reached, until the cumulative ack
-reaches that byte or an RTO replaces the holes.
+``snd_una``, ``snd_nxt``, the highest SACKed byte and a table of up to
+``SB_ENTRIES`` holes. Each hole that is created, and the one hole an RTO
+creates, grants one resend to every frame that holds a byte of it. A split
+that cuts through a frame grants that frame once more, because each piece may
+walk it. A resend without a grant fails.
+
+The table stays exact when every entry is in use. A split that finds no free
+entry keeps the whole hole and grants nothing. An append that finds no free
+entry extends the highest hole to the block's left edge and grants every
+frame of the extended hole again, because that hole is walked again. The
+lowest new hole of the descriptor is granted as well, because the lookup
+takes it before the scoreboard finds that no entry is free. An entry that the
+cumulative ack empties counts as free. The bench takes ``SB_ENTRIES`` as 40,
+the design's default, which it cannot read from the ports. The full-scoreboard
+phases (below) fail on any other depth.
+
+Resend order. A walk resends the frames of one hole in ascending order. A
+resend of a frame at or below the frame resent just before it must therefore
+start a walk, so the model fails it unless some hole, split piece, trimmed
+hole or RTO window has started in that frame. The phases that send their own
+descriptors also compare the whole list of resends with the one they expect.
 
 Credits. Credits must come in arrival order, to each frame's source port, and
 only after all three of these: an accepted cumulative ack has passed the
@@ -244,13 +256,14 @@ to R12 and the cases S1 to S4 are those of *Wels-RTE design review*.
        a loss that must be resent from SACK alone.
      - R2
    * - ``+test=losses +seed=5``
-     - 13 and then 60 scattered losses with a 4,000-cycle round trip, so
-       that all holes are open at once (the run fails if they are not), then
-       byte-range losses across frame boundaries, one starting at byte 10 of
-       an FCIP header. Then runs of three lost seven-beat frames (72 to 84
-       bytes) are resent with ``tcp_tx_ready`` high half the time and gaps
-       between R beats, and every resend must carry its own frame's
-       ``tcp_tx_seq`` and bytes.
+     - 13 and then 60 scattered losses with a 4,000-cycle round trip. The
+       13 holes must all be open at once, and the 60 must fill every entry
+       and extend the highest hole. Then byte-range losses across frame
+       boundaries, one starting at byte 10 of an FCIP header. Then runs of
+       three lost seven-beat frames (72 to 84 bytes) are resent with
+       ``tcp_tx_ready`` high half the time and gaps between R beats, and
+       every resend must carry its own frame's ``tcp_tx_seq`` and bytes.
+       Last, the two full-scoreboard phases (below).
      - R3, S4
    * - ``+test=timeout +seed=6``
      - A frame and its first resend lost, then the last frame before an idle
@@ -308,13 +321,14 @@ other three were already run exactly as stated by the ``window`` and
      - stimulus and checks
    * - Stale group-start entry, first lap
      - ``models``, first lap
-     - From reset, for 30 groups in turn, the frames before a group's first
+     - From reset, for 60 groups in turn, the frames before a group's first
        frame are sent, one of them three frames before the group with its
        tail lost from a random byte. A descriptor that reveals the hole from
        that byte is accepted from 6 cycles after to 8 cycles before the SOF
        of the group's first frame, a different lead each time and each lead
-       twice. The only resend must be the frame that holds the hole's first
-       byte.
+       four times, once at each group of a group-start word. The only resend
+       must be the frame that holds the hole's first byte, and its first
+       ``fs_arvalid`` must come within 21 cycles of the descriptor.
    * - Walk skips an extended hole
      - ``models``, extended hole
      - 52 single lost frames, more than the largest scoreboard accepted (48
@@ -375,17 +389,52 @@ in frame ``k + 4`` (bit 4 of ``C`` clear) and SACKs from ``C + 16`` to the end
 of frame ``k + 12``. The hole must keep the 16 bytes from ``C``, so frame
 ``k + 4`` must be resent once ``fs_arready`` is released.
 
+Group-start timing
+------------------
+
 The group-start phases cannot see the lookup's pipeline, so they sweep the
 lead of the descriptor over the SOF of a group's first frame instead. In the
 first lap the first read of the frame comes 21 cycles after the descriptor
-when the descriptor is accepted from 3 cycles after to 1 cycle before the SOF,
-and 18 cycles otherwise. Those leads meet the group-start write in flight, for
-which *Wels-RTE interface*, section "First resend latency", allows 15 cycles
-to the queue and 21 to the first read, so the phase agrees with it. The
-interface document counts that write as contention, so these cases do not
-enter ``first_resend_cycles``. At a lap change the first read comes after 18
-cycles at every lead of the sweep, because with the ring full the hole lies
-in the oldest frames, far from the group being written.
+when the descriptor is accepted from 2 cycles after to 1 cycle before the
+SOF, or up to 5 cycles after at the first group of a group-start word (ring
+position a multiple of 128), and 18 cycles otherwise. This is the window in
+which *Wels-RTE interface*, section "First resend latency", places the
+group-start write in flight, and it allows 15 cycles to the queue and 21 to
+the first read in that case. Every trial fails on a first read later than 21
+cycles. The interface document counts that write as contention, so these
+cases do not enter ``first_resend_cycles``. At a lap change the first read
+comes after 18 cycles at every lead of the sweep, because with the ring full
+the hole lies in the oldest frames, far from the group being written.
+
+Full scoreboard
+---------------
+
+Two phases at the end of the ``losses`` run fill all 40 entries (finding R3).
+The engine's own ACKs are off, and each descriptor keeps the cumulative ack
+at the start of the first hole and SACKs whole received frames, so the bench
+knows every hole. Each step waits for the resends it expects, in order, and 300
+cycles more, and fails on any other list.
+
+In the first phase 41 of 86 short frames are lost, every other one. Ten
+descriptors of four blocks open one hole for each loss, and each must resend
+its four frames in order. The eleventh descriptor SACKs the frame after the
+41st loss. The lookup takes that hole at once as the lowest new hole, and the
+highest hole is then extended over the SACKed frame between and walked
+again, so the resends must be the 41st loss, the 40th loss, the SACKed frame
+and the 41st loss again.
+
+The second phase builds the table from split pieces. It opens 24 holes of a
+lost, a received and a lost frame, the last of them with one more received
+and lost pair, and then splits the last hole and holes 1 to 14 at their
+received frame. Entries are taken lowest first and counted from 0, so the
+piece above the split of the last hole goes to entry 24, above the hole in
+entry 5. None of these splits may resend a frame. A
+descriptor without blocks is followed after exactly 3 cycles by one with two
+splits. The first split takes the last free entry, and the second, inside the
+highest hole, finds none and must keep that hole whole. A last descriptor
+then appends one more hole, and the resends must be its lost frame and then
+the whole highest hole, from its first lost frame to the new one, including
+the received frame that the kept split did not remove.
 
 Figures
 -------
@@ -454,12 +503,14 @@ bench prints ``first_resend_cycles`` as ``first_read_cycles`` less 6. No
 other cycle is left out or corrected. The 6 cycles rest on the stated
 latency, which the bench cannot see, so a design whose queue and builder were
 faster than stated would make the figure optimistic. The figures above are
-from the sign-off bench run at commit 265dd70.
+from the sign-off bench run at commit 265dd70, and the run on commit dc198dd
+gave the same values.
 
 Results
 -------
 
-All runs but ``models`` pass on the RTL at full size. Cycles are
+All twelve runs pass on the RTL at full size, in Verilator and in the team's
+simulator. The table is from the sign-off run on commit dc198dd. Cycles are
 ``core_clk`` cycles.
 
 .. list-table::
@@ -477,7 +528,7 @@ All runs but ``models`` pass on the RTL at full size. Cycles are
      - 290
      - 2,087
    * - ``frames``
-     - 12,869
+     - 12,829
      - 293
      - 5
      - 293
@@ -487,22 +538,22 @@ All runs but ``models`` pass on the RTL at full size. Cycles are
      - 32
      - 25,701
    * - ``far_ack``
-     - 2,545,319
+     - 2,545,367
      - 18,704
      - 2
      - 18,704
    * - ``losses``
-     - 30,665
-     - 830
-     - 631
-     - 830
+     - 40,424
+     - 1,019
+     - 755
+     - 1,019
    * - ``timeout``
      - 13,229
      - 856
      - 43
      - 856
    * - ``window``
-     - 42,742
+     - 42,661
      - 576
      - 62
      - 576
@@ -512,37 +563,164 @@ All runs but ``models`` pass on the RTL at full size. Cycles are
      - 18
      - 2,245
    * - ``stress`` (seed 9)
-     - 88,552
+     - 88,094
      - 899
-     - 34
+     - 49
+     - 898
+   * - ``stress`` (seed 10)
+     - 86,989
      - 899
+     - 37
+     - 899
+   * - ``stress`` (seed 11)
+     - 93,243
+     - 899
+     - 49
+     - 897
+   * - ``models``
+     - 111,496
+     - 12,104
+     - 341
+     - 12,104
 
-Frames lost in a core reset get no credit, which is why ``resets`` returns
-fewer credits than frames.
+Frames lost in a core reset get no credit, which is why ``resets`` and
+``stress`` return fewer credits than frames.
 
-The ``models`` run first failed in its reused-slot phase. The descriptor with
-the cumulative ack at ``snd_nxt`` was accepted at cycle 65,775, and frame
-2,848, the held one, was read at cycle 66,079 and resent at cycle 66,096,
-after ``fs_arready`` was released. The six frames after it were read and
-resent as well. No credit was returned while ``fs_arready`` was held low, so
-no slot was reused and every resend carried its own frame's data, but the
-builder issued the read of a descriptor that the ack had passed while it
-waited, where *Wels-RTE protocol models* requires the ack to be compared again
-before the AR and the descriptor to be dropped. The resend builder now
-compares the ack again before a frame's first burst and skips a passed frame
-without a read. With that change all four phases pass, and the run ends after
-99,006 cycles with 11,080 frames, 311 resends and 11,080 credits.
+The ``models`` run found that the resend builder issued the read of a
+descriptor that the cumulative ack had passed while it waited, where
+*Wels-RTE protocol models* requires the ack to be compared again before the
+AR. The builder now compares the ack again before a frame's first burst and
+skips a passed frame without a read, and the reused-slot phase passes.
 
-Before the builder change the twelve runs took 25.7 s together in Verilator
-on a shared build machine: 24 s of CPU for the eleven others, 19 s of it in
-``far_ack``, whose 40 MB take 2.5 million cycles, and 1 s for ``models`` up to
-its failure. The whole ``models`` run takes about 1 s more.
+The sign-off command reports that the twelve runs took 57 s together in
+Verilator, 39 s of it in ``far_ack``, whose 40 MB take 2.5 million cycles.
+That is over the 40 s that the sign-off command asks for, which makes its
+gate-level and mutation checks slow. ``far_ack`` took about as long before
+the full-scoreboard phases were added, and the ``losses`` run grew from
+30,665 to 40,424 cycles with them.
 
-With the added phases in ``workload``, ``ring``, ``losses``, ``timeout`` and
-``resets`` the twelve runs took 31.6 s together in Verilator, three at a time
-on the same machine, 22 s of it in ``far_ack``. The ``ring`` run grew most,
-from 58,338 to 152,011 cycles, because it now fills the ring a second time
-and runs past the position wrap.
+Mutation check
+--------------
+
+The sign-off command's mutation check draws 30 mutants over all modules and
+20 more in control logic, and requires 26 and 14 of them to be caught. The
+run ``signoff run signoff/wels_rte.toml --only bench,coverage,mutants`` on
+commit dc198dd gave these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - check
+     - result
+     - limit
+   * - mutants over all modules
+     - 29 of 30 caught
+     - 26
+   * - mutants in control logic
+     - 16 of 20 caught
+     - 14
+   * - line coverage
+     - 99.4% (1,863 of 1,874)
+     - 90%
+   * - branch coverage
+     - 98.7% (996 of 1,009)
+     - 90%
+
+One more mutant in control logic was proved equivalent and replaced. The run
+took 14 minutes on four threads: 157 s for the bench, 182 s for coverage and
+844 s for the mutants.
+
+The full-scoreboard phases of the ``losses`` run catch the three mutants in
+the scoreboard that had survived the earlier bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - caught by
+   * - 12
+     - ``below_right`` of entry 5 inverted where the order of entries 5 and
+       24 is written
+     - the split-piece phase, whose highest piece lands in entry 24 above
+       entry 5, so that the wrong hole is extended
+   * - 26
+     - a descriptor without blocks planned as four slots
+     - the split-piece phase, whose splits follow such a descriptor by 3
+       cycles
+   * - 27
+     - the block flag of the edge copy for entries 20 to 29 stuck at 0
+     - the split-piece phase, whose split of the highest hole in entry 23
+       then never takes place
+
+These mutants survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - mutant
+     - draw
+     - change
+     - reason
+   * - 4
+     - all
+     - entry 24 ignores that the update before trimmed its start to
+       ``snd_una``
+     - Shows at no port (below).
+   * - 94
+     - control
+     - the resend queue's count resets to 128
+     - The count drives only the queue's ready, so the queue refuses
+       descriptors at 128 instead of 256. That only stops the lookup sooner
+       while reads are held, and no port rule bounds that delay.
+   * - 99
+     - control
+     - the status snapshot handshake ends as soon as it starts
+     - Not analysed.
+   * - 100
+     - control
+     - every lookup request claims all 16 index banks
+     - Not analysed.
+   * - 104
+     - control
+     - the resend queue takes a descriptor at 255 entries while another is
+       in its input register
+     - Shows only when the lookup writes the queue in two consecutive
+       cycles with 255 entries queued. Not analysed further.
+
+With mutant 4, entry 24 loses the bypass from the trim by the cumulative
+ack. Its next classify then uses compares of the start from before the trim,
+and in the cycle after the trim the entry does not count as just updated, so
+the walk may request the hole with its old start. The difference in the
+classify changes nothing. The two starts compare differently only with an
+edge equal to the new ``snd_una``, a block that starts there keeps no left
+piece anyway, and a second trim writes the same start. The early request
+only adds frames that the ack has passed, and the resend builder skips those
+without a read. The ports therefore show the same resends, only at other
+times, in a case with contention, for which no latency bound applies.
+
+The bench of the block may not reach inside ``dut``, because the sign-off
+command forbids it and runs the same bench on netlists. The check that
+catches mutant 4 is therefore in the scoreboard's unit bench
+(``tb/unit/hole_scoreboard_tb.sv``), where the lookup request and
+``snd_una`` are ports. Every new lookup request must start at or above the
+``snd_una`` of four cycles before, since the ack trims the holes four cycles
+after it moves ``snd_una``. A directed test trims an unwalked hole in entry
+24 while the lookup is held and frees the lookup 2 to 10 cycles after the
+ack. The unit bench passes on the RTL with seeds 1 to 8. On a copy of the
+RTL with the change of mutant 4 made by hand, it fails twice, which the unit
+bench from before this check does not. The unit bench is run by hand and is
+not part of the sign-off command's bench:
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module hole_scoreboard_tb -Wno-fatal \
+       rtl/hole_scoreboard.v rtl/hole_entry.v rtl/hole_order.v \
+       tb/unit/hole_scoreboard_tb.sv
+   obj_dir/Vhole_scoreboard_tb +seed=1
 
 Checks on the netlist and the layout
 ------------------------------------
@@ -599,25 +777,27 @@ Known limits
 These rules are checked loosely or not at all.
 
 - ``first_resend_cycles`` is bounded from ``fs_ar`` through a latency that the bench cannot see (above).
-- The first-lap group-start phase checks which frame is resent but not the
-  21-cycle bound of a descriptor that meets a group-start write. Its leads of
-  4 and 5 cycles after the SOF fall on groups 1 to 3 of a word only, where
-  the write is no longer in flight, so the end of the window for group 0
-  (5 cycles after the SOF) is not exercised.
+- The 21-cycle bound with a group-start write in flight is checked only in
+  the group-start phases of the ``models`` run, with the resend queue, the
+  builder and the lookup otherwise idle.
 - The bench cannot see whether a descriptor waits in the resend queue or in
   the builder. The reused-slot phase keeps one waiting as long as it can,
   behind a read held at the port, and judges only what leaves the ports.
-- Beyond 12 open holes the resend check is loose (above), and
-  ``SB_ENTRIES`` itself is not visible to the bench. Only the design's
-  default is simulated.
+- ``SB_ENTRIES`` is not visible at the ports, so the bench takes the
+  design's default of 40, and only that depth is simulated.
 - The bench checks that every lost byte is resent, but not how soon. A hole
   that the block never walks shows as a stall that the watchdog or the run's
   own wait reports. Runs that must recover from SACK alone keep the RTO
   timer off, so it cannot hide such a stall.
-- The order of resends among themselves is not checked, since it follows
-  the descriptors, which the bench cannot see. Nor is the rule that a
-  waiting resend goes first at a frame boundary, since a waiting resend is
-  not visible at the ports.
+- Where the engine model sends its own ACKs, the order of resends is
+  checked only as far as a resend that goes back must be of a frame in which
+  a hole started, because the order follows the walks, which the bench
+  cannot see. The exact order is checked only in the phases that send their
+  own descriptors. Nor is the rule that a waiting resend goes first at a
+  frame boundary checked, since a waiting resend is not visible at the
+  ports.
+- Mutant 4 of the mutation check survives the block's bench, and only the
+  scoreboard's unit bench, which is run by hand, catches it (above).
 - The ``MERGE_LIMIT`` check only counts resends while a new frame's EOF has
   been accepted 48 cycles earlier and ``tcp_tx_new_ok`` has been high for 48
   cycles, to allow for the block's pipeline.
