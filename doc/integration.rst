@@ -327,16 +327,6 @@ supply straps. A signal of yours in those gaps adds coupling onto the block's
 M7 wires that its sign-off did not see. Keep your signals off the
 block, or time the block again with them in place.
 
-Hand-off views
---------------
-
-``make views`` writes the GDS, the LEF abstract, a Liberty timing view and a
-SPEF for each corner (slow, typical, fast), the netlist and both SDC files
-into ``build/views``. Each corner's timing view is written in a session of
-its own and from constraints without the driving cell, so that the port's
-driver is not counted into the block's arcs. The fakerams ship no GDS, so the
-merged GDS holds their abstracts only.
-
 Views
 -----
 
