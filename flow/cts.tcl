@@ -238,7 +238,7 @@ foreach entry $macro_clocks {
 # wires, and the ceiling leaves room for the rest.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-set band_ceiling 372.0
+set band_ceiling 370.0
 set band_floor 352.0
 set port_floor 368.0
 # A pad adds 15 to 19 ps, and up to 30 where a small one drives a large buffer or gate: ahead of those
@@ -424,7 +424,7 @@ puts [format "Port registers: arrival %.1f to %.1f ps, mean %.1f ps" [tcl::mathf
 
 # Source the constraints again for the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_propagated_clock [all_clocks]
 
 # Repair setup and hold
@@ -435,7 +435,7 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 
 # Source the constraints again
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_propagated_clock [all_clocks]
 check_placement
 

@@ -8,9 +8,10 @@ FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+FLOW_NEIGHBOUR_SDC ?= constraints/neighbour_arrival.sdc
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) NEIGHBOUR_SDC=$(FLOW_NEIGHBOUR_SDC) \
   DONT_USE_FILE=$(FLOW_DONT_USE) NUM_CORES=$(FLOW_THREADS)
-FLOW_SETUP = flow/setup.tcl $(FLOW_SDC) $(FLOW_DONT_USE)
+FLOW_SETUP = flow/setup.tcl $(FLOW_SDC) $(FLOW_NEIGHBOUR_SDC) $(FLOW_DONT_USE)
 
 .PHONY: floorplan pdn place cts grt route finish eco check-floorplan check-floorplan-bad
 

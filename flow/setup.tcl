@@ -49,8 +49,15 @@ if {[info exists input_db]} {
 }
 
 # Read the constraints
+# Once the tree is built, the repair also times the inputs from the neighbours' own clock arrival.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built && [info exists ::env(NEIGHBOUR_SDC)]} {
+    read_sdc $::env(NEIGHBOUR_SDC)
+  }
+}
 puts "Reading $::env(SDC_FILE)"
-read_sdc $::env(SDC_FILE)
+read_constraints
 
 # Set layer and wire parasitics
 # M8 and M9 get the extraction rules' resistance, which the platform leaves out, and M7's capacitance.
