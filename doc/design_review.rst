@@ -3,7 +3,9 @@ Wels-RTE design review
 
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. A second reading of the plan
-added cases S1 to S5. Each row gives the failing case, its severity, the fix
+added cases S1 to S5. The clock plan that brings the tree to the top's
+arrival (the specification, section Clock tree) was reviewed the same way
+before it was adopted, and added cases C1 to C5. Each row gives the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Bench runs are
 named as in the verification document.
 
@@ -166,8 +168,54 @@ named as in the verification document.
      - A tree aimed well below 380 ps leaves the neighbors, which time against
        380 ps, short of hold margin that the block's own timing hides.
      - medium
-     - The tree aims at a mean of 350 to 370 ps with the port registers
-       near the mean; the clock script reports their arrival. Not yet met:
-       in run 10 the port registers arrive at 321.5 ps on average at SS,
-       58.5 ps before 380 ps, so this stays open.
-     - ``make clock-check`` on the routed layout (run 10).
+     - The tree is delayed into a band under the cap: the port registers at
+       350 to 380 ps with a mean of at least 360 ps, every sink at most
+       380 ps (the specification, section Clock tree).
+     - ``make clock-check`` on the routed layout, at SS and FF in both
+       modes; it fails on a bad case with early port registers.
+   * - C1
+     - The port budgets count from the mean clock arrival (about 354 ps),
+       while the neighbors launch at 380 ps. Timed from a launch at 380 ps
+       with the late derate, ``fs_awready`` to
+       ``u_ingest.u_fs_writer.bursts_issued[6]`` missed by 16.1 ps,
+       ``tcp_tx_new_ok`` to ``u_tx_merge.tcp_tx_data[11]`` by 12.9 ps.
+     - high
+     - After the tree, the flow's repair also times every ``fc_``,
+       ``tcp_`` and ``fs_`` input from a 380 ps launch, and the ECO stage
+       reports slack both ways. The part it cannot close is stated in the
+       integration notes.
+     - ECO log of the final run (``eco:`` against the neighbors,
+       ``eco-mode:`` for the mode's constraints).
+   * - C2
+     - The plan gives no FF arrival for the neighbors. If their tree scales
+       from SS to FF as the block's does (to 241 ps), output hold at
+       ``fs_araddr[3]`` falls from +27.5 ps to +1.9 ps.
+     - medium
+     - None in the block, because the neighbors' FF arrival is the top's.
+       The integration notes give the block's FF arrivals and the latest
+       FF arrival of a neighbor at which output hold still holds.
+     - Hold at FF of the sign-off run; the integration notes, section
+       Clocks.
+   * - C3
+     - Sign-off's extraction reads leaves up to 7 ps later than the flow's,
+       so a register that the ECO stage puts at 377 ps could read 382 ps.
+     - medium
+     - The ECO stage puts no pad where it could take a port register past
+       375 ps, counting 30 ps for a pad behind a clock gate, and the tree's
+       ceiling fell from 376 to 370 ps. The arrivals on sign-off's own
+       extraction are reported beside the check's.
+     - ``make clock-check`` and the run record of the final run.
+   * - C4
+     - The ECO window (354 to 377 ps) was narrower than one pad, and 106
+       port registers stayed at 353 to 354 ps without notice.
+     - low
+     - The ECO stage counts and prints the registers it leaves below its
+       floor. Registers between 350 ps and that floor meet the
+       specification and are left.
+     - ECO log.
+   * - C5
+     - The plan counted the pads alone. The repair after the ECO's pads
+       added about 1,400 hold buffers, 520 of them on port inputs.
+     - low
+     - The cost is stated in the specification, section Clock tree.
+     - ECO log; cell count of the final netlist.

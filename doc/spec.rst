@@ -637,20 +637,122 @@ lies on the crossing of its own rail's M8 and M9 bundles.
 Clock tree
 ----------
 
-``core_clk`` enters at the centre of the north edge. The tree is built by the
-stock builder over the whole net, with clock wires estimated on M5 and SLVT
-buffers, because a hand-built trunk with leaf trees below it leaves gated
-branches unbalanced. Clock gates are placed near the registers they drive.
-The macro clock pins are taken off the tree before it is built and hung on
-the register tree afterwards.
+Both neighbors time flop to flop against a core clock tree balanced to
+380 ps at SS, so the registers that talk to them are clocked close to that
+arrival, and nothing in the block is clocked later. The tree is built late
+on purpose, in a narrow band under the cap. The targets hold on the routed
+layout at SS, without derates, in both modes:
 
-Both neighbors time flop to flop against a tree balanced to the 380 ps cap.
-Sign-off counts port budgets from the mean clock arrival at the block's
-registers, so a tree much earlier than 380 ps would leave the neighbors with
-a hold margin that the block's own timing does not show. The tree therefore
-aims at a mean insertion of 350 to 370 ps at the slow corner with the port
-registers within 30 ps of the mean, and the project's clock script reports the
-port registers' arrival against the cap as well as insertion and skew.
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - target
+   * - port registers: every register on a path from or to an ``fc_``,
+       ``tcp_`` or ``fs_`` port (1,141 flops)
+     - 350 to 380 ps, mean at least 360 ps
+   * - every flop and macro clock pin
+     - at most 380 ps
+   * - skew over all of them
+     - at most 60 ps
+
+``make clock-check`` measures these on the flow's extraction of the routed
+layout, at SS and FF, and reports the port registers' arrivals at both.
+
+Where the spread comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the centre of the north edge. The stock builder,
+given the whole net with clock wires estimated on M5 and SLVT buffers,
+balances the flops well but early. On the final netlist's placement it
+clocks them as below, on estimated wires at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - min / mean / max (ps)
+   * - flops behind a clock gate
+     - 16,319
+     - 269.7 / 279.4 / 301.1
+   * - flops on free branches
+     - 4,110
+     - 270.3 / 280.8 / 292.3
+   * - flops 225 um or more from the root
+     - 9,237
+     - 270.0 / 280.0 / 301.1
+   * - flops one buffer level deeper than the rest
+     - 761
+     - 270.8 / 287.9 / 301.1
+   * - port registers
+     - 1,141
+     - 273.8 / 279.9 / 291.5
+   * - macro clock pins, hung on the tree afterwards
+     - 18
+     - 268.8 / 290.1 / 321.6
+
+So the tree is about 100 ps earlier than the neighbors assume. Its spread
+of 53 ps comes from the macro pins' own buffers and from the branches one
+level deeper, while clock gates, wire length and the root's position add
+little. No sink can be made earlier than the builder leaves it, so the tree
+is delayed from the root down, and the latest sinks below each branch bound
+the delay that the branch can take.
+
+How the tree is built
+~~~~~~~~~~~~~~~~~~~~~
+
+1. The macro clock pins are taken off the net, the builder builds the tree,
+   and each macro pin is hung back on the branch of the registers that
+   launch its inputs, through buffers of its own, aiming 10 ps before that
+   branch's leaf.
+2. The tree is walked from the root. Ahead of the highest buffer or gate
+   whose whole subtree lies below its floor, a chain of SLVT buffers
+   (BUFx2, or BUFx4 ahead of a large buffer or gate) is put in, as far as
+   the latest sink of that subtree allows under a ceiling of 370 ps. The
+   floor is 368 ps for a port register and 352 ps for the rest. The walk
+   repeats until no subtree can be delayed.
+3. Sinks still below their floor get a buffer ahead of them, one for each
+   group of up to four flops on a leaf net and one for each port register.
+4. After routing, the ECO stage reads the routed wires and delays each
+   port register below 352 ps, then the earliest ones until their mean
+   passes 363 ps. Where the register's clock net drives flops alone and
+   all of them have room, the net is delayed at its driver. Otherwise the
+   register gets a BUFx2 of its own. Such a buffer adds 20 to 24 ps, and up
+   to 30 ps behind a clock gate, whose routed net it changes, and none is
+   put where it could take a register past 375 ps.
+
+Steps 2 and 3 read times at SS without derates, on wires estimated from
+placement. Against the routed layout that estimate reads 7.7 ps late on
+average, and single leaves range from 16.5 ps late to 14.0 ps early. The
+early ones sit behind small clock gates, whose short nets the estimate puts
+on M5. Raising every floor by the worst error would push the late leaves
+past the cap, so step 4 corrects only the port registers, and the ceiling
+of step 2 leaves room for the rest. Sign-off extracts again and reads a
+port register from 1.7 ps earlier to 5.3 ps later than the flow does, which
+is why step 4 aims inside the window.
+
+Inputs from the neighbors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of the functional constraints count from the mean clock
+arrival at the block's registers, about 354 ps, while the neighbors launch
+from flops at 380 ps. An input path that meets its budget from the mean
+could therefore miss by up to 26 ps against a neighbor (design review C1).
+Once the tree is built, the repair steps of the flow also time every
+``fc_``, ``tcp_`` and ``fs_`` input from a launch at 380 ps with the late
+derate (399 ps), and the ECO stage reports slack both ways. Sign-off reads
+the mode's constraints alone.
+
+Cost
+~~~~
+
+About 2,500 delay buffers in the tree and about 500 in the ECO stage. With
+the default activity they draw about 9 mW of the 26 mW of clock power at SS.
+The later port registers also call for hold buffers on the input paths, and
+the repair after the ECO's pads adds about 1,400 of them. The pads lengthen
+the clock paths below the point where launch and capture branches part,
+where the 5% OCV derate costs about 8 ps on the longest such paths.
 
 Timing exceptions
 -----------------
