@@ -747,10 +747,19 @@ fail, and ``make selftest`` runs those.
    * - ``clock-check``
      - extracts the routed layout and reads the arrival at every flop and
        macro clock pin at SS and FF in both modes: insertion at most 380 ps,
-       skew at most 60 ps, clock gates and the gated share of flops, the port
-       registers' arrival, and the slew on the tree where the constraints
-       limit it (they set no clock-path limit, and the check says so)
-     - a small layout with one flop behind twenty buffers
+       skew at most 60 ps, and at SS every port register between 350 and
+       380 ps with a mean of at least 360 ps. It reports the port
+       registers' arrivals at FF, clock gates and the gated share of flops,
+       and the slew on the tree where the constraints limit it (they set no
+       clock-path limit, and the check says so)
+     - a small layout with one flop behind twenty buffers; a small layout
+       whose port registers are clocked at 328 to 353 ps
+   * - ``views-check``
+     - each Liberty view's port timing against the block's own at the same
+       corner and mode, within 2 ps, and the LEF abstract against the GDS
+       in size, pin names, layers and positions
+     - the slow view checked as the fast one; an abstract with a wrong
+       size, a moved clock pin, a renamed pin and an M8 obstruction
    * - ``check-floorplan``
      - macro and pin placement, utilization, scan chain balance and enables,
        routing layers and straps
