@@ -56,8 +56,9 @@ specification's limits. The neighbours on ``core_clk`` time flop to flop as
 if the block's registers were clocked at 380 ps at SS. The port registers, the
 1,141 registers on paths from and to the ``fc_`` (165), ``tcp_`` (546) and
 ``fs_`` (430) ports, are therefore held to 350 to 380 ps at SS with a mean of
-at least 360 ps. The figures below are those of trial e2, from the flow's
-extraction of the routed layout in functional mode, without derates.
+at least 360 ps. The figures below are those of the final layout (run 13,
+judged by sign-off run 7), from the flow's extraction of the routed layout,
+without derates. Both modes give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -69,51 +70,76 @@ extraction of the routed layout in functional mode, without derates.
      - max (ps)
    * - SS
      - ``core_clk``, 1,141 port registers
-     - 353.0
-     - 362.2
-     - 374.6
-   * - SS
-     - ``core_clk``, every flop and macro (20,447), skew 41.5 ps
-     - 335.0
      - 350.9
-     - 376.5
+     - 365.1
+     - 375.4
+   * - SS
+     - ``core_clk``, every flop and macro (20,447), skew 44.5 ps
+     - 330.9
+     - 347.9
+     - 375.4
    * - SS
      - ``reg_clk``, every flop (712)
-     - 144.0
-     - 148.4
-     - 154.1
+     - 139.9
+     - 147.2
+     - 151.3
    * - FF
      - ``core_clk``, 1,141 port registers
-     - 222.4
-     - 230.3
-     - 238.1
+     - 221.8
+     - 232.2
+     - 241.1
    * - FF
-     - ``core_clk``, every flop and macro (20,447)
-     - 207.1
-     - 222.4
-     - 245.0
+     - ``core_clk``, every flop and macro (20,447), skew 33.6 ps
+     - 207.5
+     - 220.6
+     - 241.1
    * - FF
      - ``reg_clk``, every flop (712)
-     - 90.2
-     - 96.3
-     - 101.7
+     - 91.1
+     - 95.9
+     - 101.3
 
 Balance the flops of your tree at the block's edge to 380 ps at SS. The
-block's port registers then clock 5.4 to 27.0 ps before yours, 17.8 ps on
+block's port registers then clock 4.6 to 29.1 ps before yours, 14.9 ps on
 average. Data from the block leaves that much early, which adds to the setup
-margin of each path from a block output and takes up to 27.0 ps from its hold
+margin of each path from a block output and takes up to 29.1 ps from its hold
 margin. Data into the block is captured that much early, which takes up to
-27.0 ps from the setup margin of each path into the block and adds to its
+29.1 ps from the setup margin of each path into the block and adds to its
 hold margin.
 
-At FF the port registers clock at 222.4 to 238.1 ps. Your tree is faster at FF
+At FF the port registers clock at 221.8 to 241.1 ps. Your tree is faster at FF
 as well, though not in the same ratio, and the SS skew does not carry over.
 Check hold at FF with your arrival at the edge flops. Each picosecond by
-which one of your flops clocks after 222.4 ps is taken from the hold margin of
+which one of your flops clocks after 221.8 ps is taken from the hold margin of
 the block's outputs into it, and each picosecond by which it clocks before
-238.1 ps is taken from the hold margin of its paths into the block. Time the
+241.1 ps is taken from the hold margin of its paths into the block. Time the
 top with the block's timing models, which carry the real arrivals at each
 corner, rather than with the 380 ps assumption.
+
+The block's budgets count from one reference register at the mean arrival,
+clocked at about 216 ps at FF (205.0 ps early, on sign-off run 7's
+extraction). Against that reference the block's worst hold slack at FF is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outputs (your capturing flop may clock this much later)
+     - inputs (your launching flop may clock this much earlier)
+   * - ``fc_``
+     - 54.6 ps (``fc_credit_valid``)
+     - 20.2 ps
+   * - ``tcp_``
+     - 73.9 ps (``tcp_ack_ready``)
+     - 28.4 ps
+   * - ``fs_``
+     - 35.1 ps (``fs_wdata[13]``)
+     - 12.2 ps
+
+So hold at FF holds while your frame store flops clock between about 203
+and 249 ps and your FC core and TCP engine flops within the wider bounds
+above. A tree balanced to 380 ps at SS that scales to FF as the block's
+does lands near 241 ps. This is case C2 of *Wels-RTE design review*.
 
 The register port has no arrival target. Its budget counts from the block's
 mean ``reg_clk`` arrival, as below.
@@ -171,6 +197,36 @@ load on each output, and its side of an input path includes that buffer's
 delay into the pin. With a weaker driver or a larger load the block's side is
 slower than signed off. Time such a port with the block's timing models and
 your driver and load.
+
+The budgets count from the block's mean arrival (about 354 ps at SS), while
+your flops launch at 380 ps. The layout flow therefore also repairs every
+input from a launch at 380 ps with the 5% late derate, but it does not close
+all of them. Against that launch, on the flow's extraction of the final
+layout at SS, the worst inputs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - worst slack from a 380 ps launch
+     - worst path
+     - budget that you must meet
+   * - ``fc_``
+     - +2.2 ps
+     - ``fc_rx_data[9]`` to ``u_ingest.u_rx_buffer.in_data[9]``
+     - 345 ps
+   * - ``tcp_``
+     - -12.1 ps (48 endpoints below zero)
+     - ``tcp_tx_new_ok`` to ``u_tx_merge.tcp_tx_data[36]``
+     - 267 ps for ``tcp_tx_new_ok``, 280 ps for the rest
+   * - ``fs_``
+     - -3.3 ps (2 endpoints below zero)
+     - ``fs_awready`` to ``u_ingest.u_fs_writer.frame_end[46]``
+     - 306 ps for ``fs_awready``, 310 ps for the rest
+
+So the TCP engine must drive ``tcp_tx_new_ok`` within 267 ps of its clock
+edge and the frame store ``fs_awready`` within 306 ps, when both are clocked
+at 380 ps. This is case C1 of *Wels-RTE design review*.
 
 Resets
 ------
