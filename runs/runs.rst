@@ -127,6 +127,15 @@ cells, taps and macros fill.
      - 70 edges at global route
      - 0
      - 69.7%
+   * - 13 final layout: repair against the neighbours' launch, ECO pads by clock net
+     - 7a24a56 (flow at 29b916a)
+     - ECO on the routed design
+     - +7.9 (+12.5 at sign-off)
+     - 0
+     - +10.7 (+10.5 at sign-off)
+     - 46 edges at global route
+     - 0
+     - 69.7%
 
 Records
 -------
@@ -139,3 +148,4 @@ Records
    04_grid_and_tree
    05_signoff_run3
    06_clock_at_top_arrival
+   07_signoff_run7

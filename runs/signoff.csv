@@ -5,16 +5,16 @@ wels_rte,bench_mixed_beats_per_cycle,0.9443
 wels_rte,bench_new_beats_per_cycle,0.9999
 wels_rte,bench_resend_beats_per_cycle,0.9998
 wels_rte,bench_sack_blocks_per_cycle,0.5
-wels_rte,cell_area_um2,17046.4
+wels_rte,cell_area_um2,17463.9
 wels_rte,core_area_um2,60963.1
 wels_rte,die_area_um2,63160.6
-wels_rte,excepted_endpoints,6499
-wels_rte,exceptions,13
-wels_rte,hold_slack_ns,0.007608
+wels_rte,excepted_endpoints,6514
+wels_rte,exceptions,14
+wels_rte,hold_slack_ns,0.010509
 wels_rte,max_delays_ns,9.69
 wels_rte,period_ns,0.69
-wels_rte,power_mw,149.439
-wels_rte,setup_slack_ns,0.00233
+wels_rte,power_mw,156.532
+wels_rte,setup_slack_ns,0.012493
 wels_rte,synth_cells,87042
 wels_rte,timed_endpoints,94896
-wels_rte,wire_length_um,1.18842e+06
+wels_rte,wire_length_um,1.18467e+06
