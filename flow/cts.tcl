@@ -5,16 +5,6 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Return the instance that drives a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # Follow a clock net up through buffers to the net that fed the tree
 proc tree_source {net} {
   while {$net ne "NULL"} {

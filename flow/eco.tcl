@@ -31,16 +31,6 @@ if {[info exists ::env(ECO_EDITS)]} {
   source $::env(ECO_EDITS)
 }
 
-# Return the instance that drives a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # Delay the port registers that the routed wires show early
 # The tree was balanced on estimated wires, which put some leaves up to 16 ps later than routing
 # does, so a port register below its window gets a buffer of its own ahead of its clock pin. Such a

@@ -109,6 +109,16 @@ proc report_stage {stage} {
     $stage [llength [$block getInsts]] [expr {100.0 * $area / $core_area}]]
 }
 
+# Return the instance that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # Return the registers on paths from and to the neighbours' ports
 # The neighbours time flop to flop against the top's clock arrival, so these registers are held to it.
 proc port_registers {} {
