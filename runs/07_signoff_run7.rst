@@ -56,8 +56,9 @@ The check passes at SS and FF in both modes.
 Sign-off command
 ----------------
 
-Every check passed; the run took 8,160 s of the command's time at ``-j 4``
-after 10 minutes of synthesis, layout, views and own checks.
+Every check passed. The command ran for about 2 h 25 min at ``-j 4``, the
+mutants and the drc check taking longest, after 10 minutes of synthesis,
+layout, views and own checks.
 
 .. code-block:: text
 
