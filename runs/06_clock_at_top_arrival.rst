@@ -89,6 +89,50 @@ layout, as ``make clock-check`` reads it.
      - +13.2
      - clock target met with 2 to 5 ps to spare; hold +12.3 ps
 
+Inputs against the neighbors, and pads by clock net
+---------------------------------------------------
+
+The review of the clock plan (*Wels-RTE design review*, C1 to C5) showed
+that inputs lose up to 26 ps when timed from the neighbors' 380 ps launch
+rather than from the block's mean arrival, and that sign-off's extraction
+can read a leaf up to 7 ps later than the flow's. Trial n1 added the
+repair against the neighbors' launch, a tree ceiling of 370 ps and an ECO
+ceiling of 375 ps, and the ECO variants e3 to e7 ran on n1's routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - ECO stage
+     - port registers, routed (min / mean / max ps)
+     - result
+   * - n1
+     - a pad at each register, 24 ps counted
+     - 351.3 / 365.7 / 382.4
+     - 14 over 380 ps: all eight flops of one clock gate got pads, and the
+       gate's rerouted net came out 8 ps later
+   * - e3
+     - whole nets padded at their driver where all sinks were chosen
+     - 351.4 / 365.0 / 379.7
+     - pads at single flops behind gates still added 29 ps
+   * - e4
+     - 30 ps counted for a pad behind a gate
+     - 345.1 / 359.2 / 372.6
+     - 277 registers behind gates left early, mean short
+   * - e6
+     - a net padded at its driver where every sink had room
+     - 350.9 / 365.3 / 384.5
+     - a pad ahead of a leaf buffer also delayed the pads below it
+   * - e7
+     - as e6, only for nets that drive flops alone
+     - 350.9 / 365.1 / 375.4
+     - met; adopted, and repeated exactly by layout run 13
+
+Against the neighbors' launch the worst input went from -26 ps to -12.1 ps
+(``tcp_tx_new_ok``), for about 5 ps of the mode's own setup slack on the
+flow's extraction (+13.9 ps on the placement of 88f1347 without it, +7.9 ps
+with it). Sign-off run 7 read +12.5 ps.
+
 Why the ECO stage
 -----------------
 
