@@ -81,7 +81,7 @@ model:
 selftest: cells-bad xcheck-bad check-floorplan-bad scan-sim-bad clock-check-bad
 
 # The own checks on the finished layout
-own-checks: cells-final xcheck check-floorplan check-route check-route-bad scan-sim clock-check equiv views-check-bad selftest
+own-checks: cells-final xcheck check-floorplan check-route check-route-bad scan-sim clock-check equiv views-check views-check-bad selftest
 
 # Everything from a clean checkout to GDS, the own checks, then the sign-off command
 SIGNOFF_ARGS ?= -j 4

@@ -474,8 +474,9 @@ pin and a label on it, each pin must lie on its interface's edge below M8, the
 supply pins must cover all M8 and M9 metal of the GDS and reach no further, and
 the obstructions must cover all M1 to M7 metal.
 
-The figures below are from the layout of the current flow whose ECO step
-reported +9.6 ps of setup slack at SS and +10.7 ps of hold slack at FF.
+The figures below are from ``make views-check`` on the views of layout run
+13, built by sign-off run 7's ``make signoff``; the check was run on that
+build after the run.
 
 .. list-table::
    :header-rows: 1
@@ -488,32 +489,32 @@ reported +9.6 ps of setup slack at SS and +10.7 ps of hold slack at FF.
    * - func
      - SS
      - 2,144
-     - 0.95
+     - 0.88
      - 0
    * - func
      - TT
      - 2,144
-     - 0.81
+     - 0.80
      - 0
    * - func
      - FF
      - 2,144
-     - 0.43
+     - 0.52
      - 0
    * - shift
      - SS
      - 2,176
-     - 0.95
+     - 0.88
      - 0
    * - shift
      - TT
      - 2,176
-     - 0.75
+     - 0.62
      - 0
    * - shift
      - FF
      - 2,176
-     - 0.43
+     - 0.52
      - 0
 
 The abstract check passed on all 1,136 signal pins and both supply pins.
@@ -530,5 +531,7 @@ The following were not checked:
 * the arcs of the ports left out above (the resets, and ``scan_in`` in func),
 * the models in a real top, with its own clock tree and drivers.
 
-Neither ``make signoff`` nor the own checks run ``make views-check``. Run it
-after every ``make views``.
+``make own-checks``, and so ``make signoff``, runs ``make views-check`` and
+``make views-check-bad``. Sign-off runs 7 and 8 ran only the bad-input
+half, since the check joined the own checks after the release commit, and
+the figures above come from running it by hand on run 7's build.
