@@ -359,11 +359,14 @@ a 4 um pitch every 50 um. The bundles are centred at x = 16.36 + 50k um (VSS)
 and 41.36 + 50k um (VDD) on M9, and at y = 14.0 + 50k um (VSS) and
 39.0 + 50k um (VDD) on M8.
 
-The block draws about 150 mW. Its static IR drop from the pads to the cells is
-held to 2% of each rail (14 mV), with each of the 18 macros taken at 2.5 mW.
+The block draws 156.5 mW at TT in the workload run (sign-off run 7). Its
+static IR drop from the pads to the cells is held to 2% of each rail (14 mV),
+with each of the 18 macros taken at 2.5 mW.
 The sign-off configuration feeds each rail at three points along each of the
-four M9 straps under every pad. The last measurement, in sign-off run 5, gave
-0.91% on VDD and 0.98% on VSS, and it will be repeated on the final layout.
+four M9 straps under every pad. On the final layout sign-off run 7 gave
+1.07% on VDD and 1.08% on VSS, up from 0.91% and 0.98% in sign-off run 5.
+The worst points now sit at clock buffers (``clk_pad45021`` on VDD,
+``clkbuf_4_10__f_core_clk`` on VSS) of the later tree.
 Your drop up to the pads adds to the block's. Plan against the 2% limit
 rather than the measured figure, so that your grid, bumps and package take at
 most the chip's static budget less 2% of each rail.
