@@ -1,8 +1,8 @@
 Wels-RTE release 1.0
 =====================
 
-Release 1.0 of Wels-RTE is the commit that adds this document. Its RTL is
-that of the RTL freeze (commit 7a24a56), and its layout is layout run 13,
+Release 1.0 of Wels-RTE is commit 35067e3, which added this document. Its
+RTL is that of the RTL freeze (commit 7a24a56), and its layout is layout run 13,
 which ``make signoff`` rebuilds from a clean checkout, since the flow runs
 at a pinned thread count and gives the same database each time.
 
@@ -21,10 +21,15 @@ Sign-off
      - ``make signoff SIGNOFF_ARGS="-j 4 --record"`` from a clean checkout
      - SIGNOFF PASS, own checks passed
    * - sign-off run 8
-     - the release commit
-     - ``make signoff SIGNOFF_ARGS="-j 8 --record --release"`` from a clean
-       checkout
-     - recorded in ``runs/runs.rst`` once it has run
+     - 35067e3 (release 1.0)
+     - ``make signoff`` from a clean checkout, then ``signoff run
+       signoff/wels_rte.toml -j 8 --release`` on that build
+     - SIGNOFF PASS with the release bars, nothing open, record within 2%
+
+The command takes ``--release`` and ``--record`` only in separate runs, so
+the release's ``make signoff`` stopped at the command after rebuilding the
+layout (byte for byte equal to run 13's) and passing the own checks, and
+the release run followed on the same build (``runs/08_release.rst``).
 
 The release commit differs from 29b916a in documents, run records, the
 committed pictures and the cell-list report, and in one shared procedure of
@@ -99,3 +104,6 @@ of a target; the README lists them with their reasons:
 - The port registers' lower bound is met with 0.9 ps to spare.
 - Timing and power that touch the SRAMs rest on typical-only views and the
   stated 2.5 mW a macro.
+- ``make views-check`` joined the own checks after the release commit, so
+  neither sign-off make call ran it. Run by hand on sign-off run 7's views,
+  it passed (*Wels-RTE integration notes*, Views).

@@ -149,3 +149,4 @@ Records
    05_signoff_run3
    06_clock_at_top_arrival
    07_signoff_run7
+   08_release
