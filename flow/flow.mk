@@ -50,7 +50,7 @@ $(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_SETUP)
 $(FLOW_DIR)/3_place.odb: flow/place.tcl flow/scan.tcl $(FLOW_DIR)/2_pdn.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/place.tcl)
 
-$(FLOW_DIR)/4_cts.odb: flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SETUP)
+$(FLOW_DIR)/4_cts.odb: flow/cts.tcl flow/clock_macros.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/cts.tcl)
 
 $(FLOW_DIR)/5_grt.odb: flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SETUP)
@@ -63,7 +63,7 @@ $(FLOW_DIR)/7_eco.odb: flow/eco.tcl $(FLOW_DIR)/6_route.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/eco.tcl)
 
 # Release 1.1: the ECO on release 1.0's routed layout, from the neighbours' launch
-$(FLOW_DIR)/8_eco.odb: flow/eco_neighbour.tcl $(FLOW_DIR)/7_eco.odb $(FLOW_SETUP)
+$(FLOW_DIR)/8_eco.odb: flow/eco_neighbour.tcl flow/eco_procs.tcl $(FLOW_DIR)/7_eco.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/eco_neighbour.tcl)
 
 # Merge the GDS and draw the layout with the open tools, each named for its last stage

@@ -4,8 +4,30 @@ set step global
 if {[info exists ::env(ROUTE_STEP)]} {
   set step $::env(ROUTE_STEP)
 }
+# ROUTE_IN and ROUTE_OUT name the stages that a release reads and writes, ROUTE_HOLD_ARGS adds
+# options to the hold repair on the global routes, and ROUTE_HOLD_MARGIN sets its margin.
+set stage_in [expr {$step eq "global" ? "4_cts" : "5_grt"}]
+set stage_out [expr {$step eq "global" ? "5_grt" : "6_route"}]
+set guide 5_grt
+if {[info exists ::env(ROUTE_IN)]} {
+  set stage_in $::env(ROUTE_IN)
+}
+if {[info exists ::env(ROUTE_OUT)]} {
+  set stage_out $::env(ROUTE_OUT)
+}
+if {[info exists ::env(ROUTE_GUIDE)]} {
+  set guide $::env(ROUTE_GUIDE)
+}
+set hold_args {}
+if {[info exists ::env(ROUTE_HOLD_ARGS)]} {
+  set hold_args $::env(ROUTE_HOLD_ARGS)
+}
+set hold_margin 10
+if {[info exists ::env(ROUTE_HOLD_MARGIN)]} {
+  set hold_margin $::env(ROUTE_HOLD_MARGIN)
+}
 set ::clock_tree_built 1
-set input_db [expr {$step eq "global" ? "4_cts.odb" : "5_grt.odb"}]
+set input_db $stage_in.odb
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 
@@ -16,7 +38,7 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment M2 0.35
   set_global_routing_layer_adjustment M3-M4 0.2
   set_global_routing_layer_adjustment M5-M7 0.15
-  global_route -guide_file $flow_dir/5_grt.guide -congestion_report_file $flow_dir/5_grt_congestion.rpt -verbose
+  global_route -guide_file $flow_dir/$guide.guide -congestion_report_file $flow_dir/${guide}_congestion.rpt -verbose
 
   # Repair timing on the global routes
   estimate_parasitics -global_routing
@@ -24,11 +46,11 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
   # Mend hold first, because a setup repair that leaves hold worse than it found it is taken back.
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_args
   repair_timing -setup -setup_margin 20
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_args
   detailed_placement
-  global_route -end_incremental -guide_file $flow_dir/5_grt.guide
+  global_route -end_incremental -guide_file $flow_dir/$guide.guide
 
   # Check and repair antennas
   check_antennas
@@ -40,14 +62,14 @@ if {$step eq "global"} {
   # Report and save
   estimate_parasitics -global_routing
   report_stage grt
-  write_db $flow_dir/5_grt.odb
-  write_def $flow_dir/5_grt.def
+  write_db $flow_dir/$stage_out.odb
+  write_def $flow_dir/$stage_out.def
 
 } else {
 
   # Route in detail on M2 to M7, with pin access on M1
-  read_guides $flow_dir/5_grt.guide
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $flow_dir/6_route_drc.rpt -verbose 1
+  read_guides $flow_dir/$guide.guide
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $flow_dir/${stage_out}_drc.rpt -verbose 1
   check_antennas
 
   # Fill the rows
@@ -61,8 +83,8 @@ if {$step eq "global"} {
   report_wire_length -summary
 
   # Save the routed design and its netlist
-  write_db $flow_dir/6_route.odb
-  write_def $flow_dir/6_route.def
-  write_verilog -remove_cells {TAPCELL* FILLER*} $flow_dir/6_route.v
+  write_db $flow_dir/$stage_out.odb
+  write_def $flow_dir/$stage_out.def
+  write_verilog -remove_cells {TAPCELL* FILLER*} $flow_dir/$stage_out.v
 }
 exit

@@ -1,0 +1,174 @@
+# Engineering change procedures
+
+# Find a layout instance by the timer's name, which lacks the escapes that the layout puts before brackets
+proc layout_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
+# Return the registers that capture an input from the neighbours' launch with less than the given slack
+proc capture_registers {below} {
+  set registers {}
+  foreach prefix {fc_ tcp_ fs_} {
+    foreach path [find_timing_paths -from [get_ports $prefix* -filter "direction == input"] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6] {
+      if {[get_property $path slack] >= $below} {
+        continue
+      }
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        dict set registers [get_full_name $cell] [get_property $path slack]
+      }
+    }
+  }
+  return $registers
+}
+
+# Note each cell's master and place
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# Legalize the new, resized and moved cells alone, and route again the nets whose pins changed or moved
+# This is the last part of release 1.0's ECO stage, written again here, because that stage stays as it
+# was so that release 1.0's layout rebuilds byte for byte.
+proc route_changes {before drc_report} {
+  global flow_dir
+  set block [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr changed
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: $changed new, resized or moved cells, [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $flow_dir/$drc_report -verbose 1
+}
+# Pad the input paths that meet hold narrowly
+# Input paths that the timer reads under the constraints as they stand with less than the given hold
+# slack (at FF, the fast corner) get a BUFx2_ASAP7_75t_R ahead of the register, where their setup
+# slack spares setup_spare ps; buffer_name names the new cells.
+proc pad_input_hold {below setup_spare buffer_name} {
+  set input_hold_below $below
+  set input_setup_spare $setup_spare
+  set inputs [get_ports -filter "direction == input"]
+  set hold_pads {}
+  foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 1e6] {
+    if {[get_property $path slack] >= $input_hold_below} {
+      continue
+    }
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    set setup 1e9
+    foreach late [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+      set setup [expr {min($setup, [get_property $late slack])}]
+    }
+    if {$setup >= $input_setup_spare} {
+      dict set hold_pads [get_full_name $pin] [get_property $path slack]
+    }
+  }
+  dict for {pin_name slack} $hold_pads {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    lassign [[layout_inst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+    insert_buffer -net $net -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+  }
+  puts "ECO: [dict size $hold_pads] input paths under $input_hold_below ps of hold at FF padded"
+}
+
+# Clock the near-missing capture registers later, within the port registers' window
+# A register that captures an input from the neighbours' launch with under pad_below ps of slack gets
+# a BUFx2_ASAP7_75t_SL of its own ahead of its clock pin (pad_delay ps at SS, gated_pad_delay behind a
+# clock gate), where its arrival stays under port_cap and the paths that it launches keep the buffer's
+# delay and launch_margin in hand. Arrivals are read at the slow corner without derates; the
+# constraints are read again at the end.
+proc clock_captures_later {pad_below port_cap pad_delay gated_pad_delay launch_margin} {
+  set block [ord::get_db_block]
+  set candidates [capture_registers $pad_below]
+  # Slack of the paths that each candidate launches, under the mode's derates
+  set launch_slack {}
+  dict for {name slack} $candidates {
+    set worst 1e9
+    foreach path [find_timing_paths -from [get_pins $name/CLK] -path_delay max -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    dict set launch_slack $name $worst
+  }
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set sink_pads {}
+  set no_room 0
+  set no_launch 0
+  dict for {name slack} $candidates {
+    set inst [layout_inst $name]
+    set net [[$inst findITerm CLK] getNet]
+    set delay [expr {[string match ICG* [[[net_driver $net] getMaster] getName]] ? $gated_pad_delay : $pad_delay}]
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {$arrival + $delay > $port_cap} {
+      incr no_room
+      continue
+    }
+    if {[dict get $launch_slack $name] < $delay + $launch_margin} {
+      incr no_launch
+      continue
+    }
+    dict set sink_pads [$inst getName] [$net getName]
+  }
+  read_constraints
+  dict for {inst_name net_name} $sink_pads {
+    lassign [[$block findInst $inst_name] getLocation] x y
+    insert_buffer -net [get_nets $net_name] -load_pins [get_pins [string map {\\ ""} $inst_name]/CLK] \
+      -buffer_cell BUFx2_ASAP7_75t_SL \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_late -net_name clk_late_net
+  }
+  puts [format "ECO: %d capture registers under %.0f ps of slack, %d clocked later, %d with no room under %.0f ps, %d whose launches can't spare it" \
+    [dict size $candidates] $pad_below [dict size $sink_pads] $no_room $port_cap $no_launch]
+  return [dict size $sink_pads]
+}
