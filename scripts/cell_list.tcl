@@ -159,6 +159,7 @@ regsub -all {\mendmodule\M} $text {;endmodule;} text
 
 # Count instances by master in each module
 set uses [dict create]
+set roles [dict create]
 set module ""
 set identifier {\\\S+|[A-Za-z_][A-Za-z0-9_$]*}
 foreach statement [split $text ";"] {
@@ -175,6 +176,16 @@ foreach statement [split $text ";"] {
         dict update uses $module counts {
             dict incr counts [string trimleft $master \\]
         }
+    }
+    # Note the buffers that the layout put in by their names: delay buffers in the clock tree and hold buffers
+    if {[info exists instance]} {
+        set bare [string trimleft $instance \\]
+        if {[regexp {^(clk_pad|clk_late|clk_delay)} $bare]} {
+            dict incr roles "$module delay"
+        } elseif {[string match hold* $bare]} {
+            dict incr roles "$module hold"
+        }
+        unset instance
     }
 }
 if {![dict size $uses]} {
@@ -279,6 +290,21 @@ if {[dict size $outside]} {
     }
 }
 
+# Count the delay and hold buffers of the top; CELLS_DELAY_MAX and CELLS_HOLD_MAX bound them
+set role_misses {}
+foreach {role title limit_name} {delay "delay buffers in the clock tree (clk_pad*, clk_late*, clk_delay*)" CELLS_DELAY_MAX
+    hold "hold buffers (hold*)" CELLS_HOLD_MAX} {
+    set count [expr {[dict exists $roles "$top $role"] ? [dict get $roles "$top $role"] : 0}]
+    set bound ""
+    if {[info exists ::env($limit_name)]} {
+        set bound ", at most $::env($limit_name)"
+        if {$count > $::env($limit_name)} {
+            lappend role_misses "$count $title, over $::env($limit_name)"
+        }
+    }
+    puts [format "\n%s: %d%s" [string totitle $title 0 0] $count $bound]
+}
+
 # Judge the list and the SLVT share
 set slvt [dict get $by_vt SLVT]
 set slvt_share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
@@ -287,6 +313,10 @@ set verdict [format "%d of %d logic instances outside the approved list, SLVT %.
 puts ""
 if {$outside_total || $slvt_share > $slvt_limit || !$counted} {
     puts "FAIL: $verdict"
+    exit 1
+}
+if {[llength $role_misses]} {
+    puts "FAIL: $verdict; [join $role_misses {; }]"
     exit 1
 }
 puts "PASS: $verdict"

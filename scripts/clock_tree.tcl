@@ -29,6 +29,17 @@ set skew_limit 60.0
 set neighbour_arrival 380.0
 set port_earliest 350.0
 set port_mean_floor 360.0
+# A release may hold the port registers inside the window by a margin of its own
+if {[info exists ::env(CLOCK_PORT_EARLIEST)]} {
+  set port_earliest $::env(CLOCK_PORT_EARLIEST)
+}
+set port_latest $neighbour_arrival
+if {[info exists ::env(CLOCK_PORT_LATEST)]} {
+  set port_latest $::env(CLOCK_PORT_LATEST)
+}
+if {[info exists ::env(CLOCK_PORT_MEAN)]} {
+  set port_mean_floor $::env(CLOCK_PORT_MEAN)
+}
 set port_prefixes {fc_ tcp_ fs_}
 
 set misses {}
@@ -439,14 +450,14 @@ if {[dict size $port_registers] == 0} {
   # The fast corner is reported only, because the neighbours time against the slow tree.
   if {$corner eq "SS"} {
     puts [format "Port register window at SS: %.0f to %.0f ps, mean at least %.0f ps" \
-      $port_earliest $neighbour_arrival $port_mean_floor]
+      $port_earliest $port_latest $port_mean_floor]
     set early {}
     set late {}
     dict for {name time} $port_registers {
       if {$time < $port_earliest} {
         lappend early [list $time $name]
       }
-      if {$time > $neighbour_arrival} {
+      if {$time > $port_latest} {
         lappend late [list $time $name]
       }
     }
@@ -458,7 +469,7 @@ if {[dict size $port_registers] == 0} {
     if {[llength $late]} {
       lassign [lindex [lsort -real -decreasing -index 0 $late] 0] time name
       miss "port late" [format "%d of %d port registers arrive after %.0f ps, the latest %s at %.1f ps" \
-        [llength $late] $count $neighbour_arrival $name $time]
+        [llength $late] $count $port_latest $name $time]
     }
     if {$mean < $port_mean_floor} {
       miss "port mean" [format "port registers' mean arrival %.1f ps, under %.0f ps" $mean $port_mean_floor]

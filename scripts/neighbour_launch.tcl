@@ -28,6 +28,12 @@ set neighbour_arrival {SS 380.0 FF 241.0}
 set late_derate 1.05
 set early_derate 0.95
 
+# The least slack that passes, in ps; a release may ask for a margin
+set least_slack 0.0
+if {[info exists ::env(NEIGHBOUR_MIN_SLACK)]} {
+  set least_slack $::env(NEIGHBOUR_MIN_SLACK)
+}
+
 # The specification's budgets, in ps
 set budgets {fc_ 345.0 tcp_ 280.0 fs_ 310.0}
 
@@ -102,7 +108,7 @@ proc worst_paths {direction ports delay} {
 }
 
 puts ""
-puts [format "%-8s %-5s %-7s %-6s %9s %9s %9s  %s" corner ports way check "worst ps" endpoints negative "worst path"]
+puts [format "%-8s %-5s %-7s %-6s %9s %9s %9s  %s" corner ports way check "worst ps" endpoints under "worst path"]
 set reports {}
 dict for {prefix ports} $groups {
   foreach {direction group} [list input [lindex $ports 0] output [lindex $ports 1]] {
@@ -122,7 +128,7 @@ dict for {prefix ports} $groups {
       }
       set negative 0
       foreach path $paths {
-        if {[get_property $path slack] < 0} {
+        if {[get_property $path slack] < $least_slack} {
           incr negative
         }
       }
@@ -130,7 +136,7 @@ dict for {prefix ports} $groups {
       set to [get_full_name [get_property $worst endpoint]]
       puts [format "%-8s %-5s %-7s %-6s %9.1f %9d %9d  %s to %s" $corner $prefix $direction $check $slack \
         [llength $paths] $negative $from $to]
-      if {$slack < 0} {
+      if {$slack < $least_slack} {
         lappend misses [format "%s %s %s %.1f ps" $prefix $direction $check $slack]
       }
       lappend reports [list $prefix $direction $check $delay $from $to]
@@ -157,7 +163,7 @@ foreach report $reports {
 }
 
 puts ""
-puts "Read: $def_file, $sdc_file with the neighbours' arrival, the $corner Liberty, wires extracted from the routed layout"
+puts "Read: $def_file, $sdc_file with the neighbours' arrival, the $corner Liberty, wires extracted from the routed layout; least slack $least_slack ps"
 if {[llength $misses]} {
   foreach miss $misses {
     puts "MISS: $miss"
