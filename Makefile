@@ -5,18 +5,36 @@ TOP := wels_rte
 BUILD := build
 THREADS ?= 8
 
-# Release: 1.1 is the engineering change on release 1.0's routed layout, 1.0 that layout itself
-RELEASE ?= 1.1
+# Release: 1.2 is a new clock tree and routing on release 1.1's placement, 1.1 the engineering change
+# on release 1.0's routed layout, 1.0 that layout itself
+RELEASE ?= 1.2
 FLOW_DIR ?= build/flow
-ifeq ($(RELEASE),1.1)
+ifeq ($(RELEASE),1.2)
+FINAL := 7_tree_eco
+SIGNOFF_CONFIG := signoff/wels_rte_1_2.toml
+SIGNOFF_NAME := wels_rte-1.2
+# Release 1.2's sign-off compares its layout with release 1.1's
+START_DB := $(FLOW_DIR)/8_eco.odb
+# Release 1.2's targets: port registers 3 ps inside the window, and 5 ps in hand from and to the
+# neighbours' flops
+export CLOCK_PORT_EARLIEST := 353
+export CLOCK_PORT_LATEST := 377
+export NEIGHBOUR_MIN_SLACK := 5
+# and at most half of release 1.1's delay buffers (2,177) and hold buffers (11,119), by the cell report
+export CELLS_DELAY_MAX := 1088
+export CELLS_HOLD_MAX := 5559
+else ifeq ($(RELEASE),1.1)
 FINAL := 8_eco
 SIGNOFF_CONFIG := signoff/wels_rte_eco.toml
+SIGNOFF_NAME := wels_rte-eco
+VIEW_DIR ?= build/views_1.1
 else ifeq ($(RELEASE),1.0)
 FINAL := 7_eco
 SIGNOFF_CONFIG := signoff/wels_rte.toml
+SIGNOFF_NAME := wels_rte
 VIEW_DIR ?= build/views_1.0
 else
-$(error RELEASE is 1.1 or 1.0, not $(RELEASE))
+$(error RELEASE is 1.2, 1.1 or 1.0, not $(RELEASE))
 endif
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -39,7 +57,10 @@ help:
 	@echo "make views      hand-off views: GDS, LEF, Liberty, SPEF, netlist, SDC"
 	@echo "make own-checks the project's own checks on the finished layout"
 	@echo "make signoff    everything from a clean checkout, then the sign-off command"
-	@echo "                (RELEASE=1.0 for release 1.0's layout and configuration)"
+	@echo "                (RELEASE=1.1 or 1.0 for those releases' layouts and configurations)"
+	@echo "make power-split, hold-split"
+	@echo "                the final layout's power by part and its hold buffers by path, on a"
+	@echo "                sign-off run's activity and parasitics (MEASURE_RUN, its folder)"
 	@echo "make ci         what CI runs"
 
 # Approved cell list
@@ -47,7 +68,7 @@ build/cells/approved.txt build/cells/dont_use.txt &: scripts/cell_list.tcl
 	mkdir -p build/cells
 	tclsh scripts/cell_list.tcl list
 
-.PHONY: synth cells cells-final cells-bad
+.PHONY: synth cells cells-final cells-bad cells-final-bad
 
 synth: build/synth/wels_rte.v
 
@@ -64,10 +85,17 @@ include flow/clock.mk
 include flow/views.mk
 include flow/pictures.mk
 include flow/neighbour.mk
+include flow/measure.mk
 
 # Report the final netlist of the layout against the list
 cells-final: $(FLOW_DIR)/$(FINAL).v build/cells/approved.txt
 	set -o pipefail; tclsh scripts/cell_list.tcl report $(FLOW_DIR)/$(FINAL).v | tee build/cells/final_report.txt
+
+# See the report fail on release 1.1's netlist, which has more delay and hold buffers than release 1.2 allows
+cells-final-bad: $(FLOW_DIR)/8_eco.v build/cells/approved.txt
+	! CELLS_DELAY_MAX=1088 CELLS_HOLD_MAX=5559 tclsh scripts/cell_list.tcl report $(FLOW_DIR)/8_eco.v > build/cells/final_bad_report.txt
+	grep "^FAIL: .*2177 delay buffers.*11119 hold buffers" build/cells/final_bad_report.txt
+	@echo "cell report failed on release 1.1's netlist against release 1.2's bounds, as it should"
 
 # Routed-layout gate
 .PHONY: check-route check-route-bad early ci model signoff own-checks views selftest layout
@@ -99,8 +127,11 @@ selftest: cells-bad xcheck-bad check-floorplan-bad scan-sim-bad clock-check-bad
 # The own checks on the finished layout
 # Release 1.1 adds the check from the neighbours' launch, which release 1.0's layout fails.
 OWN_CHECKS = cells-final xcheck check-floorplan check-route check-route-bad scan-sim clock-check equiv views-check views-check-bad selftest
-ifeq ($(RELEASE),1.1)
+ifneq ($(RELEASE),1.0)
 OWN_CHECKS += neighbour-check neighbour-check-bad unit-bench
+endif
+ifeq ($(RELEASE),1.2)
+OWN_CHECKS += cells-final-bad views-drop-in views-drop-in-bad
 endif
 own-checks: $(OWN_CHECKS)
 
@@ -108,7 +139,7 @@ own-checks: $(OWN_CHECKS)
 SIGNOFF_ARGS ?= -j 4
 # An own check that fails does not stop the sign-off command, but fails the target.
 signoff: build/synth/wels_rte.v
-	$(MAKE) layout finish views
+	$(MAKE) layout finish views $(START_DB)
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \

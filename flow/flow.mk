@@ -14,7 +14,7 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) NEI
   DONT_USE_FILE=$(FLOW_DONT_USE) NUM_CORES=$(FLOW_THREADS)
 FLOW_SETUP = flow/setup.tcl $(FLOW_SDC) $(FLOW_NEIGHBOUR_SDC) $(FLOW_DONT_USE)
 
-.PHONY: floorplan pdn place cts grt route finish eco eco-neighbour layout check-floorplan check-floorplan-bad
+.PHONY: floorplan pdn place cts grt route finish eco eco-neighbour tree layout check-floorplan check-floorplan-bad
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -25,6 +25,7 @@ route: $(FLOW_DIR)/6_route.odb
 finish: $(FLOW_DIR)/$(FINAL).gds $(FLOW_DIR)/$(FINAL).png
 eco: $(FLOW_DIR)/7_eco.odb
 eco-neighbour: $(FLOW_DIR)/8_eco.odb
+tree: $(FLOW_DIR)/4_tree.odb
 layout: $(FLOW_DIR)/$(FINAL).odb
 
 # Run one stage, keep its log, and fail unless it wrote its database
@@ -65,6 +66,23 @@ $(FLOW_DIR)/7_eco.odb: flow/eco.tcl $(FLOW_DIR)/6_route.odb $(FLOW_SETUP)
 # Release 1.1: the ECO on release 1.0's routed layout, from the neighbours' launch
 $(FLOW_DIR)/8_eco.odb: flow/eco_neighbour.tcl flow/eco_procs.tcl $(FLOW_DIR)/7_eco.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/eco_neighbour.tcl)
+
+# Release 1.2: a new clock tree with its latency at the root, on release 1.1's placement, then
+# routing and an ECO stage of its own
+TREE_GRT_ENV = ROUTE_STEP=global ROUTE_IN=4_tree ROUTE_OUT=5_tree_grt ROUTE_GUIDE=5_tree_grt ROUTE_HOLD_ARGS=-hold_missed_only
+TREE_ROUTE_ENV = ROUTE_STEP=detailed ROUTE_IN=5_tree_grt ROUTE_OUT=6_tree_route ROUTE_GUIDE=5_tree_grt
+
+$(FLOW_DIR)/4_tree.odb: flow/tree.tcl flow/clock_macros.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SETUP)
+	$(call flow_stage,flow/tree.tcl)
+
+$(FLOW_DIR)/5_tree_grt.odb: flow/route.tcl $(FLOW_DIR)/4_tree.odb $(FLOW_SETUP)
+	$(call flow_stage,flow/route.tcl,$(TREE_GRT_ENV))
+
+$(FLOW_DIR)/6_tree_route.odb: flow/route.tcl $(FLOW_DIR)/5_tree_grt.odb $(FLOW_SETUP)
+	$(call flow_stage,flow/route.tcl,$(TREE_ROUTE_ENV))
+
+$(FLOW_DIR)/7_tree_eco.odb: flow/tree_eco.tcl flow/eco_procs.tcl constraints/neighbour_capture.sdc $(FLOW_DIR)/6_tree_route.odb $(FLOW_SETUP)
+	$(call flow_stage,flow/tree_eco.tcl)
 
 # Merge the GDS and draw the layout with the open tools, each named for its last stage
 $(FLOW_DIR)/%.gds: flow/finish.py $(FLOW_DIR)/%.odb

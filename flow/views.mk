@@ -114,3 +114,32 @@ views-check-bad: $(VIEW_DIR)/wels_rte_ff.spef $(VIEW_DIR)/wels_rte_func_ss.lib $
 	grep '^MISS: obstruction on M8' $(VIEW_BAD)/lef_gds.log
 	grep '^LEF_GDS FAIL' $(VIEW_BAD)/lef_gds.log
 	@echo "check_lef_gds failed on the bad abstract, as it should"
+
+# Hold the abstract to release 1.1's, which the top places: size, pins and pin shapes
+VIEW_REFERENCE_LEF ?= build/views_1.1/wels_rte.lef
+
+ifeq ($(RELEASE),1.2)
+$(VIEW_REFERENCE_LEF): $(FLOW_DIR)/8_eco.odb flow/views.tcl
+	$(MAKE) RELEASE=1.1 $@
+endif
+
+.PHONY: views-drop-in views-drop-in-bad
+
+views-drop-in: $(VIEW_DIR)/wels_rte.lef $(VIEW_REFERENCE_LEF) scripts/compare_lef.py
+	mkdir -p $(VIEW_WORK)/check
+	$(VIEW_PYTHON) scripts/compare_lef.py --lef $(VIEW_DIR)/wels_rte.lef --reference $(VIEW_REFERENCE_LEF) \
+	  > $(VIEW_WORK)/check/drop_in.log 2>&1 || true
+	grep -E '^(Comparing|ok|MISS)' $(VIEW_WORK)/check/drop_in.log | head -20
+	tail -1 $(VIEW_WORK)/check/drop_in.log
+	tail -1 $(VIEW_WORK)/check/drop_in.log | grep -qx "LEF_SAME PASS"
+
+# See the comparison fail on the bad abstract
+views-drop-in-bad: $(VIEW_REFERENCE_LEF) tests/cases/views_bad.lef scripts/compare_lef.py
+	mkdir -p $(VIEW_BAD)
+	! $(VIEW_PYTHON) scripts/compare_lef.py --lef tests/cases/views_bad.lef --reference $(VIEW_REFERENCE_LEF) \
+	  > $(VIEW_BAD)/drop_in.log 2>&1
+	grep '^MISS: size 307.800 x 205.000 um' $(VIEW_BAD)/drop_in.log
+	grep '^MISS: pin fc_rx_valid of the reference is missing' $(VIEW_BAD)/drop_in.log
+	grep '^MISS: pin core_clk has' $(VIEW_BAD)/drop_in.log
+	grep '^LEF_SAME FAIL' $(VIEW_BAD)/drop_in.log
+	@echo "compare_lef failed on the bad abstract, as it should"

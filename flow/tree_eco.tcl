@@ -1,0 +1,475 @@
+# Engineering change of release 1.2
+
+set ::clock_tree_built 1
+set input_db 6_tree_route.odb
+source flow/setup.tcl
+source flow/eco_procs.tcl
+set block [ord::get_db_block]
+
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# The window, in ps at SS without derates on the routed wires
+# The release aims 3 ps inside the specification's window at both ends; sign-off's extraction read a
+# port register from 1.7 ps earlier to 5.3 ps later than the flow's in release 1.0.
+set port_low [setting ECO_PORT_LOW 355.0]
+set port_high [setting ECO_PORT_HIGH 375.0]
+set port_mean_aim [setting ECO_PORT_MEAN 363.0]
+set sink_cap [setting ECO_SINK_CAP 376.0]
+set setup_margin [setting ECO_SETUP_MARGIN 15]
+set hold_margin [setting ECO_HOLD_MARGIN 14]
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage tree-eco-before
+set before [cell_places]
+remove_fillers
+global_route -start_incremental
+
+# Read every sink's arrival and the port registers'
+set port_registers [port_registers]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins [get_pins [$inst getName]/clk]
+  }
+}
+proc arrivals {} {
+  global port_registers macro_pins
+  set all {}
+  foreach pin [concat [all_registers -clock core_clk -clock_pins] $macro_pins] {
+    lappend all [get_property $pin arrival_max_rise]
+  }
+  set ports {}
+  foreach name [dict keys $port_registers] {
+    lappend ports [get_property [get_pins $name/CLK] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}]
+  return [list [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+    [tcl::mathfunc::min {*}$ports] $mean [tcl::mathfunc::max {*}$ports]]
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+lassign [arrivals] earliest latest port_earliest port_mean port_latest
+puts [format "ECO: routed sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
+  $earliest $latest $port_earliest $port_latest $port_mean]
+
+# Speed up the latest leaves
+# Routing reads some leaves later than the placement estimate that the tree was built on. Where a
+# sink lies over the leaf cap, the buffer or clock gate that drives its leaf, and then the one above
+# it, takes the size (in its own threshold, for a gate) that brings that leaf's latest sink earliest,
+# so that the chain has room to delay the whole tree.
+set leaf_cap [setting ECO_LEAF_CAP 371.0]
+set leaf_levels [setting ECO_LEAF_LEVELS 2]
+set buffer_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set gate_sizes {ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+proc clock_output {cell} {
+  foreach name {Y GCLK} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $pin]} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc clock_input {cell} {
+  foreach name {A CLK} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $pin]} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc latest_below {driver} {
+  set latest -1e9
+  foreach pin [get_pins -of_objects [get_nets -of_objects [clock_output $driver]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|ICG)} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] in {A CLK}} {
+      set latest [expr {max($latest, [latest_below $cell])}]
+    } else {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+proc size_choices {master} {
+  global buffer_sizes gate_sizes
+  if {[string match BUF* $master]} {
+    return $buffer_sizes
+  }
+  if {[regexp {^ICG[^_]*_ASAP7_75t_([A-Z]+)$} $master -> vt]} {
+    set choices {}
+    foreach size $gate_sizes {
+      lappend choices ${size}_ASAP7_75t_$vt
+    }
+    return $choices
+  }
+  return {}
+}
+set resized 0
+foreach pin [concat [all_registers -clock core_clk -clock_pins] $macro_pins] {
+  if {[get_property $pin arrival_max_rise] <= $leaf_cap} {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  for {set level 0} {$level < $leaf_levels} {incr level} {
+    set kept [get_property $driver ref_name]
+    set choices [size_choices $kept]
+    if {![llength $choices]} {
+      break
+    }
+    set best [list $kept [latest_below $driver]]
+    foreach cell $choices {
+      replace_cell $driver [get_lib_cells */$cell]
+      set latest [latest_below $driver]
+      if {$latest < [lindex $best 1] - 0.05} {
+        set best [list $cell $latest]
+      }
+    }
+    replace_cell $driver [get_lib_cells */[lindex $best 0]]
+    if {[lindex $best 0] ne $kept} {
+      incr resized
+    }
+    if {[get_property $pin arrival_max_rise] <= $leaf_cap} {
+      break
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [clock_input $driver]] -filter "direction == output"]]
+    if {[llength $driver] != 1} {
+      break
+    }
+  }
+}
+lassign [arrivals] earliest latest port_earliest port_mean port_latest
+puts [format "ECO: %d leaf buffers and gates resized; sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
+  $resized $earliest $latest $port_earliest $port_latest $port_mean]
+
+# Trim the root chain on the routed wires
+# Each chain buffer in turn takes the size and threshold that bring the port registers' mean nearest
+# its aim, with every sink under its cap and every port register under the window's top.
+set trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set chain [get_cells -quiet clk_delay*]
+foreach buffer $chain {
+  set kept [get_property $buffer ref_name]
+  set best [list $kept $port_mean]
+  foreach cell $trim_cells {
+    replace_cell $buffer [get_lib_cells */$cell]
+    lassign [arrivals] earliest latest port_earliest port_mean port_latest
+    if {$latest <= $sink_cap && $port_latest <= $port_high
+        && abs($port_mean - $port_mean_aim) < abs([lindex $best 1] - $port_mean_aim)} {
+      set best [list $cell $port_mean]
+    }
+  }
+  replace_cell $buffer [get_lib_cells */[lindex $best 0]]
+  if {[lindex $best 0] ne $kept} {
+    puts "ECO: root chain [get_full_name $buffer] from $kept to [lindex $best 0]"
+  }
+}
+lassign [arrivals] earliest latest port_earliest port_mean port_latest
+puts [format "ECO: after the chain, sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
+  $earliest $latest $port_earliest $port_latest $port_mean]
+
+# Put a buffer of the given cell ahead of a register's clock pin, and take it out again
+proc pad_clock_pin {name cell} {
+  set inst [layout_inst $name]
+  lassign [$inst getLocation] x y
+  set net [[$inst findITerm CLK] getNet]
+  return [insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $name/CLK] -buffer_cell $cell \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_pad -net_name clk_pad_net]
+}
+proc unpad_clock_pin {name buffer} {
+  if {[catch {get_full_name $buffer} buffer_name]} {
+    set buffer_name [$buffer getName]
+  }
+  set buffer_inst [layout_inst $buffer_name]
+  set source [[$buffer_inst findITerm A] getNet]
+  set output [[$buffer_inst findITerm Y] getNet]
+  set clock_pin [[layout_inst $name] findITerm CLK]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer_inst
+  $clock_pin connect $source
+  odb::dbNet_destroy $output
+}
+
+# Give a port register that is still early a buffer of its own
+# Of a few buffer sizes, the first whose arrival lands inside the window is kept; where none does, the
+# register is left as it is.
+set pad_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set padded 0
+set unpadded 0
+foreach name [dict keys $port_registers] {
+  set pin [get_pins $name/CLK]
+  if {[get_property $pin arrival_max_rise] >= $port_low} {
+    continue
+  }
+  set kept ""
+  foreach cell $pad_cells {
+    set buffer [pad_clock_pin $name $cell]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival >= $port_low + 1.0 && $arrival <= $port_high - 2.0} {
+      set kept $cell
+      break
+    }
+    unpad_clock_pin $name $buffer
+  }
+  if {$kept eq ""} {
+    incr unpadded
+  } else {
+    incr padded
+  }
+}
+lassign [arrivals] earliest latest port_earliest port_mean port_latest
+puts [format "ECO: %d port registers on a buffer of their own, %d left early; sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
+  $padded $unpadded $earliest $latest $port_earliest $port_latest $port_mean]
+
+# Read the constraints with the neighbours' launch and capture
+# Outputs get the hold of the neighbours' flops at FF on top of the mode's, which counts from the
+# block's own mean arrival.
+proc read_tree_constraints {} {
+  read_constraints
+  read_sdc constraints/neighbour_capture.sdc
+}
+
+# Setup slack of a register, as capture and as launch
+# A launch counts launch_reserve ps less, because the paths that it starts must keep the mode's margin,
+# while a capture from the neighbours' launch needs only its own few ps.
+set launch_reserve [setting ECO_LAUNCH_RESERVE 10.0]
+proc register_slack {name} {
+  global launch_reserve
+  set data {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} {
+      lappend data $pin
+    }
+  }
+  set worst 1e9
+  foreach path [find_timing_paths -to $data -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  foreach path [find_timing_paths -from [get_pins $name/CLK] -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack] - $launch_reserve)}]
+  }
+  return $worst
+}
+
+# Clock the near-missing capture registers later, leaf by leaf
+# Registers that capture an input from the neighbours' launch with under capture_target ps of slack
+# sit on leaves of the tree's SLVT buffers. Each such leaf buffer takes the threshold or size that
+# gives its registers the most setup slack, captures and launches alike, with every sink on it under
+# the window's top. The timer's late arrivals carry the mode's 5% derate, so they are read back to
+# SS without derates.
+set capture_target [setting ECO_CAPTURE_TARGET 8.0]
+set late_derate 1.05
+set leaf_cells {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L
+  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
+read_tree_constraints
+set captures [capture_registers $capture_target]
+set leaves {}
+dict for {name slack} $captures {
+  set driver [net_driver [[[layout_inst $name] findITerm CLK] getNet]]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    dict set leaves [$driver getName] 1
+  }
+}
+set slowed 0
+foreach leaf [dict keys $leaves] {
+  set cell [get_cells [string map {\\ ""} $leaf]]
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] -filter "direction == input"] {
+    lappend sinks [get_full_name [get_cells -of_objects $pin]]
+  }
+  set kept [get_property $cell ref_name]
+  set best {}
+  foreach choice $leaf_cells {
+    replace_cell $cell [get_lib_cells */$choice]
+    set latest -1e9
+    set worst 1e9
+    foreach sink $sinks {
+      set latest [expr {max($latest, [get_property [get_pins $sink/CLK] arrival_max_rise] / $late_derate)}]
+      set worst [expr {min($worst, [register_slack $sink])}]
+    }
+    if {$choice eq $kept} {
+      set start $worst
+    }
+    if {$latest <= $port_high && ($best eq "" || $worst > [lindex $best 1])} {
+      set best [list $choice $worst]
+    }
+  }
+  if {$best eq "" || [lindex $best 1] < $start + 0.2} {
+    set best [list $kept $start]
+  }
+  replace_cell $cell [get_lib_cells */[lindex $best 0]]
+  if {[lindex $best 0] ne $kept} {
+    incr slowed
+    puts [format "ECO: leaf %s from %s to %s, its registers' worst setup slack %.1f to %.1f ps" \
+      [get_full_name $cell] $kept [lindex $best 0] $start [lindex $best 1]]
+  }
+}
+puts "ECO: [dict size $captures] capture registers under $capture_target ps of slack on [dict size $leaves] leaves, $slowed leaves slowed"
+
+# Give the capture registers that still miss the LVT flop
+# The LVT flop has a shorter setup time and clock-to-output than the RVT one of the same size.
+set swapped 0
+dict for {name slack} [capture_registers $capture_target] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {[regsub {_R$} $master _L faster] && [lsearch -exact $dont_use_names $faster] < 0} {
+    replace_cell $cell [get_lib_cells */$faster]
+    incr swapped
+  }
+}
+puts "ECO: $swapped capture registers from RVT to LVT"
+
+# Take surplus hold buffers off the paths of the capture registers that still miss
+# The hold repair on the global routes padded paths for a tree that this stage has since moved. A hold
+# buffer on a near-missing capture path is taken out, or else given the SLVT threshold, where every end
+# that it drives keeps the hold margin at FF and the capture gains setup. Otherwise it is put back.
+proc worst_hold {pins} {
+  set worst 1e9
+  foreach path [find_timing_paths -to $pins -path_delay min -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc data_pins {name} {
+  set data {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} {
+      lappend data $pin
+    }
+  }
+  return $data
+}
+proc instance_name {inst} {
+  if {[catch {get_full_name $inst} name]} {
+    set name [$inst getName]
+  }
+  return $name
+}
+set holds_removed 0
+set holds_faster 0
+dict for {name slack} [capture_registers $capture_target] {
+  set path [lindex [find_timing_paths -to [data_pins $name] -path_delay max -group_path_count 1] 0]
+  set holds {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if {[string match hold* $cell_name]} {
+      lappend holds $cell_name
+    }
+  }
+  foreach buffer_name $holds {
+    set ends [get_fanout -from [get_pins $buffer_name/Y] -endpoints_only -flat]
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $buffer_name/Y]] -filter "direction == input"] {
+      lappend loads [get_full_name $pin]
+    }
+    set master [get_property [get_cells $buffer_name] ref_name]
+    lassign [[layout_inst $buffer_name] getLocation] x y
+    set setup_before [register_slack $name]
+
+    # Try without the buffer
+    remove_buffers $buffer_name
+    if {[worst_hold $ends] >= $hold_margin && [register_slack $name] > $setup_before + 0.5} {
+      incr holds_removed
+      set load [lindex $loads 0]
+      set net [[[layout_inst [get_full_name [get_cells -of_objects [get_pins $load]]]] findITerm [get_property [get_pins $load] lib_pin_name]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      continue
+    }
+    set buffer [insert_buffer -net [get_nets -of_objects [get_pins [lindex $loads 0]]] -load_pins [get_pins $loads] \
+      -buffer_cell $master -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name hold_kept -net_name hold_kept_net]
+    set cell [get_cells [instance_name $buffer]]
+
+    # Try the SLVT threshold
+    if {[regsub {_(R|L)$} $master _SL faster] && [lsearch -exact $dont_use_names $faster] < 0} {
+      replace_cell $cell [get_lib_cells */$faster]
+      if {[worst_hold $ends] >= $hold_margin && [register_slack $name] > $setup_before + 0.5} {
+        incr holds_faster
+      } else {
+        replace_cell $cell [get_lib_cells */$master]
+      }
+    }
+  }
+}
+puts "ECO: $holds_removed hold buffers taken off the near-missing capture paths, $holds_faster given the SLVT threshold"
+
+# Give the capture registers that still miss a clock buffer of their own
+# Each pad size is tried, and the one that gives the register the most setup slack is kept, where the
+# register stays under the window's top.
+set clocked_later 0
+set captures [capture_registers $capture_target]
+dict for {name slack} $captures {
+  set pin [get_pins $name/CLK]
+  set start [register_slack $name]
+  set best {}
+  foreach cell $pad_cells {
+    set buffer [pad_clock_pin $name $cell]
+    set arrival [expr {[get_property $pin arrival_max_rise] / $late_derate}]
+    set worst [register_slack $name]
+    unpad_clock_pin $name $buffer
+    if {$arrival <= $port_high && $worst > $start + 0.5 && ($best eq "" || $worst > [lindex $best 1])} {
+      set best [list $cell $worst]
+    }
+  }
+  if {$best ne ""} {
+    pad_clock_pin $name [lindex $best 0]
+    incr clocked_later
+  }
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+lassign [arrivals] earliest latest port_earliest port_mean port_latest
+puts [format "ECO: %d of %d capture registers on a clock buffer of their own; sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
+  $clocked_later [dict size $captures] $earliest $latest $port_earliest $port_latest $port_mean]
+
+# Repair setup, hold and the inputs from the neighbours' launch on the routed wires
+# Sizing, buffering and cloning only: with pins kept in place no cone of logic is rebuilt. Hold is
+# padded only where it misses the margin, and only to the margin.
+read_tree_constraints
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_pin_swap
+report_stage tree-eco-repair
+
+# Pad the input paths that meet hold narrowly
+# Sign-off read the frame store's read-data paths at FF 4.5 ps closer to hold than the flow's
+# extraction does (release 1.1's trials), so input paths under 16 ps of hold at FF get a buffer.
+read_tree_constraints
+pad_input_hold 16.0 40.0 hold_input
+report_stage tree-eco-hold
+
+# Route the changes, fill and connect
+route_changes $before 7_tree_eco_drc.rpt
+check_antennas
+filler_placement FILLER*
+global_connect
+check_placement
+
+# Report timing on extracted wires, from the neighbours' arrival and then as the mode's constraints alone
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage tree-eco
+read_sdc $::env(SDC_FILE)
+report_stage tree-eco-mode
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+lassign [arrivals] earliest latest port_earliest port_mean port_latest
+puts [format "ECO: routed sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
+  $earliest $latest $port_earliest $port_latest $port_mean]
+
+# Save the changed design and its netlist
+write_db $flow_dir/7_tree_eco.odb
+write_def $flow_dir/7_tree_eco.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $flow_dir/7_tree_eco.v
+exit
