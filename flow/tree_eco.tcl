@@ -239,16 +239,19 @@ proc read_tree_constraints {} {
 # A launch counts launch_reserve ps less, because the paths that it starts must keep the mode's margin,
 # while a capture from the neighbours' launch needs only its own few ps.
 set launch_reserve [setting ECO_LAUNCH_RESERVE 10.0]
-proc register_slack {name} {
-  global launch_reserve
+proc data_pins {name} {
   set data {}
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] ne "CLK"} {
       lappend data $pin
     }
   }
+  return $data
+}
+proc register_slack {name} {
+  global launch_reserve
   set worst 1e9
-  foreach path [find_timing_paths -to $data -path_delay max -group_path_count 1] {
+  foreach path [find_timing_paths -to [data_pins $name] -path_delay max -group_path_count 1] {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   foreach path [find_timing_paths -from [get_pins $name/CLK] -path_delay max -group_path_count 1] {
@@ -335,15 +338,6 @@ proc worst_hold {pins} {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
-}
-proc data_pins {name} {
-  set data {}
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] ne "CLK"} {
-      lappend data $pin
-    }
-  }
-  return $data
 }
 proc instance_name {inst} {
   if {[catch {get_full_name $inst} name]} {
@@ -440,7 +434,157 @@ puts [format "ECO: %d of %d capture registers on a clock buffer of their own; si
 read_tree_constraints
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# Take out the hold buffers that the routed wires no longer need
+# The hold repair on the global routes padded each end to its margin on estimated wires, and this
+# stage has moved many clock pins since. A buffer that ends a chain and whose paths keep more than
+# trim_room ps of hold at FF over the margin is taken out; the repair below pads again any end that
+# this leaves short.
+set trim_room [setting ECO_HOLD_TRIM_ROOM 16.0]
+set trimmed {}
+set trimmed_loads {}
+foreach cell [get_cells -quiet hold*] {
+  set name [get_full_name $cell]
+  set output [get_pins $name/Y]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set chain_end 1
+  foreach load $loads {
+    if {[string match hold* [get_full_name [get_cells -of_objects $load]]]} {
+      set chain_end 0
+    }
+  }
+  if {!$chain_end} {
+    continue
+  }
+  set worst 1e9
+  foreach path [find_timing_paths -through $output -path_delay min -corner fast -group_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  if {$worst >= $hold_margin + $trim_room} {
+    lappend trimmed $name
+    foreach load $loads {
+      lappend trimmed_loads [list [get_full_name [get_cells -of_objects $load]] [get_property $load lib_pin_name]]
+    }
+  }
+}
+if {[llength $trimmed]} {
+  remove_buffers {*}$trimmed
+}
+foreach load $trimmed_loads {
+  lassign $load inst_name pin_name
+  set net [[[layout_inst $inst_name] findITerm $pin_name] getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $trimmed] hold buffers taken out, with over [expr {$hold_margin + $trim_room}] ps of hold at FF"
+
+# Hold the SRAM inputs to a wider margin
+# Sign-off's extraction reads the SRAMs' clock branches, which are hung high in the tree on long wires,
+# slower than the flow's: their inputs' hold slack at FF came out 4 to 7 ps smaller there. Their clock
+# pins take that much more hold uncertainty for the repair.
+set macro_hold_uncertainty [setting ECO_MACRO_HOLD_UNCERTAINTY 17.0]
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_pins
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_pin_swap
+unset_clock_uncertainty -hold $macro_pins
+read_tree_constraints
+
+# Pad the hold paths whose clocks part at the top of the tree
+# Sign-off's extraction also reads the long wires of the tree's first levels slower than the flow's.
+# Core clock register paths whose launch and capture clocks part no lower than a first-level buffer
+# of the builder's tree came out up to 5.4 ps shorter of hold there, against under 4 ps for the rest.
+# Where they have under far_margin ps at FF, each gets a hold buffer at its data pin or, where that
+# pin's setup can't spare it, at the first pin after the launch register.
+set far_margin [setting ECO_FAR_HOLD_MARGIN 18.0]
+proc clock_ancestry {inst_name} {
+  set chain {}
+  set net [[[layout_inst $inst_name] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend chain [$driver getName]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [lreverse $chain]
+}
+set ancestries {}
+set far_pads {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $far_margin -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[get_property $start is_port] || [get_property $end is_port]} {
+    continue
+  }
+  set names {}
+  foreach pin [list $start $end] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      break
+    }
+    set name [get_full_name $cell]
+    if {![dict exists $ancestries $name]} {
+      dict set ancestries $name [clock_ancestry $name]
+    }
+    lappend names $name
+  }
+  if {[llength $names] != 2} {
+    continue
+  }
+  set launch [dict get $ancestries [lindex $names 0]]
+  set capture [dict get $ancestries [lindex $names 1]]
+  set common 0
+  while {$common < [llength $launch] && [lindex $launch $common] eq [lindex $capture $common]} {
+    incr common
+  }
+  set root 0
+  while {[string match clk_delay* [lindex $capture $root]]} {
+    incr root
+  }
+  if {$root == 0 || $common > $root + 2} {
+    continue
+  }
+  # Pad the data pin, or else the first pin after the launch register, where setup spares it
+  set launch_cell [lindex $names 0]
+  set first ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "input"
+        && [get_full_name [get_cells -of_objects $pin]] ne $launch_cell} {
+      set first $pin
+      break
+    }
+  }
+  foreach pin [list $end $first] {
+    if {$pin eq ""} {
+      continue
+    }
+    set setup 1e9
+    foreach late [find_timing_paths -through $pin -path_delay max -group_path_count 1] {
+      set setup [get_property $late slack]
+    }
+    if {$setup >= 40.0} {
+      dict set far_pads [get_full_name $pin] 1
+      break
+    }
+  }
+}
+foreach pin_name [dict keys $far_pads] {
+  set pin [get_pins $pin_name]
+  lassign [[layout_inst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_far -net_name hold_far_net
+}
+puts "ECO: [dict size $far_pads] register paths parting at the tree's top under $far_margin ps of hold at FF padded"
 report_stage tree-eco-repair
 
 # Pad the input paths that meet hold narrowly
