@@ -191,7 +191,8 @@ proc hang_macros {macro_clocks {ceiling ""}} {
       lappend ways [list $grandparent BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL]
     }
     # Under a ceiling, the pin may also branch off up to three levels higher, where the tree is earlier,
-    # through a BUFx4 whose small input loads the branches below that net little.
+    # through a BUFx8, whose input loads the branches below that net little and which drives the long
+    # wire to the pin's own buffer with a sharp edge.
     if {$ceiling ne "" && $parent_driver ne "NULL" && [string match BUF* [[$parent_driver getMaster] getName]]} {
       set net $grandparent
       for {set level 0} {$level < 3} {incr level} {
@@ -200,7 +201,7 @@ proc hang_macros {macro_clocks {ceiling ""}} {
           break
         }
         set net [[$driver findITerm A] getNet]
-        lappend ways [list $net BUFx4_ASAP7_75t_SL BUFx12_ASAP7_75t_SL]
+        lappend ways [list $net BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL]
       }
     }
     set chosen ""

@@ -67,12 +67,13 @@ $(FLOW_DIR)/7_eco.odb: flow/eco.tcl $(FLOW_DIR)/6_route.odb $(FLOW_SETUP)
 $(FLOW_DIR)/8_eco.odb: flow/eco_neighbour.tcl flow/eco_procs.tcl $(FLOW_DIR)/7_eco.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/eco_neighbour.tcl)
 
-# Release 1.2: a new clock tree with its latency at the root, on release 1.1's placement, then
-# routing and an ECO stage of its own
-TREE_GRT_ENV = ROUTE_STEP=global ROUTE_IN=4_tree ROUTE_OUT=5_tree_grt ROUTE_GUIDE=5_tree_grt ROUTE_HOLD_ARGS=-hold_missed_only
+# Release 1.2: a new clock tree with its latency at the root, on release 1.1's placement and logic,
+# then routing and an ECO stage of its own; no repair rebuilds a cone of logic
+TREE_GRT_ENV = ROUTE_STEP=global ROUTE_IN=4_tree ROUTE_OUT=5_tree_grt ROUTE_GUIDE=5_tree_grt ROUTE_HOLD_ARGS=-hold_missed_only \
+  ROUTE_SETUP_ARGS=-skip_pin_swap
 TREE_ROUTE_ENV = ROUTE_STEP=detailed ROUTE_IN=5_tree_grt ROUTE_OUT=6_tree_route ROUTE_GUIDE=5_tree_grt
 
-$(FLOW_DIR)/4_tree.odb: flow/tree.tcl flow/clock_macros.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SETUP)
+$(FLOW_DIR)/4_tree.odb: flow/tree.tcl flow/clock_macros.tcl $(FLOW_DIR)/8_eco.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/tree.tcl)
 
 $(FLOW_DIR)/5_tree_grt.odb: flow/route.tcl $(FLOW_DIR)/4_tree.odb $(FLOW_SETUP)

@@ -4,8 +4,9 @@ set step global
 if {[info exists ::env(ROUTE_STEP)]} {
   set step $::env(ROUTE_STEP)
 }
-# ROUTE_IN and ROUTE_OUT name the stages that a release reads and writes, ROUTE_HOLD_ARGS adds
-# options to the hold repair on the global routes, and ROUTE_HOLD_MARGIN sets its margin.
+# ROUTE_IN and ROUTE_OUT name the stages that a release reads and writes, ROUTE_SETUP_ARGS and
+# ROUTE_HOLD_ARGS add options to the setup and hold repair on the global routes, and
+# ROUTE_HOLD_MARGIN sets the hold margin.
 set stage_in [expr {$step eq "global" ? "4_cts" : "5_grt"}]
 set stage_out [expr {$step eq "global" ? "5_grt" : "6_route"}]
 set guide 5_grt
@@ -21,6 +22,10 @@ if {[info exists ::env(ROUTE_GUIDE)]} {
 set hold_args {}
 if {[info exists ::env(ROUTE_HOLD_ARGS)]} {
   set hold_args $::env(ROUTE_HOLD_ARGS)
+}
+set setup_args {}
+if {[info exists ::env(ROUTE_SETUP_ARGS)]} {
+  set setup_args $::env(ROUTE_SETUP_ARGS)
 }
 set hold_margin 10
 if {[info exists ::env(ROUTE_HOLD_MARGIN)]} {
@@ -47,7 +52,7 @@ if {$step eq "global"} {
   repair_design -slew_margin 20 -cap_margin 20
   # Mend hold first, because a setup repair that leaves hold worse than it found it is taken back.
   repair_timing -hold -hold_margin $hold_margin {*}$hold_args
-  repair_timing -setup -setup_margin 20
+  repair_timing -setup -setup_margin 20 {*}$setup_args
   repair_timing -hold -hold_margin $hold_margin {*}$hold_args
   detailed_placement
   global_route -end_incremental -guide_file $flow_dir/$guide.guide

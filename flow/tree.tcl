@@ -1,9 +1,61 @@
 # Clock tree of release 1.2
 
-set input_db 3_place.odb
+set input_db 8_eco.odb
 source flow/setup.tcl
 source flow/clock_macros.tcl
 set block [ord::get_db_block]
+
+# Start from release 1.1's routed layout without its wires, fill, clock tree and hold buffers
+# The logic, placement and pins of release 1.1 stay as they are. The tree's buffers are taken out
+# from the clock port and each clock gate down, their loads moving to the net above them.
+remove_fillers
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set clock_nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm reg_clk] getNet]]
+set tree_buffers 0
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  set again 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr tree_buffers
+      set again 1
+    } elseif {[string match ICG* $master]} {
+      lappend clock_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  if {$again} {
+    lappend clock_nets $net
+  }
+}
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+if {[llength $hold_buffers]} {
+  remove_buffers {*}$hold_buffers
+}
+puts "Took out $tree_buffers clock tree buffers and [llength $hold_buffers] hold buffers of release 1.1"
 
 # Settings, in ps, of the estimate at SS
 # The routed wires read the leaves some ps earlier than this estimate; the ECO stage reads them again
@@ -19,7 +71,7 @@ set port_mean_aim [setting TREE_PORT_MEAN 370.0]
 set ceiling [setting TREE_CEILING 378.0]
 set port_floor [setting TREE_PORT_FLOOR 352.0]
 set chain_cell [setting TREE_CHAIN_CELL BUFx4_ASAP7_75t_SL]
-set macro_offset [setting TREE_MACRO_OFFSET 0.0]
+set macro_offset [setting TREE_MACRO_OFFSET 3.0]
 set hold_margin [setting TREE_HOLD_MARGIN ""]
 
 set macro_clocks [take_macro_clocks]
@@ -204,7 +256,7 @@ estimate_parasitics -placement
 report_stage tree-before-repair
 report_hold_need tree-before-repair 10.5
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_pin_swap
 if {$hold_margin ne ""} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }

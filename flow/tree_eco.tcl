@@ -16,12 +16,13 @@ proc setting {name default} {
 # The window, in ps at SS without derates on the routed wires
 # The release aims 3 ps inside the specification's window at both ends; sign-off's extraction read a
 # port register from 1.7 ps earlier to 5.3 ps later than the flow's in release 1.0.
-set port_low [setting ECO_PORT_LOW 355.0]
-set port_high [setting ECO_PORT_HIGH 375.0]
+set port_low [setting ECO_PORT_LOW 356.0]
+set port_high [setting ECO_PORT_HIGH 374.0]
+set port_floor [setting ECO_PORT_FLOOR 354.0]
 set port_mean_aim [setting ECO_PORT_MEAN 363.0]
 set sink_cap [setting ECO_SINK_CAP 376.0]
 set setup_margin [setting ECO_SETUP_MARGIN 15]
-set hold_margin [setting ECO_HOLD_MARGIN 14]
+set hold_margin [setting ECO_HOLD_MARGIN 12]
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage tree-eco-before
@@ -148,11 +149,31 @@ lassign [arrivals] earliest latest port_earliest port_mean port_latest
 puts [format "ECO: %d leaf buffers and gates resized; sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
   $resized $earliest $latest $port_earliest $port_latest $port_mean]
 
+# Lengthen the root chain where the routed tree came out early
+# A buffer more at the root delays every sink alike. It is kept only if the trim below can fit it
+# under the caps.
+set trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set chain_room [setting ECO_CHAIN_ROOM 4.0]
+set added ""
+if {$port_mean < $port_mean_aim - 3.0 && $latest + $chain_room <= $sink_cap} {
+  set root_net [[$block findBTerm core_clk] getNet]
+  set first [lindex [get_cells -quiet clk_delay*] 0]
+  lassign [[layout_inst [get_full_name $first]] getLocation] x y
+  set added [insert_buffer -net [get_nets [$root_net getName]] -buffer_cell BUFx12_ASAP7_75t_SL \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_delay -net_name clk_delay_net]
+  if {[catch {get_full_name $added} added_name]} {
+    set added_name [$added getName]
+  }
+  set added $added_name
+  lassign [arrivals] earliest latest port_earliest port_mean port_latest
+  puts [format "ECO: root chain lengthened by %s; sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
+    $added $earliest $latest $port_earliest $port_latest $port_mean]
+}
+
 # Trim the root chain on the routed wires
 # Each chain buffer in turn takes the size and threshold that bring the port registers' mean nearest
 # its aim, with every sink under its cap and every port register under the window's top.
-set trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-  BUFx12_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set chain [get_cells -quiet clk_delay*]
 foreach buffer $chain {
   set kept [get_property $buffer ref_name]
@@ -171,8 +192,37 @@ foreach buffer $chain {
   }
 }
 lassign [arrivals] earliest latest port_earliest port_mean port_latest
+if {$added ne "" && ($latest > $sink_cap || $port_latest > $port_high)} {
+  set added_inst [layout_inst $added]
+  set source [[$added_inst findITerm A] getNet]
+  set output [[$added_inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $added_inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $source
+  }
+  puts "ECO: the added chain buffer did not fit under the caps and was taken out"
+  lassign [arrivals] earliest latest port_earliest port_mean port_latest
+}
 puts [format "ECO: after the chain, sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
   $earliest $latest $port_earliest $port_latest $port_mean]
+
+# Name an instance that a command returned, from the timer or the layout
+proc instance_name {inst} {
+  if {[catch {get_full_name $inst} name]} {
+    set name [$inst getName]
+  }
+  return $name
+}
 
 # Put a buffer of the given cell ahead of a register's clock pin, and take it out again
 proc pad_clock_pin {name cell} {
@@ -197,8 +247,8 @@ proc unpad_clock_pin {name buffer} {
 }
 
 # Give a port register that is still early a buffer of its own
-# Of a few buffer sizes, the first whose arrival lands inside the window is kept; where none does, the
-# register is left as it is.
+# Of a few buffer sizes, the first whose arrival lands between the floor and the window's top is kept;
+# where none does, the register is left as it is.
 set pad_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set padded 0
 set unpadded 0
@@ -211,7 +261,7 @@ foreach name [dict keys $port_registers] {
   foreach cell $pad_cells {
     set buffer [pad_clock_pin $name $cell]
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival >= $port_low + 1.0 && $arrival <= $port_high - 2.0} {
+    if {$arrival >= $port_floor && $arrival <= $port_high - 1.0} {
       set kept $cell
       break
     }
@@ -226,6 +276,44 @@ foreach name [dict keys $port_registers] {
 lassign [arrivals] earliest latest port_earliest port_mean port_latest
 puts [format "ECO: %d port registers on a buffer of their own, %d left early; sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
   $padded $unpadded $earliest $latest $port_earliest $port_latest $port_mean]
+
+# Give an SRAM clock pin that sets the skew a buffer of its own
+# The SRAM pins are hung on the tree no later than its latest register, and some land early. A pin more
+# than max_skew ps before the latest sink takes the first of a few buffer sizes that brings it inside.
+set max_skew [setting ECO_MAX_SKEW 57.0]
+set macro_padded 0
+foreach pin $macro_pins {
+  lassign [arrivals] earliest latest
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival >= $latest - $max_skew} {
+    continue
+  }
+  set inst_name [get_full_name [get_cells -of_objects $pin]]
+  set inst [layout_inst $inst_name]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach cell $pad_cells {
+    set net [[$inst findITerm clk] getNet]
+    set buffer [insert_buffer -net [get_nets [$net getName]] -load_pins $pin -buffer_cell $cell \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_pad -net_name clk_pad_net]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival >= $latest - $max_skew && $arrival <= $latest} {
+      incr macro_padded
+      break
+    }
+    set buffer_inst [layout_inst [instance_name $buffer]]
+    set source [[$buffer_inst findITerm A] getNet]
+    set output [[$buffer_inst findITerm Y] getNet]
+    set clock_pin [$inst findITerm clk]
+    $clock_pin disconnect
+    odb::dbInst_destroy $buffer_inst
+    $clock_pin connect $source
+    odb::dbNet_destroy $output
+  }
+}
+lassign [arrivals] earliest latest port_earliest port_mean port_latest
+puts [format "ECO: %d SRAM clock pins on a buffer of their own; sinks %.1f to %.1f ps" $macro_padded $earliest $latest]
 
 # Read the constraints with the neighbours' launch and capture
 # Outputs get the hold of the neighbours' flops at FF on top of the mode's, which counts from the
@@ -266,7 +354,7 @@ proc register_slack {name} {
 # gives its registers the most setup slack, captures and launches alike, with every sink on it under
 # the window's top. The timer's late arrivals carry the mode's 5% derate, so they are read back to
 # SS without derates.
-set capture_target [setting ECO_CAPTURE_TARGET 8.0]
+set capture_target [setting ECO_CAPTURE_TARGET 10.0]
 set late_derate 1.05
 set leaf_cells {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L
   BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
@@ -284,16 +372,18 @@ foreach leaf [dict keys $leaves] {
   set cell [get_cells [string map {\\ ""} $leaf]]
   set sinks {}
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] -filter "direction == input"] {
-    lappend sinks [get_full_name [get_cells -of_objects $pin]]
+    set sink [get_cells -of_objects $pin]
+    if {[regexp {^(SDF|DFF)} [get_property $sink ref_name]]} {
+      lappend sinks [get_full_name $sink]
+    }
   }
   set kept [get_property $cell ref_name]
   set best {}
   foreach choice $leaf_cells {
     replace_cell $cell [get_lib_cells */$choice]
-    set latest -1e9
+    set latest [expr {[latest_below $cell] / $late_derate}]
     set worst 1e9
     foreach sink $sinks {
-      set latest [expr {max($latest, [get_property [get_pins $sink/CLK] arrival_max_rise] / $late_derate)}]
       set worst [expr {min($worst, [register_slack $sink])}]
     }
     if {$choice eq $kept} {
@@ -338,12 +428,6 @@ proc worst_hold {pins} {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
-}
-proc instance_name {inst} {
-  if {[catch {get_full_name $inst} name]} {
-    set name [$inst getName]
-  }
-  return $name
 }
 set holds_removed 0
 set holds_faster 0
@@ -440,7 +524,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # stage has moved many clock pins since. A buffer that ends a chain and whose paths keep more than
 # trim_room ps of hold at FF over the margin is taken out; the repair below pads again any end that
 # this leaves short.
-set trim_room [setting ECO_HOLD_TRIM_ROOM 16.0]
+set trim_room [setting ECO_HOLD_TRIM_ROOM 12.0]
 set trimmed {}
 set trimmed_loads {}
 foreach cell [get_cells -quiet hold*] {
@@ -484,8 +568,9 @@ puts "ECO: [llength $trimmed] hold buffers taken out, with over [expr {$hold_mar
 # slower than the flow's: their inputs' hold slack at FF came out 4 to 7 ps smaller there. Their clock
 # pins take that much more hold uncertainty for the repair.
 set macro_hold_uncertainty [setting ECO_MACRO_HOLD_UNCERTAINTY 17.0]
+set hold_setup_margin [setting ECO_HOLD_SETUP_MARGIN 6.0]
 set_clock_uncertainty -hold $macro_hold_uncertainty $macro_pins
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -hold_missed_only -skip_pin_swap
 unset_clock_uncertainty -hold $macro_pins
 read_tree_constraints
 
@@ -495,7 +580,7 @@ read_tree_constraints
 # of the builder's tree came out up to 5.4 ps shorter of hold there, against under 4 ps for the rest.
 # Where they have under far_margin ps at FF, each gets a hold buffer at its data pin or, where that
 # pin's setup can't spare it, at the first pin after the launch register.
-set far_margin [setting ECO_FAR_HOLD_MARGIN 18.0]
+set far_margin [setting ECO_FAR_HOLD_MARGIN 19.0]
 proc clock_ancestry {inst_name} {
   set chain {}
   set net [[[layout_inst $inst_name] findITerm CLK] getNet]
