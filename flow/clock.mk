@@ -22,15 +22,17 @@ clock-check:
 	done; done; exit $$status
 
 # See the check fail on a flop clocked through a long buffer chain
-# and on port registers clocked before the neighbours' window
+# and on port registers clocked before the neighbours' window, against the specification's window
 clock-check-bad:
 	mkdir -p $(CLOCK_DIR)
-	! CLOCK_DEF=tests/cases/clock_long_chain.def CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=SS CLOCK_DIR=$(CLOCK_DIR) \
+	! env -u CLOCK_PORT_EARLIEST -u CLOCK_PORT_LATEST -u CLOCK_PORT_MEAN \
+	  CLOCK_DEF=tests/cases/clock_long_chain.def CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=SS CLOCK_DIR=$(CLOCK_DIR) \
 	  NUM_CORES=$(CLOCK_THREADS) $(PNR) -exit -no_splash scripts/clock_tree.tcl > $(CLOCK_DIR)/clock_bad.log 2>&1
 	grep "^MISS: core_clk insertion .* at u_late_reg/CLK" $(CLOCK_DIR)/clock_bad.log
 	grep "^CLOCK FAIL: core_clk insertion" $(CLOCK_DIR)/clock_bad.log
 	@echo "clock_tree failed on the long clock chain, as it should"
-	! CLOCK_DEF=tests/cases/clock_early_ports.def CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=SS CLOCK_DIR=$(CLOCK_DIR) \
+	! env -u CLOCK_PORT_EARLIEST -u CLOCK_PORT_LATEST -u CLOCK_PORT_MEAN \
+	  CLOCK_DEF=tests/cases/clock_early_ports.def CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=SS CLOCK_DIR=$(CLOCK_DIR) \
 	  NUM_CORES=$(CLOCK_THREADS) $(PNR) -exit -no_splash scripts/clock_tree.tcl > $(CLOCK_DIR)/clock_bad_ports.log 2>&1
 	grep "^Port registers at SS in func mode: 3," $(CLOCK_DIR)/clock_bad_ports.log
 	grep "^MISS: .* port registers arrive before 350 ps" $(CLOCK_DIR)/clock_bad_ports.log
