@@ -29,6 +29,7 @@ set skew_limit 60.0
 set neighbour_arrival 380.0
 set port_earliest 350.0
 set port_mean_floor 360.0
+set window_earliest $port_earliest
 # A release may hold the port registers inside the window by a margin of its own
 if {[info exists ::env(CLOCK_PORT_EARLIEST)]} {
   set port_earliest $::env(CLOCK_PORT_EARLIEST)
@@ -43,6 +44,20 @@ if {[info exists ::env(CLOCK_PORT_MEAN)]} {
 set port_prefixes {fc_ tcp_ fs_}
 
 set misses {}
+
+# Read the pending list
+# A port register under a release's own floor but inside the specification's window is counted only if
+# signoff/pending does not list clock_port_early.
+set pending {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $stream
+}
 
 # Stop at once on an input that can't be read
 proc give_up {text} {
@@ -463,8 +478,13 @@ if {[dict size $port_registers] == 0} {
     }
     if {[llength $early]} {
       lassign [lindex [lsort -real -index 0 $early] 0] time name
-      miss "port early" [format "%d of %d port registers arrive before %.0f ps, the earliest %s at %.1f ps" \
+      set text [format "%d of %d port registers arrive before %.0f ps, the earliest %s at %.1f ps" \
         [llength $early] $count $port_earliest $name $time]
+      if {$time >= $window_earliest && [lsearch -exact $pending clock_port_early] >= 0} {
+        puts "Listed in signoff/pending: clock_port_early: $text"
+      } else {
+        miss "port early" $text
+      }
     }
     if {[llength $late]} {
       lassign [lindex [lsort -real -decreasing -index 0 $late] 0] time name
