@@ -145,6 +145,15 @@ cells, taps and macros fill.
      - n/a (incremental routes)
      - 0
      - 69.7%
+   * - 15 release 1.2: tree with its delay at the root, routing and ECO on run 14's logic and placement (trial ek)
+     - 7a24a56 (flow at 51e80be)
+     - ECO on the routed design
+     - +11.0 (+13.3 at sign-off); +5.9 from the neighbours' launch
+     - 0
+     - +11.1 (+8.6 at sign-off)
+     - 49 edges at global route
+     - 0
+     - 68.6%
 
 Records
 -------
@@ -162,3 +171,5 @@ Records
    09_neighbour_launch_cause
    10_release_1_1_eco
    11_signoff_run9
+   12_release_1_2_tree
+   13_signoff_run12
