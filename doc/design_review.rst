@@ -187,7 +187,9 @@ named as in the verification document.
        registers later within the window and repairs from that launch
        (``runs/09_neighbour_launch_cause.rst``,
        ``runs/10_release_1_1_eco.rst``), so the neighbours keep the
-       specification's budgets.
+       specification's budgets. Release 1.2's ECO stage keeps 5 ps on every
+       such port, and adds the neighbours' capture at FF to the outputs'
+       hold (``runs/12_release_1_2_tree.rst``).
      - ``make neighbour-check`` on the final layout, at SS and FF, every
        input and output of the three interfaces from and to the
        neighbours' flops; ``make neighbour-check-bad`` sees it fail on
@@ -197,9 +199,10 @@ named as in the verification document.
        from SS to FF as the block's does (to 241 ps), output hold at
        ``fs_araddr[3]`` falls from +27.5 ps to +1.9 ps.
      - medium
-     - None in the block, because the neighbors' FF arrival is the top's.
-       The integration notes give the block's FF arrivals and the latest
-       FF arrival of a neighbor at which output hold still holds.
+     - The block's repair holds the outputs against a neighbor capturing at
+       241 ps at FF from release 1.2 on (+11.6 ps at ``fs_wdata[83]``). The
+       integration notes give the block's FF arrivals and the latest FF
+       arrival of a neighbor at which output hold still holds.
      - Hold at FF of the sign-off run; the integration notes, section
        Clocks.
    * - C3

@@ -56,10 +56,10 @@ specification's limits. The neighbours on ``core_clk`` time flop to flop as
 if the block's registers were clocked at 380 ps at SS. The port registers, the
 1,141 registers on paths from and to the ``fc_`` (165), ``tcp_`` (546) and
 ``fs_`` (430) ports, are therefore held to 350 to 380 ps at SS with a mean of
-at least 360 ps. The figures below are those of the final layout (layout
-run 14, release 1.1, judged by sign-off run 9), from the flow's extraction of
-the routed layout, without derates (``make clock-check``). Both modes give
-the same figures.
+at least 360 ps, and release 1.2 aims 3 ps inside that window. The
+figures below are those of the final layout of release 1.2 (layout run 15),
+from the flow's extraction of the routed layout, without derates
+(``make clock-check``). Both modes give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -71,50 +71,55 @@ the same figures.
      - max (ps)
    * - SS
      - ``core_clk``, 1,141 port registers
-     - 351.0
-     - 365.4
-     - 375.9
+     - 352.5
+     - 362.2
+     - 375.8
    * - SS
-     - ``core_clk``, every flop and macro (20,447), skew 45.0 ps
-     - 330.9
-     - 348.0
-     - 375.9
+     - ``core_clk``, every flop and macro (20,447), skew 57.0 ps
+     - 318.7
+     - 355.1
+     - 375.8
    * - SS
      - ``reg_clk``, every flop (712)
-     - 139.9
-     - 147.2
-     - 151.3
+     - 141.2
+     - 147.0
+     - 152.6
    * - FF
      - ``core_clk``, 1,141 port registers
-     - 221.8
-     - 232.3
-     - 241.1
+     - 221.5
+     - 230.0
+     - 238.4
    * - FF
-     - ``core_clk``, every flop and macro (20,447), skew 33.6 ps
-     - 207.5
-     - 220.6
-     - 241.1
+     - ``core_clk``, every flop and macro (20,447), skew 41.2 ps
+     - 200.7
+     - 224.3
+     - 241.9
    * - FF
      - ``reg_clk``, every flop (712)
-     - 91.1
-     - 95.9
-     - 101.3
+     - 91.7
+     - 95.8
+     - 101.6
+
+One port register (``u_ingest.u_holdback.w_strobe[7]``) is 0.5 ps under the
+release's 353 ps, inside the specification's window. The sign-off command's
+own extraction reads the tree about 2 ps later than the flow's
+(``runs/12_release_1_2_tree.rst``).
 
 Balance the flops of your tree at the block's edge to 380 ps at SS. The
-block's port registers then clock 4.1 to 29.0 ps before yours, 14.6 ps on
+block's port registers then clock 4.2 to 27.5 ps before yours, 17.8 ps on
 average. Data from the block leaves that much early, which adds to the setup
-margin of each path from a block output and takes up to 29.0 ps from its hold
+margin of each path from a block output and takes up to 27.5 ps from its hold
 margin. Data into the block is captured that much early, which takes up to
-29.0 ps from the setup margin of each path into the block and adds to its
+27.5 ps from the setup margin of each path into the block and adds to its
 hold margin. The margins that remain are those of ``make neighbour-check``
 below.
 
-At FF the port registers clock at 221.8 to 241.1 ps. Your tree is faster at FF
+At FF the port registers clock at 221.5 to 238.4 ps. Your tree is faster at FF
 as well, though not in the same ratio, and the SS skew does not carry over.
 Check hold at FF with your arrival at the edge flops. Each picosecond by
-which one of your flops clocks after 221.8 ps is taken from the hold margin of
+which one of your flops clocks after 221.5 ps is taken from the hold margin of
 the block's outputs into it, and each picosecond by which it clocks before
-241.1 ps is taken from the hold margin of its paths into the block. Time the
+238.4 ps is taken from the hold margin of its paths into the block. Time the
 top with the block's timing models, which carry the real arrivals at each
 corner, rather than with the 380 ps assumption.
 
@@ -132,19 +137,19 @@ slack at FF:
      - outputs, against your capture at 241 ps
      - inputs, from your launch at 241 ps
    * - ``fc_``
-     - +26.9 ps (``fc_credit_valid``)
-     - +45.5 ps
+     - +36.4 ps (``fc_credit_valid``)
+     - +36.5 ps
    * - ``tcp_``
-     - +42.1 ps (``tcp_tx_seq[20]``)
-     - +51.9 ps
+     - +42.4 ps (``tcp_tx_seq[28]``)
+     - +37.9 ps
    * - ``fs_``
-     - +5.5 ps (``fs_wdata[13]``)
-     - +40.2 ps
+     - +11.6 ps (``fs_wdata[83]``)
+     - +37.5 ps
 
 Each picosecond by which one of your capturing flops clocks after 241 ps,
 derated by 5%, is taken from the output figure, and each picosecond by which
 a launching flop clocks before it from the input figure. So hold at FF holds
-while your frame store flops clock between about 199 and 246 ps, and your FC
+while your frame store flops clock between about 202 and 252 ps, and your FC
 core and TCP engine flops within the wider bounds that the other rows give.
 This is case C2 of *Wels-RTE design review*.
 
@@ -205,13 +210,13 @@ delay into the pin. With a weaker driver or a larger load the block's side is
 slower than signed off. Time such a port with the block's timing models and
 your driver and load.
 
-The budgets count from the block's mean arrival (348.0 ps at SS on the
+The budgets count from the block's mean arrival (355.1 ps at SS on the
 final layout), while your flops launch and capture at 380 ps. The block
 therefore also meets every budget of the specification timed from and to
 your flops clocked at 380 ps at SS with the 5% derates: the layout flow
-repairs the inputs from that launch, and release 1.1's engineering change
-closed what release 1.0 had left (below). ``make neighbour-check`` reads, on
-the flow's extraction of the final layout at SS:
+repairs the inputs from that launch, and release 1.2 keeps 5 ps of slack on
+every such port. ``make neighbour-check`` reads, on the flow's extraction of
+the final layout at SS:
 
 .. list-table::
    :header-rows: 1
@@ -222,21 +227,41 @@ the flow's extraction of the final layout at SS:
      - outputs, worst setup and hold slack against your capture
    * - ``fc_``
      - 345 ps
-     - +2.2 ps (``fc_rx_data[9]`` to ``u_ingest.u_rx_buffer.in_data[9]``)
-     - +60.0 ps, +67.8 ps
+     - +24.3 ps (``fc_rx_sof`` to ``u_ingest.u_rx_buffer.in_frame``)
+     - +49.8 ps, +72.2 ps
    * - ``tcp_``
      - 280 ps
-     - +2.0 ps (``tcp_tx_new_ok`` to ``u_tx_merge.tcp_tx_data[45]``)
-     - +48.1 ps, +88.7 ps
+     - +5.9 ps (``tcp_tx_new_ok`` to ``u_tx_merge.tcp_tx_data[107]``)
+     - +37.2 ps, +95.7 ps
    * - ``fs_``
      - 310 ps
-     - +5.4 ps (``fs_awready`` to ``u_ingest.u_fs_writer.frame_end[31]``)
-     - +52.3 ps, +45.1 ps
+     - +19.6 ps (``fs_awready`` to ``u_ingest.u_fs_writer.bursts_issued[6]``)
+     - +52.5 ps, +49.2 ps
 
 No budget is tighter than the specification's. Release 1.0 asked the TCP
 engine for 267 ps on ``tcp_tx_new_ok`` and the frame store for 306 ps on
-``fs_awready``; release 1.1 withdraws both. This is case C1 of *Wels-RTE
+``fs_awready``; release 1.1 withdrew both. This is case C1 of *Wels-RTE
 design review*.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's logic and placement with a new clock tree, new
+routing and an ECO stage of its own (``flow/tree.tcl``, ``flow/tree_eco.tcl``,
+``runs/12_release_1_2_tree.rst``). The RTL, synthesis, floorplan, pins,
+power grid and placement are those of release 1.1, and the ports, pin
+shapes, pin order and outline are release 1.1's, which the sign-off
+command's frozen check holds against release 1.1's routed layout. The LEF
+abstract has release 1.1's size, pins and pin shapes (``make
+views-drop-in``), so the block drops into a top built for release 1.1. For
+the top, what changes is:
+
+* the clock arrivals above: the port registers at SS from 352.5 to 375.8 ps
+  (mean 362.2 ps) against 351.0 to 375.9 ps (mean 365.4 ps), and up to
+  2.7 ps earlier at FF;
+* the margins from and to your flops: inputs at least +5.9 ps at SS, and
+  outputs at least +11.6 ps of hold at FF, against +2.0 ps and +5.5 ps;
+* the power and the IR drop below.
 
 Release 1.1
 -----------
@@ -388,15 +413,12 @@ a 4 um pitch every 50 um. The bundles are centred at x = 16.36 + 50k um (VSS)
 and 41.36 + 50k um (VDD) on M9, and at y = 14.0 + 50k um (VSS) and
 39.0 + 50k um (VDD) on M8.
 
-The block draws 156.5 mW at TT in the workload run (sign-off run 9). Its
-static IR drop from the pads to the cells is held to 2% of each rail (14 mV),
-with each of the 18 macros taken at 2.5 mW.
-The sign-off configuration feeds each rail at three points along each of the
-four M9 straps under every pad. On the final layout sign-off run 9 gave
-1.07% on VDD and 1.08% on VSS, as release 1.0 did, up from 0.91% and 0.98%
-in sign-off run 5.
-The worst points now sit at clock buffers (``clk_pad45021`` on VDD,
-``clkbuf_4_10__f_core_clk`` on VSS) of the later tree.
+The block draws 149.4 mW at TT in the workload run (sign-off run 12, release
+1.2; 156.5 mW in release 1.1). Its static IR drop from the pads to the cells
+is held to 2% of each rail (14 mV), with each of the 18 macros taken at
+2.5 mW. The sign-off configuration feeds each rail at three points along
+each of the four M9 straps under every pad. On the final layout sign-off run
+12 gave 1.00% on VDD and 1.18% on VSS (1.07% and 1.08% in release 1.1).
 Your drop up to the pads adds to the block's. Plan against the 2% limit
 rather than the measured figure, so that your grid, bumps and package take at
 most the chip's static budget less 2% of each rail.
@@ -421,8 +443,10 @@ Views
 
 ``make views`` writes the block's hand-off views into ``build/views``. They
 are made from the layout of the current flow, that is the final routed
-database of the release (``8_eco.odb`` in the flow folder for release 1.1,
-``7_eco.odb`` for release 1.0 with ``RELEASE=1.0``, into ``build/views_1.0``)
+database of the release (``7_tree_eco.odb`` in the flow folder for release
+1.2, ``8_eco.odb`` for release 1.1 with ``RELEASE=1.1``, into
+``build/views_1.1``, and ``7_eco.odb`` for release 1.0 with ``RELEASE=1.0``,
+into ``build/views_1.0``)
 and the flow's merged GDS of that stage, and are written again when that
 database, the mode constraints or ``flow/views.tcl`` change. You can point ``FLOW_DIR`` and ``VIEW_DIR`` at
 other folders. Every router step runs on 4 threads, one session at a time.
@@ -509,7 +533,7 @@ supply pins must cover all M8 and M9 metal of the GDS and reach no further, and
 the obstructions must cover all M1 to M7 metal.
 
 The figures below are from ``make views-check`` on the views of layout run
-14 (release 1.1), in sign-off run 9's ``make signoff``.
+15 (release 1.2), in sign-off run 12's ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -522,38 +546,38 @@ The figures below are from ``make views-check`` on the views of layout run
    * - func
      - SS
      - 2,144
-     - 0.88
+     - 1.05
      - 0
    * - func
      - TT
      - 2,144
-     - 0.81
+     - 0.78
      - 0
    * - func
      - FF
      - 2,144
-     - 0.52
+     - 0.69
      - 0
    * - shift
      - SS
      - 2,176
-     - 0.88
+     - 1.05
      - 0
    * - shift
      - TT
      - 2,176
-     - 0.62
+     - 0.71
      - 0
    * - shift
      - FF
      - 2,176
-     - 0.52
+     - 0.69
      - 0
 
 The abstract check passed on all 1,136 signal pins and both supply pins.
 ``make views-check-bad`` shows that both checks fail on bad inputs. Checked at
 FF, the SS functional model (which stands for a fast model written with both
-corners loaded) missed on 2,057 port slacks by up to 441 ps. The abstract in
+corners loaded) missed on 2,140 port slacks by up to 470 ps. The abstract in
 ``tests/cases/views_bad.lef`` fails on its size, a moved and a renamed pin, a
 pin on the wrong edge, missing M8 supply pins and an M8 obstruction.
 
@@ -565,7 +589,10 @@ The following were not checked:
 * the models in a real top, with its own clock tree and drivers.
 
 ``make own-checks``, and so ``make signoff``, runs ``make views-check`` and
-``make views-check-bad``. Sign-off run 9 ran both. Sign-off runs 7 and 8
-(release 1.0) ran only the bad-input half, since the check joined the own
-checks after that release's commit. Release 1.1's LEF abstract is byte for
-byte release 1.0's, since the change kept the ports, pins and outline.
+``make views-check-bad``. For release 1.2 it also runs ``make views-drop-in``,
+which holds the LEF abstract to release 1.1's (built from ``8_eco.odb`` into
+``build/views_1.1``): the same size, the same pins with the same direction,
+use and shapes. On sign-off run 12's views it found all 1,138 pins alike, and
+``make views-drop-in-bad`` shows it fail on the bad abstract above. Release
+1.1's LEF abstract is byte for byte release 1.0's, since that change kept the
+ports, pins and outline.

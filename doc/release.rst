@@ -1,6 +1,93 @@
 Wels-RTE releases
 =================
 
+Release 1.2
+-----------
+
+Release 1.2 of Wels-RTE is the commit that added this section; its design
+files are those of commit 621b86a, which sign-off run 12 built. It is release
+1.1's logic and placement with a new clock tree, new routing and an
+engineering change stage of its own (layout run 15): the delay that brings
+the registers to the neighbours' 380 ps arrival is carried by one chain of
+three buffers at the tree's root, in place of release 1.1's 2,177 delay
+buffers low in the tree, and hold is repaired once on the global routes and
+once on the routed wires, only where an end misses. Its RTL, synthesis,
+floorplan, pins, power grid and placement are release 1.1's, and the frozen
+check holds its ports, logic, pins, pin order and outline against release
+1.1's routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - verdict
+   * - sign-off run 12
+     - 621b86a
+     - ``make signoff SIGNOFF_ARGS="-j 8 --record"`` from a clean checkout
+     - SIGNOFF OPEN: 28 checks passed, the goals open on hold at FF
+       (listed in ``signoff/pending``); every own check passed
+
+The runs are recorded in ``runs/12_release_1_2_tree.rst`` (the measurement
+of release 1.1, the plan and every trial) and ``runs/13_signoff_run12.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+- ``flow/tree.tcl`` (``4_tree``) starts from release 1.1's routed database,
+  takes out its trees and hold buffers, builds the register tree with its
+  skew bounded to 30 ps, hangs the SRAM clock pins on it, and delays the
+  whole tree by a chain of three buffers at the root.
+- The global and detailed routing of release 1.0 run again on it
+  (``5_tree_grt``, ``6_tree_route``), with hold repaired only where an end
+  misses and no cone of logic rebuilt.
+- ``flow/tree_eco.tcl`` (``7_tree_eco``) reads the routed wires, places the
+  port registers and the SRAM pins inside their windows with buffers of
+  their own, clocks near-missing capture registers later by their leaves,
+  repairs hold with margins for the paths that sign-off's extraction reads
+  shorter, and takes out the hold buffers that the routed wires no longer
+  need.
+- The own checks hold the port registers to 353 to 377 ps, the
+  neighbours' ports to 5 ps of slack, and the final netlist to at most
+  1,088 delay buffers and 5,559 hold buffers; ``make views-drop-in`` holds
+  the LEF abstract to release 1.1's; ``make power-split`` and
+  ``make hold-split`` measure a layout on a sign-off run.
+- ``make`` builds release 1.2. ``make signoff RELEASE=1.1`` and
+  ``RELEASE=1.0`` build the earlier releases, whose databases are byte for
+  byte those of their releases.
+
+Closed in release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The clock tree's power: 15.3 mW against release 1.1's 22.2 mW, and the
+  block's 149.4 mW against 156.5 mW at TT on the workload (sign-off run 12).
+- The delay buffers in the tree: 259 against 2,177; the hold buffers: 5,341
+  against 11,119; placed cells 105,731 against 113,180 by sign-off's count.
+- The thin margins of release 1.1: the neighbours' inputs now keep at least
+  +5.9 ps from their launch (against +2.0 ps), the frame store's outputs
+  +11.6 ps of hold at FF against a neighbour capture (against +5.5 ps), and
+  every sink is at most 375.8 ps at SS on the flow's extraction (against
+  375.9 ps over the flow's own cap).
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` lists two misses, the first in a row for each mode:
+
+- hold at FF in both modes, +8.6 ps against the release's +10.5 ps: sign-off's
+  extraction reads the tree's long wires slower than the flow's, and a wider
+  margin takes the hold buffers over half of release 1.1's and costs setup;
+- one port register (``u_ingest.u_holdback.w_strobe[7]``) at 352.5 ps, 0.5 ps
+  under the release's 353 ps and inside the specification's 350 ps.
+
+Weaknesses, each in the README with its reason: the ``tcp_`` inputs keep
+5.9 ps from the neighbours' launch on the flow's extraction only; mutant 4
+survives the block's bench; timing and power that touch the SRAMs rest on
+typical-only views and the stated 2.5 mW a macro. With rows open, the
+release bars (``--release``) were not run, and release 1.1 stays the
+signed-off release.
+
 Release 1.1
 -----------
 

@@ -667,6 +667,11 @@ layout at SS, without derates, in both modes:
 
 ``make clock-check`` measures these on the flow's extraction of the routed
 layout, at SS and FF, and reports the port registers' arrivals at both.
+Release 1.2 holds the port registers 3 ps inside the window (353 to 377 ps),
+because sign-off's own extraction reads a port register up to 1.7 ps
+earlier and 5.3 ps later than the flow's (``make clock-check`` with
+``CLOCK_PORT_EARLIEST`` and ``CLOCK_PORT_LATEST``, which ``make`` sets for
+that release).
 
 Where the spread comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,70 +716,203 @@ the delay that the branch can take.
 How the tree is built
 ~~~~~~~~~~~~~~~~~~~~~
 
-1. The macro clock pins are taken off the net, the builder builds the tree,
-   and each macro pin is hung back on the branch of the registers that
-   launch its inputs, through buffers of its own, aiming 10 ps before that
-   branch's leaf.
-2. The tree is walked from the root. Ahead of the highest buffer or gate
-   whose whole subtree lies below its floor, a chain of SLVT buffers
-   (BUFx2, or BUFx4 ahead of a large buffer or gate) is put in, as far as
-   the latest sink of that subtree allows under a ceiling of 370 ps. The
-   floor is 368 ps for a port register and 352 ps for the rest. The walk
-   repeats until no subtree can be delayed.
-3. Sinks still below their floor get a buffer ahead of them, one for each
-   group of up to four flops on a leaf net and one for each port register.
-4. After routing, the ECO stage reads the routed wires and delays each
-   port register below 352 ps, then the earliest ones until their mean
-   passes 363 ps. Where the register's clock net drives flops alone and
-   all of them have room, the net is delayed at its driver. Otherwise the
-   register gets a BUFx2 of its own. Such a buffer adds 20 to 24 ps, and up
-   to 30 ps behind a clock gate, whose routed net it changes, and none is
-   put where it could take a register past 375 ps.
+No sink can be made earlier than the builder leaves it, so every sink must
+be delayed by about 60 ps. Release 1.2 carries that delay at the root, where
+every sink shares it: it lies above the point where any launch and capture
+clock part, so the 5% derates on it cancel in every path, and it costs the
+power of three buffers. The builder's own tree must then fit the port
+registers' window, which is why its skew is bounded (``flow/tree.tcl``).
 
-Steps 2 and 3 read times at SS without derates, on wires estimated from
-placement. Against the routed layout that estimate reads 7.7 ps late on
-average, and single leaves range from 16.5 ps late to 14.0 ps early. The
-early ones sit behind small clock gates, whose short nets the estimate puts
-on M5. Raising every floor by the worst error would push the late leaves
-past the cap, so step 4 corrects only the port registers, and the ceiling
-of step 2 leaves room for the rest. Sign-off extracts again and reads a
-port register from 1.7 ps earlier to 5.3 ps later than the flow does, which
-is why step 4 aims inside the window.
+1. The stage starts from release 1.1's routed database, so that the logic
+   and placement are release 1.1's. It takes off the wires and the fill,
+   the 2,967 buffers of release 1.1's trees (their loads move to the net
+   above) and the 11,119 hold buffers. No repair of the release rebuilds a
+   cone of logic (``-skip_pin_swap``).
+2. The SRAM clock pins are taken off the net, and the builder builds the
+   register tree from a BUFx12 root with SLVT BUFx4, BUFx8 and BUFx12 and
+   its skew bounded to 30 ps (284.2 to 311.7 ps on wires estimated from
+   placement). Unbounded, it spreads the flops over 31 ps with the port
+   registers in the early half. A bound of 20 ps costs about 60 ps of
+   latency and 490 buffers more.
+3. Each SRAM clock pin is hung on the branch of the registers that launch
+   its inputs, through a BUFx8 or BUFx4 and a BUFx12 of its own, at most
+   3 ps after the latest register. Where only a way high in the tree is
+   early enough, the pin branches off there through a BUFx8, whose input
+   loads the branches below little and which drives the long wire to the
+   pin's BUFx12 with a sharp edge (a BUFx4 there drove a 37 ps wire).
+4. A chain of buffers between the ``core_clk`` pin and the root buffer is
+   grown until the port registers' mean reaches 370 ps on the estimate, and
+   each chain buffer is then given the size and threshold that bring the
+   mean nearest that aim. The chain is three SLVT BUFx4, about 60 ps at SS.
+   Port registers still under 352 ps get a BUFx2 for each group of up to
+   four on a leaf net (28 registers on 9 buffers).
+5. Setup is repaired on the built tree, and hold once, on the global
+   routes, only at ends that miss a margin of 10 ps.
+6. After routing, the ECO stage (``flow/tree_eco.tcl``) reads the routed
+   wires, which put the sinks from 315.6 to 378.2 ps and the port registers
+   from 343.5 to 368.8 ps (mean 356.2 ps). It resizes the buffer or clock
+   gate above each sink over 371 ps and the one above that (8 cells). It
+   would add a chain buffer if the routed tree were early with room under
+   the 376 ps cap, and trims the chain, which here had no room. It gives
+   each port register under 356 ps a buffer of its own where one of five
+   sizes lands it between 354 and 373 ps (246 registers, 235 with no size
+   that fits), and the SRAM clock pin more than 57 ps before the latest
+   sink a buffer of its own (one pin).
+
+On the routed layout of release 1.2 (layout run 15) ``make clock-check``
+reads, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - sinks
+     - min / mean / max (ps)
+     - skew (ps)
+   * - SS
+     - every flop and SRAM clock pin (20,447)
+     - 318.7 / 355.1 / 375.8
+     - 57.0
+   * - SS
+     - port registers (1,141)
+     - 352.5 / 362.2 / 375.8
+     -
+   * - FF
+     - every flop and SRAM clock pin
+     - 200.7 / 224.3 / 241.9
+     - 41.2
+   * - FF
+     - port registers
+     - 221.5 / 230.0 / 238.4
+     -
+
+One port register (``u_ingest.u_holdback.w_strobe[7]``) reads 352.5 ps,
+inside the specification's window but 0.5 ps under the release's 353 ps;
+no pad size lands it under the top, and it moved 0.9 ps earlier when the
+ECO's changes were routed. Sign-off's extraction reads the tree about 2 ps
+later than the flow's (on the earlier layout f4 it put the port registers
+at 355.6 to 379.6 ps against the flow's 354.9 to 375.8 ps).
+
+Releases 1.0 and 1.1 delayed the builder's tree from the root down instead
+(``flow/cts.tcl``): a chain of SLVT buffers ahead of the highest buffer or
+gate whose whole subtree lay below its floor, then buffers ahead of single
+port registers and small groups. That placed 2,066 delay buffers low in the
+tree, under the points where launch and capture branches part.
 
 Inputs from the neighbors
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets of the functional constraints count from the mean clock
-arrival at the block's registers, about 348 ps, while the neighbors launch
+arrival at the block's registers, about 358 ps, while the neighbors launch
 from flops at 380 ps. An input path that meets its budget from the mean
-could therefore miss by up to 32 ps against a neighbor (design review C1).
+could therefore miss by up to 22 ps against a neighbor (design review C1).
 Once the tree is built, the repair steps of the flow also time every
 ``fc_``, ``tcp_`` and ``fs_`` input from a launch at 380 ps with the late
-derate (399 ps), and the ECO stage reports slack both ways. Sign-off reads
-the mode's constraints alone.
+derate (399 ps). The ECO stage of release 1.2 adds the neighbors' capture at
+FF on every such output (241 ps with the late derate, 253 ps) to the mode's
+hold, and reports slack both ways. Sign-off reads the mode's constraints
+alone.
 
-In release 1.0 that repair left ``tcp_tx_new_ok`` 12.1 ps and ``fs_awready``
-3.3 ps short. Release 1.1 adds one stage on release 1.0's routed layout
-(``8_eco``, ``flow/eco_neighbour.tcl``), which keeps the logic: capture
-registers of near-missing inputs are clocked later within the port
-registers' window (6 new pad buffers, 20 pads of the ECO stage on a slower
-threshold), two repair rounds size and buffer the paths on the routed
-wires, and 9 input paths that meet hold narrowly at FF get a hold buffer.
+Release 1.2 asks 5 ps of slack on every such port, at SS and FF. Its ECO
+stage reaches it on the routed wires in three steps, each on the registers
+that capture an input from the neighbors with under 10 ps of setup slack:
+
+* the leaf buffer above each of them takes the size or threshold that gives
+  its registers the most setup slack, counting a path that they launch
+  10 ps less, so that their launches keep the mode's margin (19 leaves);
+* those still short get the LVT flop of the same size (6 registers);
+* the hold buffers on their worst paths are taken out, or else given the
+  SLVT threshold, where every end that they drive keeps the hold margin
+  (none needed here).
+
+The hold repair after them keeps 6 ps of setup on every path, the
+neighbors' inputs included.
+
 ``make neighbour-check`` holds every ``fc_``, ``tcp_`` and ``fs_`` input and
 output to the budgets of the functional mode from and to the neighbours'
-flops, at 380 ps at SS and 241 ps at FF with the mode's derates.
+flops, at 380 ps at SS and 241 ps at FF with the mode's derates, with
+``NEIGHBOUR_MIN_SLACK`` as the least slack (5 ps for release 1.2, 0 for the
+earlier releases).
+
+In release 1.0 the repair left ``tcp_tx_new_ok`` 12.1 ps and ``fs_awready``
+3.3 ps short. Release 1.1 added one stage on release 1.0's routed layout
+(``8_eco``, ``flow/eco_neighbour.tcl``) that closed both with 2.0 ps to
+spare.
+
+Hold
+~~~~
+
+The stage repairs hold once more on the routed wires, at ends that miss
+12 ps at FF. Before that it takes out the hold buffers that end a chain and
+whose paths keep over 24 ps of hold at FF (690), because the repair on the
+global routes padded ends for clock arrivals that the stage has since moved.
+Sign-off's extraction reads the long wires of the tree's first levels and
+of the SRAM branches slower than the flow's, so:
+
+* the SRAM clock pins get 17 ps of hold uncertainty for this repair in place
+  of 10 ps, since their inputs came out 4 to 7 ps shorter of hold at
+  sign-off;
+* register paths whose launch and capture clocks part no lower than a
+  first-level buffer of the builder's tree, which came out up to 5.4 ps
+  shorter, get a buffer where they have under 19 ps (236 paths), at the
+  data pin or, where its setup can't spare it, at the first pin after the
+  launch register.
+
+Last, input paths under 16 ps of hold at FF get a buffer (155), because
+sign-off read the frame store's read data 4.5 ps closer to hold than the
+flow does in release 1.1. On the flow's extraction hold ends at +11.1 ps at
+FF. Sign-off read +8.6 ps (sign-off trial try6), under the release's
+10.5 ps: a wider margin costs about 400 hold buffers and 1.5 ps of setup
+for each picosecond (``runs/12_release_1_2_tree.rst``).
 
 Cost
 ~~~~
 
-The final layout has 2,066 delay buffers in the tree and 105 from the ECO
-stage (100 ahead of clock-net drivers, 5 ahead of single registers). With
-the default activity the tree's delay buffers drew about 9 mW of the 26 mW
-of clock power at SS on a trial layout. The later port registers also call
-for hold buffers on the input paths: the ECO stage's repair added 2,099 of
-them to the 8,913 of the routed layout. The delay buffers lengthen the clock
-paths below the point where launch and capture branches part, where the 5%
-OCV derate costs about 8 ps on the longest such paths.
+The delay buffers of releases 1.0 and 1.1 drew a third of the clock power,
+and their skew below the common points called for hold buffers that the 5%
+derate made larger. Release 1.2 moves that delay to the root. The power is
+the sign-off command's at TT on the workload (sign-off runs 9 and 12), the
+split of it is ``make power-split`` on each release's layout with that run's
+activity and parasitics, and the cells are ``make cells-final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - release 1.1
+     - release 1.2
+   * - power at TT on the workload
+     - 156.5 mW
+     - 149.4 mW
+   * - clock tree
+     - 22.2 mW
+     - 15.3 mW
+   * - builder's buffers, delay buffers, clock gates
+     - 3.52, 7.15, 1.63 mW
+     - 3.71, 0.48, 1.82 mW
+   * - tree wires, sink pins, tree pins
+     - 2.40, 2.08, 5.08 mW
+     - 2.23, 2.08, 4.61 mW
+   * - registers, hold buffers, the rest of the logic
+     - 11.05, 0.65, 5.16 mW
+     - 11.01, 0.36, 5.23 mW
+   * - builder's buffers
+     - 754
+     - 765
+   * - delay buffers in the tree
+     - 2,177
+     - 259
+   * - hold buffers
+     - 11,119
+     - 5,341
+   * - logic instances of the final netlist
+     - 113,180
+     - 105,654
+
+The delay buffers' own power falls from 7.15 to 0.48 mW and the tree pins
+and wires that they loaded take 0.6 mW less; the bounded builder's tree
+costs 0.2 mW more. The hold buffers are halved, and their chains in
+registers' scan paths from 5,827 to 2,060.
 
 Timing exceptions
 -----------------

@@ -746,7 +746,11 @@ fail, and ``make selftest`` runs those.
      - extracts the routed layout and reads the arrival at every flop and
        macro clock pin at SS and FF in both modes: insertion at most 380 ps,
        skew at most 60 ps, and at SS every port register between 350 and
-       380 ps with a mean of at least 360 ps. It reports the port
+       380 ps with a mean of at least 360 ps (``CLOCK_PORT_EARLIEST``,
+       ``CLOCK_PORT_LATEST`` and ``CLOCK_PORT_MEAN`` set a release's own
+       window, 353 to 377 ps for release 1.2; a port register under the
+       release's floor but inside the specification's window passes while
+       ``signoff/pending`` lists ``clock_port_early``). It reports the port
        registers' arrivals at FF, clock gates and the gated share of flops,
        and the slew on the tree where the constraints limit it (they set no
        clock-path limit, and the check says so)
@@ -757,8 +761,9 @@ fail, and ``make selftest`` runs those.
        ``fs_`` port from and to the neighbours' flops, clocked at 380 ps at
        SS and 241 ps at FF with the mode's derates and the specification's
        budgets: setup and hold of every input from that launch, of every
-       output against that capture, non-negative; it prints the worst path
-       of each interface, direction and check
+       output against that capture, non-negative or at least
+       ``NEIGHBOUR_MIN_SLACK`` (5 ps for release 1.2); it prints the worst
+       path of each interface, direction and check
      - release 1.0's layout, whose ``tcp_`` and ``fs_`` inputs miss at SS
    * - ``views-check``
      - each Liberty view's port timing against the block's own at the same
@@ -775,8 +780,16 @@ fail, and ``make selftest`` runs those.
        worst setup and hold slack, each unless ``signoff/pending`` lists it
      - the core clock's setup uncertainty raised by 100 ps
    * - ``cells-final``
-     - every instance of the final netlist on the approved list, SLVT share
-     - a netlist with an unlisted cell and half its cells SLVT
+     - every instance of the final netlist on the approved list, SLVT share,
+       and the top's delay buffers in the tree and hold buffers, at most
+       ``CELLS_DELAY_MAX`` and ``CELLS_HOLD_MAX`` (1,088 and 5,559 for
+       release 1.2)
+     - a netlist with an unlisted cell and half its cells SLVT; release
+       1.1's netlist against release 1.2's bounds (``cells-final-bad``)
+   * - ``views-drop-in``
+     - for release 1.2, its LEF abstract against release 1.1's: size, and
+       every pin's direction, use and shapes
+     - an abstract with a wrong size, a renamed pin and a moved clock pin
    * - ``equiv``
      - the final netlist equal to the RTL with ``scan_en`` held at 0
      - none of the project's own; the proof fails on any difference
