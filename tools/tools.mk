@@ -5,6 +5,10 @@ PNR ?= laypnr
 SIM ?= poppy
 EQCHECK ?= eqcheck
 
+# The place-and-route tool's option by which hold repair keeps nothing in hand at ends that meet the
+# margin; the layout's release 1.2 stages take it through the environment
+HOLD_MISSED_ONLY_ARGS ?= -hold_missed_only
+
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # Synthesis
