@@ -1,5 +1,13 @@
 # Engineering change procedures
 
+# A setting from the environment, or its default
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # Find a layout instance by the timer's name, which lacks the escapes that the layout puts before brackets
 proc layout_inst {name} {
   set block [ord::get_db_block]
@@ -8,6 +16,36 @@ proc layout_inst {name} {
     set inst [$block findInst $name]
   }
   return $inst
+}
+
+# Name an instance that a command returned, from the timer or the layout
+proc instance_name {inst} {
+  if {[catch {get_full_name $inst} name]} {
+    set name [$inst getName]
+  }
+  return $name
+}
+
+# Put a buffer of the given cell ahead of a register's clock pin, and take it out again
+proc pad_clock_pin {name cell} {
+  set inst [layout_inst $name]
+  lassign [$inst getLocation] x y
+  set net [[$inst findITerm CLK] getNet]
+  return [insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $name/CLK] -buffer_cell $cell \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_pad -net_name clk_pad_net]
+}
+proc unpad_clock_pin {name buffer} {
+  if {[catch {get_full_name $buffer} buffer_name]} {
+    set buffer_name [$buffer getName]
+  }
+  set buffer_inst [layout_inst $buffer_name]
+  set source [[$buffer_inst findITerm A] getNet]
+  set output [[$buffer_inst findITerm Y] getNet]
+  set clock_pin [[layout_inst $name] findITerm CLK]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer_inst
+  $clock_pin connect $source
+  odb::dbNet_destroy $output
 }
 
 # Return the registers that capture an input from the neighbours' launch with less than the given slack

@@ -69,12 +69,14 @@ $(FLOW_DIR)/8_eco.odb: flow/eco_neighbour.tcl flow/eco_procs.tcl $(FLOW_DIR)/7_e
 
 # Release 1.2: a new clock tree with its latency at the root, on release 1.1's placement and logic,
 # then routing and an ECO stage of its own; no repair rebuilds a cone of logic
-TREE_GRT_ENV = ROUTE_STEP=global ROUTE_IN=4_tree ROUTE_OUT=5_tree_grt ROUTE_GUIDE=5_tree_grt ROUTE_HOLD_ARGS=-hold_missed_only \
-  ROUTE_SETUP_ARGS=-skip_pin_swap
+# Hold repair there pads only the ends that miss the margin: HOLD_MISSED_ONLY_ARGS, from the tools'
+# include, holds the option that asks the repair for that.
+TREE_GRT_ENV = ROUTE_STEP=global ROUTE_IN=4_tree ROUTE_OUT=5_tree_grt ROUTE_GUIDE=5_tree_grt \
+  ROUTE_HOLD_ARGS="$(HOLD_MISSED_ONLY_ARGS)" ROUTE_SETUP_ARGS=-skip_pin_swap
 TREE_ROUTE_ENV = ROUTE_STEP=detailed ROUTE_IN=5_tree_grt ROUTE_OUT=6_tree_route ROUTE_GUIDE=5_tree_grt
 
 $(FLOW_DIR)/4_tree.odb: flow/tree.tcl flow/clock_macros.tcl $(FLOW_DIR)/8_eco.odb $(FLOW_SETUP)
-	$(call flow_stage,flow/tree.tcl)
+	$(call flow_stage,flow/tree.tcl,HOLD_MISSED_ONLY_ARGS="$(HOLD_MISSED_ONLY_ARGS)")
 
 $(FLOW_DIR)/5_tree_grt.odb: flow/route.tcl $(FLOW_DIR)/4_tree.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/route.tcl,$(TREE_GRT_ENV))
@@ -83,7 +85,7 @@ $(FLOW_DIR)/6_tree_route.odb: flow/route.tcl $(FLOW_DIR)/5_tree_grt.odb $(FLOW_S
 	$(call flow_stage,flow/route.tcl,$(TREE_ROUTE_ENV))
 
 $(FLOW_DIR)/7_tree_eco.odb: flow/tree_eco.tcl flow/eco_procs.tcl constraints/neighbour_capture.sdc $(FLOW_DIR)/6_tree_route.odb $(FLOW_SETUP)
-	$(call flow_stage,flow/tree_eco.tcl)
+	$(call flow_stage,flow/tree_eco.tcl,HOLD_MISSED_ONLY_ARGS="$(HOLD_MISSED_ONLY_ARGS)")
 
 # Merge the GDS and draw the layout with the open tools, each named for its last stage
 $(FLOW_DIR)/%.gds: flow/finish.py $(FLOW_DIR)/%.odb

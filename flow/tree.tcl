@@ -258,7 +258,7 @@ report_hold_need tree-before-repair 10.5
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 if {$hold_margin ne ""} {
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_MISSED_ONLY_ARGS)
 }
 read_constraints
 set_propagated_clock [all_clocks]

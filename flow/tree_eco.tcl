@@ -6,13 +6,6 @@ source flow/setup.tcl
 source flow/eco_procs.tcl
 set block [ord::get_db_block]
 
-proc setting {name default} {
-  if {[info exists ::env($name)]} {
-    return $::env($name)
-  }
-  return $default
-}
-
 # The window, in ps at SS without derates on the routed wires
 # The release aims 3 ps inside the specification's window at both ends; sign-off's extraction read a
 # port register from 1.7 ps earlier to 5.3 ps later than the flow's in release 1.0.
@@ -215,36 +208,6 @@ if {$added ne "" && ($latest > $sink_cap || $port_latest > $port_high)} {
 }
 puts [format "ECO: after the chain, sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
   $earliest $latest $port_earliest $port_latest $port_mean]
-
-# Name an instance that a command returned, from the timer or the layout
-proc instance_name {inst} {
-  if {[catch {get_full_name $inst} name]} {
-    set name [$inst getName]
-  }
-  return $name
-}
-
-# Put a buffer of the given cell ahead of a register's clock pin, and take it out again
-proc pad_clock_pin {name cell} {
-  set inst [layout_inst $name]
-  lassign [$inst getLocation] x y
-  set net [[$inst findITerm CLK] getNet]
-  return [insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $name/CLK] -buffer_cell $cell \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_pad -net_name clk_pad_net]
-}
-proc unpad_clock_pin {name buffer} {
-  if {[catch {get_full_name $buffer} buffer_name]} {
-    set buffer_name [$buffer getName]
-  }
-  set buffer_inst [layout_inst $buffer_name]
-  set source [[$buffer_inst findITerm A] getNet]
-  set output [[$buffer_inst findITerm Y] getNet]
-  set clock_pin [[layout_inst $name] findITerm CLK]
-  $clock_pin disconnect
-  odb::dbInst_destroy $buffer_inst
-  $clock_pin connect $source
-  odb::dbNet_destroy $output
-}
 
 # Give a port register that is still early a buffer of its own
 # Of a few buffer sizes, the first whose arrival lands between the floor and the window's top is kept;
@@ -570,7 +533,7 @@ puts "ECO: [llength $trimmed] hold buffers taken out, with over [expr {$hold_mar
 set macro_hold_uncertainty [setting ECO_MACRO_HOLD_UNCERTAINTY 17.0]
 set hold_setup_margin [setting ECO_HOLD_SETUP_MARGIN 6.0]
 set_clock_uncertainty -hold $macro_hold_uncertainty $macro_pins
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -hold_missed_only -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$::env(HOLD_MISSED_ONLY_ARGS) -skip_pin_swap
 unset_clock_uncertainty -hold $macro_pins
 read_tree_constraints
 
