@@ -10,7 +10,7 @@ THREADS ?= 8
 RELEASE ?= 1.2
 FLOW_DIR ?= build/flow
 ifeq ($(RELEASE),1.2)
-FINAL := 7_tree_eco
+FINAL := 8_hold_eco
 SIGNOFF_CONFIG := signoff/wels_rte_1_2.toml
 SIGNOFF_NAME := wels_rte-1.2
 # Release 1.2's sign-off compares its layout with release 1.1's

@@ -87,6 +87,21 @@ $(FLOW_DIR)/6_tree_route.odb: flow/route.tcl $(FLOW_DIR)/5_tree_grt.odb $(FLOW_S
 $(FLOW_DIR)/7_tree_eco.odb: flow/tree_eco.tcl flow/eco_procs.tcl constraints/neighbour_capture.sdc $(FLOW_DIR)/6_tree_route.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/tree_eco.tcl,HOLD_MISSED_ONLY_ARGS="$(HOLD_MISSED_ONLY_ARGS)")
 
+# Sign-off's parasitics of the routed tree, which the hold ECO reads
+# The sign-off command extracts the stage's DEF as it extracts the final layout; its own run folder
+# keeps the logs.
+HOLD_ECO_SIGNOFF = $(FLOW_DIR)/7_tree_eco_signoff
+$(HOLD_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_DIR)/7_tree_eco.odb signoff/wels_rte_1_2.toml
+	rm -rf $(HOLD_ECO_SIGNOFF)
+	set -o pipefail; signoff run signoff/wels_rte_1_2.toml -D layout=7_tree_eco --only parasitics --out $(HOLD_ECO_SIGNOFF) -j 4 \
+	  2>&1 | tee $(FLOW_DIR)/7_tree_eco_signoff.log
+	test -s $(HOLD_ECO_SIGNOFF)/parasitics/SS.spef -a -s $@
+
+# The hold ECO on sign-off's parasitics of the routed tree
+$(FLOW_DIR)/8_hold_eco.odb: flow/hold_eco.tcl flow/eco_procs.tcl constraints/neighbour_capture.sdc $(FLOW_DIR)/7_tree_eco.odb \
+  $(HOLD_ECO_SIGNOFF)/parasitics/FF.spef $(FLOW_SETUP)
+	$(call flow_stage,flow/hold_eco.tcl,ECO_SPEF_DIR=$(HOLD_ECO_SIGNOFF)/parasitics HOLD_ECO_ARGS="$(HOLD_MISSED_ONLY_ARGS)")
+
 # Merge the GDS and draw the layout with the open tools, each named for its last stage
 $(FLOW_DIR)/%.gds: flow/finish.py $(FLOW_DIR)/%.odb
 	$(KLAYOUT) -zz -r flow/finish.py -rd def_file=$(FLOW_DIR)/$*.def -rd gds_file=$@

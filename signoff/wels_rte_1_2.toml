@@ -7,10 +7,14 @@ name = "wels_rte-1.2"
 design = "design.json"
 patience = 3
 
+# The layout's last stage; the hold ECO reads sign-off's parasitics of the stage before it
+[vars]
+layout = "8_hold_eco"
+
 [files]
 synth = "build/synth/wels_rte.v"
-def = "build/flow/7_tree_eco.def"
-gds = "build/flow/7_tree_eco.gds"
+def = "build/flow/$layout.def"
+gds = "build/flow/$layout.gds"
 
 # A drop-in for release 1.1 at the top
 [frozen]
