@@ -154,6 +154,15 @@ cells, taps and macros fill.
      - 49 edges at global route
      - 0
      - 68.6%
+   * - 16 release 1.2: hold ECO on sign-off's parasitics of run 15
+     - 7a24a56 (flow at 78e55fe)
+     - second ECO on the routed design
+     - +11.1 (+13.3 at sign-off); +7.6 from the neighbours' launch
+     - 0
+     - +12.0 (+12.0 at sign-off)
+     - n/a (incremental routes)
+     - 0
+     - 68.7%
 
 Records
 -------
@@ -173,3 +182,5 @@ Records
    11_signoff_run9
    12_release_1_2_tree
    13_signoff_run12
+   14_release_1_2_hold_eco
+   15_signoff_run13

@@ -24,19 +24,19 @@ wels_rte-1.2,bench_mixed_beats_per_cycle,0.9443
 wels_rte-1.2,bench_new_beats_per_cycle,0.9999
 wels_rte-1.2,bench_resend_beats_per_cycle,0.9998
 wels_rte-1.2,bench_sack_blocks_per_cycle,0.5
-wels_rte-1.2,cell_area_um2,16840.8
+wels_rte-1.2,cell_area_um2,16854.4
 wels_rte-1.2,core_area_um2,60963.1
 wels_rte-1.2,die_area_um2,63160.6
 wels_rte-1.2,excepted_endpoints,6514
 wels_rte-1.2,exceptions,14
-wels_rte-1.2,hold_slack_ns,0.008629
+wels_rte-1.2,hold_slack_ns,0.012016
 wels_rte-1.2,max_delays_ns,9.69
 wels_rte-1.2,period_ns,0.69
-wels_rte-1.2,power_mw,149.372
-wels_rte-1.2,setup_slack_ns,0.013341
+wels_rte-1.2,power_mw,149.38
+wels_rte-1.2,setup_slack_ns,0.013313
 wels_rte-1.2,synth_cells,87042
 wels_rte-1.2,timed_endpoints,94896
-wels_rte-1.2,wire_length_um,1.17623e+06
+wels_rte-1.2,wire_length_um,1.17636e+06
 wels_rte-eco,bench_first_read_cycles,18
 wels_rte-eco,bench_first_resend_cycles,12
 wels_rte-eco,bench_mixed_beats_per_cycle,0.9443
