@@ -57,7 +57,7 @@ if the block's registers were clocked at 380 ps at SS. The port registers, the
 1,141 registers on paths from and to the ``fc_`` (165), ``tcp_`` (546) and
 ``fs_`` (430) ports, are therefore held to 350 to 380 ps at SS with a mean of
 at least 360 ps, and release 1.2 aims 3 ps inside that window. The
-figures below are those of the final layout of release 1.2 (layout run 15),
+figures below are those of the final layout of release 1.2 (layout run 16),
 from the flow's extraction of the routed layout, without derates
 (``make clock-check``). Both modes give the same figures.
 
@@ -71,7 +71,7 @@ from the flow's extraction of the routed layout, without derates
      - max (ps)
    * - SS
      - ``core_clk``, 1,141 port registers
-     - 352.5
+     - 353.7
      - 362.2
      - 375.8
    * - SS
@@ -100,17 +100,15 @@ from the flow's extraction of the routed layout, without derates
      - 95.8
      - 101.6
 
-One port register (``u_ingest.u_holdback.w_strobe[7]``) is 0.5 ps under the
-release's 353 ps, inside the specification's window. The sign-off command's
-own extraction reads the tree about 2 ps later than the flow's
-(``runs/12_release_1_2_tree.rst``).
+The sign-off command's own extraction reads the tree's long wires slower
+than the flow's, so its arrivals can be a few picoseconds later than these.
 
 Balance the flops of your tree at the block's edge to 380 ps at SS. The
-block's port registers then clock 4.2 to 27.5 ps before yours, 17.8 ps on
+block's port registers then clock 4.2 to 26.3 ps before yours, 17.8 ps on
 average. Data from the block leaves that much early, which adds to the setup
-margin of each path from a block output and takes up to 27.5 ps from its hold
+margin of each path from a block output and takes up to 26.3 ps from its hold
 margin. Data into the block is captured that much early, which takes up to
-27.5 ps from the setup margin of each path into the block and adds to its
+26.3 ps from the setup margin of each path into the block and adds to its
 hold margin. The margins that remain are those of ``make neighbour-check``
 below.
 
@@ -143,13 +141,13 @@ slack at FF:
      - +42.4 ps (``tcp_tx_seq[28]``)
      - +37.9 ps
    * - ``fs_``
-     - +11.6 ps (``fs_wdata[83]``)
-     - +37.5 ps
+     - +12.4 ps (``fs_wdata[41]``)
+     - +37.6 ps
 
 Each picosecond by which one of your capturing flops clocks after 241 ps,
 derated by 5%, is taken from the output figure, and each picosecond by which
 a launching flop clocks before it from the input figure. So hold at FF holds
-while your frame store flops clock between about 202 and 252 ps, and your FC
+while your frame store flops clock between about 202 and 253 ps, and your FC
 core and TCP engine flops within the wider bounds that the other rows give.
 This is case C2 of *Wels-RTE design review*.
 
@@ -247,8 +245,8 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1's logic and placement with a new clock tree, new
-routing and an ECO stage of its own (``flow/tree.tcl``, ``flow/tree_eco.tcl``,
-``runs/12_release_1_2_tree.rst``). The RTL, synthesis, floorplan, pins,
+routing and two ECO stages of its own (``flow/tree.tcl``, ``flow/tree_eco.tcl``,
+``flow/hold_eco.tcl``; layout runs 15 and 16). The RTL, synthesis, floorplan, pins,
 power grid and placement are those of release 1.1, and the ports, pin
 shapes, pin order and outline are release 1.1's, which the sign-off
 command's frozen check holds against release 1.1's routed layout. The LEF
@@ -256,11 +254,11 @@ abstract has release 1.1's size, pins and pin shapes (``make
 views-drop-in``), so the block drops into a top built for release 1.1. For
 the top, what changes is:
 
-* the clock arrivals above: the port registers at SS from 352.5 to 375.8 ps
+* the clock arrivals above: the port registers at SS from 353.7 to 375.8 ps
   (mean 362.2 ps) against 351.0 to 375.9 ps (mean 365.4 ps), and up to
   2.7 ps earlier at FF;
-* the margins from and to your flops: inputs at least +5.9 ps at SS, and
-  outputs at least +11.6 ps of hold at FF, against +2.0 ps and +5.5 ps;
+* the margins from and to your flops: inputs at least +7.6 ps at SS, and
+  outputs at least +12.4 ps of hold at FF, against +2.0 ps and +5.5 ps;
 * the power and the IR drop below.
 
 Release 1.1
@@ -413,12 +411,12 @@ a 4 um pitch every 50 um. The bundles are centred at x = 16.36 + 50k um (VSS)
 and 41.36 + 50k um (VDD) on M9, and at y = 14.0 + 50k um (VSS) and
 39.0 + 50k um (VDD) on M8.
 
-The block draws 149.4 mW at TT in the workload run (sign-off run 12, release
+The block draws 149.4 mW at TT in the workload run (sign-off run 13, release
 1.2; 156.5 mW in release 1.1). Its static IR drop from the pads to the cells
 is held to 2% of each rail (14 mV), with each of the 18 macros taken at
 2.5 mW. The sign-off configuration feeds each rail at three points along
 each of the four M9 straps under every pad. On the final layout sign-off run
-12 gave 1.00% on VDD and 1.18% on VSS (1.07% and 1.08% in release 1.1).
+13 gave 1.01% on VDD and 1.18% on VSS (1.07% and 1.08% in release 1.1).
 Your drop up to the pads adds to the block's. Plan against the 2% limit
 rather than the measured figure, so that your grid, bumps and package take at
 most the chip's static budget less 2% of each rail.
@@ -443,7 +441,7 @@ Views
 
 ``make views`` writes the block's hand-off views into ``build/views``. They
 are made from the layout of the current flow, that is the final routed
-database of the release (``7_tree_eco.odb`` in the flow folder for release
+database of the release (``8_hold_eco.odb`` in the flow folder for release
 1.2, ``8_eco.odb`` for release 1.1 with ``RELEASE=1.1``, into
 ``build/views_1.1``, and ``7_eco.odb`` for release 1.0 with ``RELEASE=1.0``,
 into ``build/views_1.0``)
@@ -533,7 +531,7 @@ supply pins must cover all M8 and M9 metal of the GDS and reach no further, and
 the obstructions must cover all M1 to M7 metal.
 
 The figures below are from ``make views-check`` on the views of layout run
-15 (release 1.2), in sign-off run 12's ``make signoff``.
+16 (release 1.2), in sign-off run 13's ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +544,7 @@ The figures below are from ``make views-check`` on the views of layout run
    * - func
      - SS
      - 2,144
-     - 1.05
+     - 1.04
      - 0
    * - func
      - TT
@@ -556,12 +554,12 @@ The figures below are from ``make views-check`` on the views of layout run
    * - func
      - FF
      - 2,144
-     - 0.69
+     - 0.68
      - 0
    * - shift
      - SS
      - 2,176
-     - 1.05
+     - 1.04
      - 0
    * - shift
      - TT
@@ -571,13 +569,13 @@ The figures below are from ``make views-check`` on the views of layout run
    * - shift
      - FF
      - 2,176
-     - 0.69
+     - 0.68
      - 0
 
 The abstract check passed on all 1,136 signal pins and both supply pins.
 ``make views-check-bad`` shows that both checks fail on bad inputs. Checked at
 FF, the SS functional model (which stands for a fast model written with both
-corners loaded) missed on 2,140 port slacks by up to 470 ps. The abstract in
+corners loaded) missed on 2,142 port slacks by up to 470 ps. The abstract in
 ``tests/cases/views_bad.lef`` fails on its size, a moved and a renamed pin, a
 pin on the wrong edge, missing M8 supply pins and an M8 obstruction.
 
@@ -592,7 +590,7 @@ The following were not checked:
 ``make views-check-bad``. For release 1.2 it also runs ``make views-drop-in``,
 which holds the LEF abstract to release 1.1's (built from ``8_eco.odb`` into
 ``build/views_1.1``): the same size, the same pins with the same direction,
-use and shapes. On sign-off run 12's views it found all 1,138 pins alike, and
+use and shapes. On sign-off run 13's views it found all 1,138 pins alike, and
 ``make views-drop-in-bad`` shows it fail on the bad abstract above. Release
 1.1's LEF abstract is byte for byte release 1.0's, since that change kept the
 ports, pins and outline.

@@ -758,8 +758,13 @@ registers' window, which is why its skew is bounded (``flow/tree.tcl``).
    sizes lands it between 354 and 373 ps (246 registers, 235 with no size
    that fits), and the SRAM clock pin more than 57 ps before the latest
    sink a buffer of its own (one pin).
+7. A last ECO stage (``flow/hold_eco.tcl``, ``8_hold_eco``) reads the sign-off
+   command's own parasitics of that layout, corner by corner, and gives each
+   port register still under 353 ps there a buffer of its own that lands it
+   between 356 and 374 ps (one register), before it repairs setup and hold
+   (see Hold).
 
-On the routed layout of release 1.2 (layout run 15) ``make clock-check``
+On the routed layout of release 1.2 (layout run 16) ``make clock-check``
 reads, without derates:
 
 .. list-table::
@@ -775,7 +780,7 @@ reads, without derates:
      - 57.0
    * - SS
      - port registers (1,141)
-     - 352.5 / 362.2 / 375.8
+     - 353.7 / 362.2 / 375.8
      -
    * - FF
      - every flop and SRAM clock pin
@@ -786,12 +791,14 @@ reads, without derates:
      - 221.5 / 230.0 / 238.4
      -
 
-One port register (``u_ingest.u_holdback.w_strobe[7]``) reads 352.5 ps,
-inside the specification's window but 0.5 ps under the release's 353 ps;
-no pad size lands it under the top, and it moved 0.9 ps earlier when the
-ECO's changes were routed. Sign-off's extraction reads the tree about 2 ps
-later than the flow's (on the earlier layout f4 it put the port registers
-at 355.6 to 379.6 ps against the flow's 354.9 to 375.8 ps).
+Before the last stage one port register (``u_ingest.u_holdback.w_strobe[7]``)
+read 352.5 ps, 0.5 ps under the release's 353 ps (layout run 15). It sits
+on a clock gate whose other sinks are pads at about 372 ps, so no size or
+threshold of the gate fits them all into the window; the last stage gives
+it a BUFx2 of its own, which puts it at 372.1 ps on sign-off's parasitics.
+Sign-off's extraction reads the tree's long wires slower than the flow's
+(on the earlier layout f4 it put the port registers at 355.6 to 379.6 ps
+against the flow's 354.9 to 375.8 ps).
 
 Releases 1.0 and 1.1 delayed the builder's tree from the root down instead
 (``flow/cts.tcl``): a chain of SLVT buffers ahead of the highest buffer or
@@ -826,7 +833,12 @@ that capture an input from the neighbors with under 10 ps of setup slack:
   (none needed here).
 
 The hold repair after them keeps 6 ps of setup on every path, the
-neighbors' inputs included.
+neighbors' inputs included. The flow's extraction then reads the ``tcp_``
+inputs at +5.9 ps, but sign-off's parasitics read two of them at +4.0 and
++4.3 ps (``u_tx_merge.tcp_tx_data[114]`` and ``[107]``), so the last stage
+repairs setup on sign-off's parasitics under a margin of 7 ps, by sizing and
+buffering with the logic kept. That took the first to +5.6 ps there; the
+flow's extraction of the routed result reads +7.6 ps (layout run 16).
 
 ``make neighbour-check`` holds every ``fc_``, ``tcp_`` and ``fs_`` input and
 output to the budgets of the functional mode from and to the neighbours'
@@ -861,9 +873,20 @@ of the SRAM branches slower than the flow's, so:
 Last, input paths under 16 ps of hold at FF get a buffer (155), because
 sign-off read the frame store's read data 4.5 ps closer to hold than the
 flow does in release 1.1. On the flow's extraction hold ends at +11.1 ps at
-FF. Sign-off read +8.6 ps (sign-off trial try6), under the release's
-10.5 ps: a wider margin costs about 400 hold buffers and 1.5 ps of setup
-for each picosecond (``runs/12_release_1_2_tree.rst``).
+FF. Sign-off read +8.6 ps on that layout (layout run 15, sign-off trial
+try6), under the release's 10.5 ps, and a wider margin in this stage costs
+about 400 hold buffers and 1.5 ps of setup for each picosecond.
+
+The difference is the extractor's, not the timer's: the flow's timer, given
+the sign-off command's parasitics of the same layout, reads sign-off's
+figures to 0.1 ps (hold +8.6 ps at ``u_frame_index.s4_slot[3]/SI``, setup
++13.5 against +13.3 ps). So the last stage (``flow/hold_eco.tcl``) runs the
+sign-off command's parasitics step on ``7_tree_eco``, reads its SS and FF
+parasitics, and pads only the ends that miss 12 ps of hold at FF there,
+keeping 13.5 ps of setup on every path: 64 ends were under 11.5 ps and about
+165 under 12 ps, and 183 hold buffers close them, where the 2 ps more of
+margin on the flow's own extraction would cost about 800 at the rate above.
+The new cells are legalized and their nets routed, as in the stage before.
 
 Cost
 ~~~~
@@ -871,7 +894,7 @@ Cost
 The delay buffers of releases 1.0 and 1.1 drew a third of the clock power,
 and their skew below the common points called for hold buffers that the 5%
 derate made larger. Release 1.2 moves that delay to the root. The power is
-the sign-off command's at TT on the workload (sign-off runs 9 and 12), the
+the sign-off command's at TT on the workload (sign-off runs 9 and 13), the
 split of it is ``make power-split`` on each release's layout with that run's
 activity and parasitics, and the cells are ``make cells-final``.
 
@@ -895,24 +918,25 @@ activity and parasitics, and the cells are ``make cells-final``.
      - 2.23, 2.08, 4.61 mW
    * - registers, hold buffers, the rest of the logic
      - 11.05, 0.65, 5.16 mW
-     - 11.01, 0.36, 5.23 mW
+     - 11.01, 0.37, 5.23 mW
    * - builder's buffers
      - 754
      - 765
    * - delay buffers in the tree
      - 2,177
-     - 259
+     - 260
    * - hold buffers
      - 11,119
-     - 5,341
+     - 5,524
    * - logic instances of the final netlist
      - 113,180
-     - 105,654
+     - 105,838
 
 The delay buffers' own power falls from 7.15 to 0.48 mW and the tree pins
 and wires that they loaded take 0.6 mW less; the bounded builder's tree
 costs 0.2 mW more. The hold buffers are halved, and their chains in
-registers' scan paths from 5,827 to 2,060.
+registers' scan paths fall from 5,827 to 2,227 (``make hold-split`` on
+layout run 16 with sign-off run 13's parasitics).
 
 Timing exceptions
 -----------------
