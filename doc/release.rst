@@ -5,16 +5,16 @@ Release 1.2
 -----------
 
 Release 1.2 of Wels-RTE is the commit that added this section; its design
-files are those of commit 621b86a, which sign-off run 12 built. It is release
-1.1's logic and placement with a new clock tree, new routing and an
-engineering change stage of its own (layout run 15): the delay that brings
-the registers to the neighbours' 380 ps arrival is carried by one chain of
-three buffers at the tree's root, in place of release 1.1's 2,177 delay
-buffers low in the tree, and hold is repaired once on the global routes and
-once on the routed wires, only where an end misses. Its RTL, synthesis,
-floorplan, pins, power grid and placement are release 1.1's, and the frozen
-check holds its ports, logic, pins, pin order and outline against release
-1.1's routed layout.
+files are those of commit 78e55fe, which sign-off run 13 built. It is release
+1.1's logic and placement with a new clock tree, new routing and two
+engineering change stages of its own (layout runs 15 and 16): the delay that
+brings the registers to the neighbours' 380 ps arrival is carried by one
+chain of three buffers at the tree's root, in place of release 1.1's 2,177
+delay buffers low in the tree, and hold is repaired on the global routes, on
+the routed wires, and last on the sign-off command's own parasitics, each
+time only where an end misses. Its RTL, synthesis, floorplan, pins, power
+grid and placement are release 1.1's, and the frozen check holds its ports,
+logic, pins, pin order and outline against release 1.1's routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +26,24 @@ check holds its ports, logic, pins, pin order and outline against release
    * - sign-off run 12
      - 621b86a
      - ``make signoff SIGNOFF_ARGS="-j 8 --record"`` from a clean checkout
-     - SIGNOFF OPEN: 28 checks passed, the goals open on hold at FF
-       (listed in ``signoff/pending``); every own check passed
+     - SIGNOFF OPEN: hold at FF +8.6 ps against the release's +10.5 ps, and
+       one port register 0.5 ps early (layout run 15)
+   * - sign-off run 13
+     - 78e55fe
+     - ``make signoff SIGNOFF_ARGS="-j 8 --record"`` from a clean checkout
+     - SIGNOFF PASS, every own check passed, nothing pending (layout run 16)
+   * - sign-off run 14
+     - 78e55fe
+     - ``signoff run signoff/wels_rte_1_2.toml -j 8 --release`` on sign-off
+       run 13's build
+     - SIGNOFF PASS with the release bars: 30 checks passed, nothing open,
+       every recorded figure within 2% of ``runs/signoff.csv``
 
-The runs are recorded in ``runs/12_release_1_2_tree.rst`` (the measurement
-of release 1.1, the plan and every trial) and ``runs/13_signoff_run12.rst``.
+The release commit differs from 78e55fe in documents, run records and the
+committed pictures and cell-list report only. The runs are recorded in
+*Wels-RTE runs*: layout run 15 (the measurement of release 1.1, the plan and
+every trial of the tree), sign-off run 12, layout run 16 (the hold ECO) and
+sign-off runs 13 and 14.
 
 What changed
 ~~~~~~~~~~~~
@@ -48,6 +61,12 @@ What changed
   repairs hold with margins for the paths that sign-off's extraction reads
   shorter, and takes out the hold buffers that the routed wires no longer
   need.
+- ``flow/hold_eco.tcl`` (``8_hold_eco``) reads the sign-off command's
+  parasitics of ``7_tree_eco`` (its parasitics step, run by make), on which
+  the flow's timer gives sign-off's slack, gives the one port register under
+  353 ps a clock buffer, repairs setup on the two ``tcp_`` inputs under 7 ps
+  there, and pads the 165 or so ends under 12 ps of hold at FF (183 hold
+  buffers), keeping 13.5 ps of setup.
 - The own checks hold the port registers to 353 to 377 ps, the
   neighbours' ports to 5 ps of slack, and the final netlist to at most
   1,088 delay buffers and 5,559 hold buffers; ``make views-drop-in`` holds
@@ -61,32 +80,30 @@ Closed in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~
 
 - The clock tree's power: 15.3 mW against release 1.1's 22.2 mW, and the
-  block's 149.4 mW against 156.5 mW at TT on the workload (sign-off run 12).
-- The delay buffers in the tree: 259 against 2,177; the hold buffers: 5,341
-  against 11,119; placed cells 105,731 against 113,180 by sign-off's count.
-- The thin margins of release 1.1: the neighbours' inputs now keep at least
-  +5.9 ps from their launch (against +2.0 ps), the frame store's outputs
-  +11.6 ps of hold at FF against a neighbour capture (against +5.5 ps), and
+  block's 149.4 mW against 156.5 mW at TT on the workload (sign-off run 13).
+- The delay buffers in the tree: 260 against 2,177; the hold buffers: 5,524
+  against 11,119; placed cells 105,915 against 113,180 by sign-off's count.
+- Hold at FF +12.0 ps in both modes against release 1.1's +10.5 ps, and
+  setup +13.3 ps (func, SS) against +12.6 ps (sign-off run 13).
+- The thin margins of release 1.1: the earliest port register now clocks
+  at 353.7 ps (against 351.0 ps), the neighbours' inputs keep at least
+  +7.6 ps from their launch (against +2.0 ps), the frame store's outputs
+  +12.4 ps of hold at FF against a neighbour capture (against +5.5 ps), and
   every sink is at most 375.8 ps at SS on the flow's extraction (against
   375.9 ps over the flow's own cap).
 
 Open in release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-``signoff/pending`` lists two misses, the first in a row for each mode:
-
-- hold at FF in both modes, +8.6 ps against the release's +10.5 ps: sign-off's
-  extraction reads the tree's long wires slower than the flow's, and a wider
-  margin takes the hold buffers over half of release 1.1's and costs setup;
-- one port register (``u_ingest.u_holdback.w_strobe[7]``) at 352.5 ps, 0.5 ps
-  under the release's 353 ps and inside the specification's 350 ps.
-
-Weaknesses, each in the README with its reason: the ``tcp_`` inputs keep
-5.9 ps from the neighbours' launch on the flow's extraction only; mutant 4
-survives the block's bench; timing and power that touch the SRAMs rest on
-typical-only views and the stated 2.5 mW a macro. With rows open, the
-release bars (``--release``) were not run, and release 1.1 stays the
-signed-off release.
+Nothing is pending. Weaknesses, each in the README with its reason: the own
+clock and neighbour checks read the flow's extraction, which reads the
+tree's long wires faster than sign-off's, and the hold ECO's own new nets
+are timed unextracted until sign-off reads them; the ``tcp_`` inputs keep
++7.6 ps from the neighbours' launch on the flow's extraction and +5.6 ps on
+sign-off's parasitics of the layout before the hold ECO; mutant 4 survives
+the block's bench, and control mutants 99, 100 and 104 are not analysed;
+timing and power that touch the SRAMs rest on typical-only views and the
+stated 2.5 mW a macro.
 
 Release 1.1
 -----------

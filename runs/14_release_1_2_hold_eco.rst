@@ -101,7 +101,7 @@ Result
 ------
 
 Layout run 16 is trial g2, built by ``make`` (``4_tree`` to ``8_hold_eco``)
-at eight threads after the stages' scripts took their shared procedures from
+at eight threads after the stages' scripts took their common procedures from
 ``flow/eco_procs.tcl``: ``8_eco``, ``4_tree`` to ``7_tree_eco`` came out byte
 for byte as in sign-off run 12's build (``7_tree_eco.def`` sha256
 fccd56d4...), and ``8_hold_eco.def`` and ``.odb`` have the sha256 061ea4d0...

@@ -10,7 +10,7 @@ sign-off command's parasitics of ``7_tree_eco`` and the hold ECO on them
 and then the whole sign-off command on ``signoff/wels_rte_1_2.toml``. It
 started at 19:33 and ended at 21:06: 22 minutes to the end of the layout
 (8 of them in the sign-off command's parasitics step), about 70 for the
-command, which shared the machine with ``.ci/run`` for its first 20 minutes.
+command, which ran beside ``.ci/run`` for its first 20 minutes.
 
 Releases 1.0 and 1.1 rebuilt
 ----------------------------
@@ -151,6 +151,18 @@ setup where it was. ``runs/signoff.csv`` renewed the figures of
 ``wels_rte-1.2`` from this run (hold, setup, power, cell area and wire
 length moved); the rows of releases 1.0 and 1.1 stay as their runs wrote
 them.
+
+Release bars
+------------
+
+Sign-off run 14 is ``signoff run signoff/wels_rte_1_2.toml -j 8 --release``
+on this build, from 21:14 to 22:23. It gave the same figures and:
+
+.. code-block:: text
+
+   PASS  goals        13 of 13 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS wels_rte-1.2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 CI
 --
