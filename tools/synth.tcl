@@ -66,8 +66,13 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 set_clock_gating -except {u_tx_merge u_ingest/u_fs_writer u_hole_scoreboard/ack_*}
 set_tie_cells -per_port
 
-# Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# Read the functional constraints: the grade's file in SYNTH_SDC, else the 1.45 GHz grade's
+set sdc_file constraints/func.sdc
+if {[info exists env(SYNTH_SDC)]} {
+    set sdc_file $env(SYNTH_SDC)
+}
+puts "synth: constraints $sdc_file"
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Set clock latency to zero, because the port budgets count from the registers' clock, not from the clock port.
 set_clock_latency 0 [all_clocks]

@@ -9,7 +9,8 @@ EQCHECK ?= eqcheck
 # margin; the layout's release 1.2 stages take it through the environment
 HOLD_MISSED_ONLY_ARGS ?= -hold_missed_only
 
-RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 # Synthesis
 SYNTH_DIR ?= build/synth
@@ -21,26 +22,28 @@ synth-private:
 	mkdir -p $(SYNTH_DIR)
 	set -o pipefail; SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL)" $(SYNTH) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-build/synth/wels_rte.v: tools/synth.tcl constraints/func.sdc build/cells/dont_use.txt design.json $(RTL)
+# The grade's constraints come in SYNTH_SDC; without it, synthesis reads the 1.45 GHz grade's
+$(SYNTH_DIR)/wels_rte.v: tools/synth.tcl constraints/func.sdc $(SYNTH_SDC) build/cells/dont_use.txt $(DESIGN_JSON) $(RTL)
 	mkdir -p $(SYNTH_DIR)
 	set -o pipefail; SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL)" $(SYNTH) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Simulation
 # Each run of the bench gets its own log; the sign-off runs the same bench in Verilator.
 SIM_DIR ?= build/sim
-BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_TOP ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+BENCH_TOP ?= $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench']['top'])")
+BENCH_PERIOD ?= $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 MODEL_FILES ?= tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.v tb/models/fakeram_256x64.v
 
 .PHONY: sim xcheck xcheck-bad unit-bench
 
 sim: $(RTL) $(BENCH_FILES) $(MODEL_FILES)
 	mkdir -p $(SIM_DIR)
-	python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]" > $(SIM_DIR)/runs.txt
+	python3 -c "import json; [print(p) for p in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']]" > $(SIM_DIR)/runs.txt
 	status=0; while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  echo "sim: $$args"; \
-	  $(SIM) sim $(abspath $(RTL) $(MODEL_FILES) $(BENCH_FILES)) --top $(BENCH_TOP) $$args +period_ns=0.69 > $(SIM_DIR)/$$name.log 2>&1 || status=1; \
+	  $(SIM) sim $(abspath $(RTL) $(MODEL_FILES) $(BENCH_FILES)) --top $(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > $(SIM_DIR)/$$name.log 2>&1 || status=1; \
 	  tail -1 $(SIM_DIR)/$$name.log; \
 	  tail -1 $(SIM_DIR)/$$name.log | grep -qx "BENCH PASS" || status=1; \
 	done < $(SIM_DIR)/runs.txt; exit $$status
@@ -89,7 +92,7 @@ equiv: $(EQ_NETLIST) $(RTL)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top wels_rte $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out -o $(EQ_DIR)/in/reference.v $(RTL)
 	python3 tools/strip_port.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
-	cp -r build/synth/hints $(EQ_DIR)/in/hints
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
