@@ -5,11 +5,33 @@ TOP := wels_rte
 BUILD := build
 THREADS ?= 8
 
-# Release: 1.2 is a new clock tree and routing on release 1.1's placement, 1.1 the engineering change
-# on release 1.0's routed layout, 1.0 that layout itself
+# Release: 1.3 is the 1.5 GHz grade, laid out by one straight flow from its own synthesis; 1.2 is a
+# new clock tree and routing on release 1.1's placement, 1.1 the engineering change on release 1.0's
+# routed layout, 1.0 that layout itself
 RELEASE ?= 1.2
+ifeq ($(RELEASE),1.3)
+FINAL := 8_hold_eco
+FLOW_DIR ?= build/flow_1_3
+SYNTH_DIR ?= build/synth_1_3
+DESIGN_JSON := design_1_3.json
+export SYNTH_SDC := constraints/func_1_3.sdc
+FLOW_SDC := constraints/func_1_3.sdc
+FLOW_NETLIST := $(SYNTH_DIR)/wels_rte.v
+TREE_IN := 3_place.odb
+TREE_GRT_SETUP_ARGS :=
+SIGNOFF_CONFIG := signoff/wels_rte_1_3.toml
+SIGNOFF_NAME := wels_rte-1.3
+VIEW_DIR ?= build/views_1.3
+# Release 1.3's sign-off compares its layout with release 1.2's, which the top takes in its place
+START_DB := build/flow/8_hold_eco.odb
+export CLOCK_PORT_EARLIEST := 353
+export CLOCK_PORT_LATEST := 377
+export NEIGHBOUR_MIN_SLACK := 5
+endif
 FLOW_DIR ?= build/flow
-ifeq ($(RELEASE),1.2)
+DESIGN_JSON ?= design.json
+ifeq ($(RELEASE),1.3)
+else ifeq ($(RELEASE),1.2)
 FINAL := 8_hold_eco
 SIGNOFF_CONFIG := signoff/wels_rte_1_2.toml
 SIGNOFF_NAME := wels_rte-1.2
@@ -34,11 +56,11 @@ SIGNOFF_CONFIG := signoff/wels_rte.toml
 SIGNOFF_NAME := wels_rte
 VIEW_DIR ?= build/views_1.0
 else
-$(error RELEASE is 1.2, 1.1 or 1.0, not $(RELEASE))
+$(error RELEASE is 1.3, 1.2, 1.1 or 1.0, not $(RELEASE))
 endif
 
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.v tb/models/fakeram_256x64.v
 
 include tools/tools.mk
@@ -70,10 +92,10 @@ build/cells/approved.txt build/cells/dont_use.txt &: scripts/cell_list.tcl
 
 .PHONY: synth cells cells-final cells-bad cells-final-bad
 
-synth: build/synth/wels_rte.v
+synth: $(SYNTH_DIR)/wels_rte.v
 
-cells: build/synth/wels_rte.v build/cells/approved.txt
-	tclsh scripts/cell_list.tcl report build/synth/wels_rte.v | tee build/cells/report.txt
+cells: $(SYNTH_DIR)/wels_rte.v build/cells/approved.txt
+	tclsh scripts/cell_list.tcl report $(SYNTH_DIR)/wels_rte.v | tee build/cells/report.txt
 
 # See the cell-list report fail on a bad netlist
 cells-bad: build/cells/approved.txt
@@ -133,12 +155,21 @@ endif
 ifeq ($(RELEASE),1.2)
 OWN_CHECKS += cells-final-bad views-drop-in views-drop-in-bad
 endif
+ifeq ($(RELEASE),1.3)
+OWN_CHECKS += views-drop-in views-drop-in-bad
+endif
+
+# Release 1.3's sign-off and abstract compare with release 1.2's layout
+ifeq ($(RELEASE),1.3)
+$(START_DB):
+	$(MAKE) RELEASE=1.2 layout
+endif
 own-checks: $(OWN_CHECKS)
 
 # Everything from a clean checkout to GDS, the own checks, then the sign-off command
 SIGNOFF_ARGS ?= -j 4
 # An own check that fails does not stop the sign-off command, but fails the target.
-signoff: build/synth/wels_rte.v
+signoff: $(SYNTH_DIR)/wels_rte.v
 	$(MAKE) layout finish views $(START_DB)
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \

@@ -1,7 +1,12 @@
 # Wels-RTE functional mode
 
 # Clocks
-create_clock -name core_clk -period 690 [get_ports core_clk]
+# The core period is 690 ps for the 1.45 GHz grade. The 1.5 GHz grade's file sets core_period_ps to 666
+# and then reads this one.
+if {![info exists core_period_ps]} {
+    set core_period_ps 690
+}
+create_clock -name core_clk -period $core_period_ps [get_ports core_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -74,7 +79,7 @@ set_input_delay {*}$core_side -max 276 [get_ports scan_in*]
 set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_side -max 276 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
-# Bound the scan inputs to one register clock period, because scan_en is held low in this mode, so no flop takes SI, and shift mode times them. Chain 0 starts on a reg_clk flop, where the input budget and the crossings' 690 ps bound would meet, and a false path would leave that crossing with no bound.
+# Bound the scan inputs to one register clock period, because scan_en is held low in this mode, so no flop takes SI, and shift mode times them. Chain 0 starts on a reg_clk flop, where the input budget and the crossings' one-period bound would meet, and a false path would leave that crossing with no bound.
 # The ports reach only the chains' first SI pins, which appear at scan insertion, so only the ports are named.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*]
 
@@ -82,7 +87,7 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 # Bound core_rst_n to one core period, because it asserts asynchronously and a two-flop synchronizer releases it.
-set_max_delay 690 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_ports core_rst_n]
 # Skip hold on core_rst_n, since its synchronizer handles release.
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound reg_rst_n to one register clock period, because it asserts asynchronously and a two-flop synchronizer releases it.
@@ -92,10 +97,10 @@ set_false_path -hold -from [get_ports reg_rst_n]
 
 # Crossings between core_clk and reg_clk
 # Bound core to register paths to one core period, since the two clocks are asynchronous and each crossing ends on a synchronizer or on a status register loaded after one.
-set_max_delay 690 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Skip hold on core to register paths, as no phase relation between the clocks exists.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Bound register to core paths to one core period, since the clocks are asynchronous. They end on synchronizers, on held copies loaded after one, and on the SI pin behind the scan chain's lockup latch, which takes no data while scan_en is low.
-set_max_delay 690 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Skip hold on register to core paths, as no phase relation between the clocks exists. Shift mode times the lockup latch's hold.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -71,12 +71,15 @@ $(FLOW_DIR)/8_eco.odb: flow/eco_neighbour.tcl flow/eco_procs.tcl $(FLOW_DIR)/7_e
 # then routing and an ECO stage of its own; no repair rebuilds a cone of logic
 # Hold repair there pads only the ends that miss the margin: HOLD_MISSED_ONLY_ARGS, from the tools'
 # include, holds the option that asks the repair for that.
+# Release 1.3 lays out the same stages on its own placement (TREE_IN), and its repair may swap pins
+TREE_IN ?= 8_eco.odb
+TREE_GRT_SETUP_ARGS ?= -skip_pin_swap
 TREE_GRT_ENV = ROUTE_STEP=global ROUTE_IN=4_tree ROUTE_OUT=5_tree_grt ROUTE_GUIDE=5_tree_grt \
-  ROUTE_HOLD_ARGS="$(HOLD_MISSED_ONLY_ARGS)" ROUTE_SETUP_ARGS=-skip_pin_swap
+  ROUTE_HOLD_ARGS="$(HOLD_MISSED_ONLY_ARGS)" ROUTE_SETUP_ARGS="$(TREE_GRT_SETUP_ARGS)"
 TREE_ROUTE_ENV = ROUTE_STEP=detailed ROUTE_IN=5_tree_grt ROUTE_OUT=6_tree_route ROUTE_GUIDE=5_tree_grt
 
-$(FLOW_DIR)/4_tree.odb: flow/tree.tcl flow/clock_macros.tcl $(FLOW_DIR)/8_eco.odb $(FLOW_SETUP)
-	$(call flow_stage,flow/tree.tcl,HOLD_MISSED_ONLY_ARGS="$(HOLD_MISSED_ONLY_ARGS)")
+$(FLOW_DIR)/4_tree.odb: flow/tree.tcl flow/clock_macros.tcl $(FLOW_DIR)/$(TREE_IN) $(FLOW_SETUP)
+	$(call flow_stage,flow/tree.tcl,TREE_IN=$(TREE_IN) TREE_SETUP_ARGS="$(TREE_GRT_SETUP_ARGS)" HOLD_MISSED_ONLY_ARGS="$(HOLD_MISSED_ONLY_ARGS)")
 
 $(FLOW_DIR)/5_tree_grt.odb: flow/route.tcl $(FLOW_DIR)/4_tree.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/route.tcl,$(TREE_GRT_ENV))
@@ -91,9 +94,9 @@ $(FLOW_DIR)/7_tree_eco.odb: flow/tree_eco.tcl flow/eco_procs.tcl constraints/nei
 # The sign-off command extracts the stage's DEF as it extracts the final layout; its own run folder
 # keeps the logs.
 HOLD_ECO_SIGNOFF = $(FLOW_DIR)/7_tree_eco_signoff
-$(HOLD_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_DIR)/7_tree_eco.odb signoff/wels_rte_1_2.toml
+$(HOLD_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_DIR)/7_tree_eco.odb $(SIGNOFF_CONFIG)
 	rm -rf $(HOLD_ECO_SIGNOFF)
-	set -o pipefail; signoff run signoff/wels_rte_1_2.toml -D layout=7_tree_eco --only parasitics --out $(HOLD_ECO_SIGNOFF) -j 4 \
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D layout=7_tree_eco --only parasitics --out $(HOLD_ECO_SIGNOFF) -j 4 \
 	  2>&1 | tee $(FLOW_DIR)/7_tree_eco_signoff.log
 	test -s $(HOLD_ECO_SIGNOFF)/parasitics/SS.spef -a -s $@
 

@@ -1,6 +1,10 @@
 # Clock tree of release 1.2
 
+# Release 1.2 starts from release 1.1's routed layout, release 1.3 from its own placement
 set input_db 8_eco.odb
+if {[info exists ::env(TREE_IN)]} {
+  set input_db $::env(TREE_IN)
+}
 source flow/setup.tcl
 source flow/clock_macros.tcl
 set block [ord::get_db_block]
@@ -256,7 +260,11 @@ estimate_parasitics -placement
 report_stage tree-before-repair
 report_hold_need tree-before-repair 10.5
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+set setup_args -skip_pin_swap
+if {[info exists ::env(TREE_SETUP_ARGS)]} {
+  set setup_args $::env(TREE_SETUP_ARGS)
+}
+repair_timing -setup -setup_margin 10 {*}$setup_args
 if {$hold_margin ne ""} {
   repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_MISSED_ONLY_ARGS)
 }

@@ -122,6 +122,11 @@ ifeq ($(RELEASE),1.2)
 $(VIEW_REFERENCE_LEF): $(FLOW_DIR)/8_eco.odb flow/views.tcl
 	$(MAKE) RELEASE=1.1 $@
 endif
+ifeq ($(RELEASE),1.3)
+VIEW_REFERENCE_LEF := build/views/wels_rte.lef
+$(VIEW_REFERENCE_LEF): $(START_DB) flow/views.tcl
+	$(MAKE) RELEASE=1.2 $@
+endif
 
 .PHONY: views-drop-in views-drop-in-bad
 

@@ -1,14 +1,5 @@
-# Wels-RTE sign-off: the part that release 1.0 and the ECO of release 1.1 share
-# The configurations that include this file give the limits, the name and the files.
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Wels-RTE sign-off: the part that every release shares
+# The configurations that include this file give the limits, the modes, the name and the files.
 
 # Memories, with the project's own models
 [[macro]]

@@ -1,4 +1,4 @@
-include = ["signoff/wels_rte.limits.toml", "signoff/wels_rte.common.toml"]
+include = ["signoff/wels_rte.limits.toml", "signoff/wels_rte.common.toml", "signoff/wels_rte.modes.toml"]
 design = "design.json"
 patience = 3
 

@@ -2,7 +2,7 @@
 # The delay that brings the registers to the neighbours' 380 ps arrival is carried by one chain of
 # buffers at the tree's root, where every sink shares it, in place of release 1.1's buffers low in the
 # tree. The RTL, synthesis, floorplan, pins, power grid and placement are those of release 1.1.
-include = ["signoff/wels_rte.limits.toml", "signoff/wels_rte.common.toml"]
+include = ["signoff/wels_rte.limits.toml", "signoff/wels_rte.common.toml", "signoff/wels_rte.modes.toml"]
 name = "wels_rte-1.2"
 design = "design.json"
 patience = 3

@@ -2,7 +2,7 @@
 # The ECO times the fc_, tcp_ and fs_ inputs from the neighbours' launch at 380 ps and closes them by
 # sizing, buffering and clocking capture registers later within the port registers' window. The RTL,
 # the constraints and the flow up to release 1.0's layout are those of release 1.0.
-include = ["signoff/wels_rte.limits.toml", "signoff/wels_rte.common.toml"]
+include = ["signoff/wels_rte.limits.toml", "signoff/wels_rte.common.toml", "signoff/wels_rte.modes.toml"]
 name = "wels_rte-eco"
 design = "design.json"
 patience = 3
