@@ -29,6 +29,10 @@ export CLOCK_PORT_LATEST := 377
 export NEIGHBOUR_MIN_SLACK := 5
 endif
 FLOW_DIR ?= build/flow
+# Releases 1.2 and 1.3 hold their clock and neighbour checks to sign-off's parasitics of the final layout
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+CHECK_SPEF_RUN ?= $(FLOW_DIR)/$(FINAL)_signoff
+endif
 DESIGN_JSON ?= design.json
 ifeq ($(RELEASE),1.3)
 else ifeq ($(RELEASE),1.2)

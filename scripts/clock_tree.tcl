@@ -9,8 +9,17 @@ if {[info exists ::env(CLOCK_DEF)]} {
   set def_file $::env(CLOCK_DEF)
 }
 set sdc_file constraints/func.sdc
+set mode func
 if {[info exists ::env(CLOCK_SDC)]} {
   set sdc_file $::env(CLOCK_SDC)
+  set mode ""
+}
+if {[info exists ::env(CLOCK_MODE)]} {
+  set mode $::env(CLOCK_MODE)
+}
+set spef_file ""
+if {[info exists ::env(CLOCK_SPEF)]} {
+  set spef_file $::env(CLOCK_SPEF)
 }
 set corner SS
 if {[info exists ::env(CLOCK_CORNER)]} {
@@ -21,7 +30,6 @@ if {[info exists ::env(CLOCK_DIR)]} {
   set out_dir $::env(CLOCK_DIR)
 }
 set clocks {core_clk reg_clk}
-set mode [file rootname [file tail $sdc_file]]
 
 # Limits of the specification, in ps
 set insertion_limit 380.0
@@ -75,7 +83,14 @@ proc miss {name text} {
 if {$corner ni {SS FF}} {
   give_up "unknown corner '$corner', wanted SS or FF"
 }
-foreach file [list $def_file $sdc_file] {
+if {$mode eq ""} {
+  give_up "no CLOCK_MODE given for $sdc_file"
+}
+set inputs [list $def_file $sdc_file]
+if {$spef_file ne ""} {
+  lappend inputs $spef_file
+}
+foreach file $inputs {
   if {![file readable $file]} {
     give_up "can't read $file"
   }
@@ -113,30 +128,38 @@ if {[catch {read_sdc $sdc_file} message]} {
 }
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-# Set the platform's layer values first, or the extractor may guess each layer's resistance from its size.
-# Where extraction fails, the wires are estimated from placement and the report says so.
-puts "Extracting parasitics"
-source $platform_dir/setRC.tcl
-set spef_file $out_dir/[file rootname [file tail $def_file]]_${corner}_$mode.spef
-if {[catch {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef_file
-  read_spef $spef_file
-} message]} {
-  puts "Extraction failed ($message), so the wires are estimated from placement"
-  estimate_parasitics -placement
-  set wires "estimated from placement"
+# Read sign-off's parasitics where given
+# They have no fallback: a file that is missing, or that leaves a loaded net unannotated, fails the check.
+if {$spef_file ne ""} {
+  read_signoff_parasitics $spef_file
+  set wires "sign-off parasitics $spef_file"
 } else {
-  set wires "extracted from the routed layout"
+  # Extract the routed wires
+  # Set the platform's layer values first, or the extractor may guess each layer's resistance from its
+  # size. Where extraction fails, the wires are estimated from placement and the report says so.
+  puts "Extracting parasitics"
+  source $platform_dir/setRC.tcl
+  set flow_spef $out_dir/[file rootname [file tail $def_file]]_${corner}_$mode.spef
+  if {[catch {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_spef
+    read_spef $flow_spef
+  } message]} {
+    puts "Extraction failed ($message), so the wires are estimated from placement"
+    estimate_parasitics -placement
+    set wires "flow extraction failed, estimated from placement"
+  } else {
+    set wires "flow extraction"
+  }
+  file delete $flow_spef
 }
-file delete $spef_file
+puts "Parasitics: $wires"
 
 # Time the tree at nominal delay
 # The derates of the constraints are taken off, because the limits hold the tree itself, not its margin for variation.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-puts "Clock tree at $corner in $mode mode ($sdc_file), wires $wires, derates off"
+puts "Clock tree at $corner in $mode mode ($sdc_file), $wires, derates off"
 
 # Find a layout instance by name
 # The timer may give names without the escapes that the DEF put before brackets.

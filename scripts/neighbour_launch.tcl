@@ -18,6 +18,13 @@ if {[info exists ::env(NEIGHBOUR_DEF)]} {
   set def_file $::env(NEIGHBOUR_DEF)
 }
 set sdc_file constraints/func.sdc
+if {[info exists ::env(NEIGHBOUR_FUNC_SDC)]} {
+  set sdc_file $::env(NEIGHBOUR_FUNC_SDC)
+}
+set spef_file ""
+if {[info exists ::env(NEIGHBOUR_SPEF)]} {
+  set spef_file $::env(NEIGHBOUR_SPEF)
+}
 set corner SS
 if {[info exists ::env(NEIGHBOUR_CORNER)]} {
   set corner $::env(NEIGHBOUR_CORNER)
@@ -49,7 +56,11 @@ proc give_up {text} {
 if {![dict exists $neighbour_arrival $corner]} {
   give_up "unknown corner '$corner', wanted SS or FF"
 }
-foreach file [list $def_file $sdc_file] {
+set inputs [list $def_file $sdc_file]
+if {$spef_file ne ""} {
+  lappend inputs $spef_file
+}
+foreach file $inputs {
   if {![file readable $file]} {
     give_up "can't read $file"
   }
@@ -67,13 +78,21 @@ if {[catch {read_sdc $sdc_file} message]} {
 }
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-# There is no fallback: a layout that can't be extracted fails the check.
-puts "Extracting parasitics from the routed layout with the platform's rules"
-source $platform_dir/setRC.tcl
-if {[catch {extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-  give_up "extraction failed: $message"
+# Read sign-off's parasitics, or extract the routed wires
+# Neither has a fallback: a file that is missing or leaves a loaded net unannotated, or a layout that
+# can't be extracted, fails the check.
+if {$spef_file ne ""} {
+  read_signoff_parasitics $spef_file
+  set wires "sign-off parasitics $spef_file"
+} else {
+  puts "Extracting parasitics from the routed layout with the platform's rules"
+  source $platform_dir/setRC.tcl
+  if {[catch {extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+    give_up "extraction failed: $message"
+  }
+  set wires "flow extraction"
 }
+puts "Parasitics: $wires"
 
 # Time the ports from and to the neighbours' flops
 # An input's budget runs from the neighbour's launch to the pin, and an output's from the pin to the
@@ -163,7 +182,7 @@ foreach report $reports {
 }
 
 puts ""
-puts "Read: $def_file, $sdc_file with the neighbours' arrival, the $corner Liberty, wires extracted from the routed layout; least slack $least_slack ps"
+puts "Read: $def_file, $sdc_file with the neighbours' arrival, the $corner Liberty, $wires; least slack $least_slack ps"
 if {[llength $misses]} {
   foreach miss $misses {
     puts "MISS: $miss"

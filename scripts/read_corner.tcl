@@ -1,10 +1,10 @@
-# Pin the thread count, then read one corner's Liberty and a routed layout, for the checks that
-# time the layout
+# Layout readers of the timing checks
 #
 # Each run reads one corner alone, because with several corners loaded the fast view was seen to take
 # slow delays. The caller gives the corner (SS or FF), the DEF, and a proc give_up that stops the run
 # with the check's verdict.
 
+# Pin the thread count, then read one corner's Liberty and a routed layout
 proc read_corner_layout {corner def_file} {
   set threads 4
   if {[info exists ::env(NUM_CORES)]} {
@@ -44,5 +44,79 @@ proc read_corner_layout {corner def_file} {
   }
   if {[ord::get_db_block] eq "NULL"} {
     give_up "$def_file holds no design"
+  }
+}
+
+# Read sign-off's parasitics of the layout
+# Any warning from the reader, and any driver of a loaded net left with no parasitics or with them only
+# in part, fails the run, because the timer would otherwise take those nets as having no wire.
+proc read_signoff_parasitics {spef_file} {
+  if {![file readable $spef_file]} {
+    give_up "can't read sign-off parasitics $spef_file"
+  }
+  puts "Reading sign-off parasitics $spef_file"
+  if {[catch {tee -variable reader_log [list read_spef $spef_file]} message]} {
+    give_up "can't read sign-off parasitics $spef_file: $message"
+  }
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [^\]]*\].*$} $reader_log]
+
+  # Count the drivers that the file leaves bare
+  if {[catch {tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}} message]} {
+    give_up "can't report the annotation of $spef_file: $message"
+  }
+  set counts {}
+  set listed {bare {} partial {}}
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+      set section bare
+      dict set counts bare $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      set section partial
+      dict set counts partial $count
+    } elseif {[regexp {^ +(\S+)$} $line -> name] && $section ne ""} {
+      dict lappend listed $section $name
+    } elseif {[string trim $line] ne ""} {
+      give_up "can't read the annotation report of $spef_file: '$line'"
+    }
+  }
+  if {[dict size $counts] != 2 || [llength [dict get $listed bare]] != [dict get $counts bare]
+      || [llength [dict get $listed partial]] != [dict get $counts partial]} {
+    give_up "can't read the annotation report of $spef_file: [string trim $annotation]"
+  }
+  set partial [dict get $counts partial]
+
+  # Set aside the bare drivers of nets with no load
+  # Unused inputs and SRAM outputs have no wire to extract, and sign-off writes no net for them.
+  set loaded {}
+  set unloaded 0
+  foreach name [dict get $listed bare] {
+    set driver [get_ports -quiet $name]
+    if {[llength $driver] == 0} {
+      set driver [get_pins -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $driver] == 1 && [llength $net] == 1
+        && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+      incr unloaded
+    } else {
+      lappend loaded $name
+    }
+  }
+  puts "Sign-off parasitics: [llength $warnings] warnings from the reader, [llength $loaded] loaded drivers\
+    unannotated, $partial partially, $unloaded drivers of unloaded nets bare"
+
+  if {[llength $warnings] + [llength $loaded] + $partial > 0} {
+    set text "sign-off parasitics $spef_file: [llength $warnings] warnings from the reader"
+    if {[llength $warnings]} {
+      append text " (the first: [lindex $warnings 0])"
+    }
+    append text ", [llength $loaded] loaded drivers unannotated and $partial partially"
+    set examples [concat $loaded [dict get $listed partial]]
+    if {[llength $examples]} {
+      append text " (such as [lindex $examples 0])"
+    }
+    give_up $text
   }
 }
