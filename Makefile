@@ -19,6 +19,9 @@ FLOW_SDC := constraints/func_1_3.sdc
 FLOW_NETLIST := $(SYNTH_DIR)/wels_rte.v
 TREE_IN := 3_place.odb
 TREE_GRT_SETUP_ARGS :=
+# Release 1.2's pins, and the place-and-route tool's own settings of release 1.3
+export FLOORPLAN_PINS := flow/pins_1_2.tcl
+export PNR_SETTINGS := tools/pnr_settings_1_3.tcl
 SIGNOFF_CONFIG := signoff/wels_rte_1_3.toml
 SIGNOFF_NAME := wels_rte-1.3
 VIEW_DIR ?= build/views_1.3

@@ -174,30 +174,37 @@ proc ports_matching {patterns} {
   return $names
 }
 
-# Place the pins by interface edge
-# The east pins stop short of the group-start table, whose blockage would cut M4 pins off.
-lassign $outline_die die_x0 die_y0 die_x1 die_y1
-set middle [expr {($die_x0 + $die_x1) / 2}]
-set_io_pin_constraint -pin_names [ports_matching fc_*] -region left:*
-set_io_pin_constraint -pin_names [ports_matching tcp_*] -region [format "right:%.2f-%.2f" $core_y0 [expr {$table_y - $halo}]]
-set_io_pin_constraint -pin_names [ports_matching {fs_aw* fs_w* fs_b*}] -region [format "bottom:%.2f-%.2f" $die_x0 $middle]
-set_io_pin_constraint -pin_names [ports_matching {fs_ar* fs_r*}] -region [format "bottom:%.2f-%.2f" $middle $die_x1]
-set_io_pin_constraint -pin_names [ports_matching {cfg_* reg_clk reg_rst_n}] -region [format "top:%.2f-%.2f" $core_x0 $array_x0]
-set_io_pin_constraint -pin_names [ports_matching {scan_en test_mode core_rst_n}] -region top:*
-place_pin -pin_name core_clk -layer M5 -location [list $middle $die_y1] -force_to_die_boundary
+# Take a release's pins as given, so the top can take it in place of that release
+if {[info exists ::env(FLOORPLAN_PINS)]} {
+  puts "Reading $::env(FLOORPLAN_PINS)"
+  source $::env(FLOORPLAN_PINS)
+} else {
 
-# Pair the scan pins
-# Each chain's scan_in and scan_out go side by side along the north edge, west to east.
-# Chains are stitched along vertical stripes, down one and up the next, so chain k starts near the
-# top of stripe 2k and ends near the top of stripe 2k+1.
-set stripe [expr {($core_x1 - $core_x0) / 32}]
-for {set chain 0} {$chain < 16} {incr chain} {
-  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -force_to_die_boundary \
-    -location [list [expr {$core_x0 + (2 * $chain + 0.5) * $stripe}] $die_y1]
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -force_to_die_boundary \
-    -location [list [expr {$core_x0 + (2 * $chain + 1.5) * $stripe}] $die_y1]
+  # Place the pins by interface edge
+  # The east pins stop short of the group-start table, whose blockage would cut M4 pins off.
+  lassign $outline_die die_x0 die_y0 die_x1 die_y1
+  set middle [expr {($die_x0 + $die_x1) / 2}]
+  set_io_pin_constraint -pin_names [ports_matching fc_*] -region left:*
+  set_io_pin_constraint -pin_names [ports_matching tcp_*] -region [format "right:%.2f-%.2f" $core_y0 [expr {$table_y - $halo}]]
+  set_io_pin_constraint -pin_names [ports_matching {fs_aw* fs_w* fs_b*}] -region [format "bottom:%.2f-%.2f" $die_x0 $middle]
+  set_io_pin_constraint -pin_names [ports_matching {fs_ar* fs_r*}] -region [format "bottom:%.2f-%.2f" $middle $die_x1]
+  set_io_pin_constraint -pin_names [ports_matching {cfg_* reg_clk reg_rst_n}] -region [format "top:%.2f-%.2f" $core_x0 $array_x0]
+  set_io_pin_constraint -pin_names [ports_matching {scan_en test_mode core_rst_n}] -region top:*
+  place_pin -pin_name core_clk -layer M5 -location [list $middle $die_y1] -force_to_die_boundary
+
+  # Pair the scan pins
+  # Each chain's scan_in and scan_out go side by side along the north edge, west to east.
+  # Chains are stitched along vertical stripes, down one and up the next, so chain k starts near the
+  # top of stripe 2k and ends near the top of stripe 2k+1.
+  set stripe [expr {($core_x1 - $core_x0) / 32}]
+  for {set chain 0} {$chain < 16} {incr chain} {
+    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -force_to_die_boundary \
+      -location [list [expr {$core_x0 + (2 * $chain + 0.5) * $stripe}] $die_y1]
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -force_to_die_boundary \
+      -location [list [expr {$core_x0 + (2 * $chain + 1.5) * $stripe}] $die_y1]
+  }
+  place_pins -hor_layers M4 -ver_layers M5
 }
-place_pins -hor_layers M4 -ver_layers M5
 
 # Swap the flops for scan flops
 source flow/scan.tcl

@@ -12,7 +12,7 @@ KLAYOUT ?= klayout
 FLOW_NEIGHBOUR_SDC ?= constraints/neighbour_arrival.sdc
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) NEIGHBOUR_SDC=$(FLOW_NEIGHBOUR_SDC) \
   DONT_USE_FILE=$(FLOW_DONT_USE) NUM_CORES=$(FLOW_THREADS)
-FLOW_SETUP = flow/setup.tcl $(FLOW_SDC) $(FLOW_NEIGHBOUR_SDC) $(FLOW_DONT_USE)
+FLOW_SETUP = flow/setup.tcl $(FLOW_SDC) $(FLOW_NEIGHBOUR_SDC) $(FLOW_DONT_USE) $(PNR_SETTINGS)
 
 .PHONY: floorplan pdn place cts grt route finish eco eco-neighbour tree layout check-floorplan check-floorplan-bad
 
@@ -42,7 +42,7 @@ flow/outline.tcl: | $(FLOW_NETLIST) $(FLOW_DONT_USE)
 	set -o pipefail; $(FLOW_ENV) OUTLINE_ONLY=1 $(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/outline.log
 	test -f $@
 
-$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl flow/outline.tcl $(FLOW_NETLIST) $(FLOW_SETUP)
+$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl flow/outline.tcl $(FLOORPLAN_PINS) $(FLOW_NETLIST) $(FLOW_SETUP)
 	$(call flow_stage,flow/floorplan.tcl)
 
 $(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_SETUP)

@@ -78,6 +78,12 @@ close $dont_use_stream
 set_dont_use [get_lib_cells -quiet $dont_use_names]
 puts "Barred [llength $dont_use_names] cells from $dont_use_file"
 
+# Apply a release's own settings of the place-and-route tool, kept with the tools
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  puts "Reading $::env(PNR_SETTINGS)"
+  source $::env(PNR_SETTINGS)
+}
+
 # Report slack and utilization
 proc report_stage {stage} {
   set block [ord::get_db_block]
