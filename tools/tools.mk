@@ -114,3 +114,4 @@ equiv: $(EQ_NETLIST) $(RTL)
 	  "log_file: eq.log" > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
 include tools/scan_sim.mk
+include tools/directed_sim.mk
