@@ -70,6 +70,7 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_
 BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.v tb/models/fakeram_256x64.v
 
+include tests/directed.mk
 include tools/tools.mk
 
 .PHONY: all help
@@ -155,7 +156,7 @@ selftest: cells-bad xcheck-bad check-floorplan-bad scan-sim-bad clock-check-bad
 
 # The own checks on the finished layout
 # Release 1.1 adds the check from the neighbours' launch, which release 1.0's layout fails.
-OWN_CHECKS = cells-final xcheck check-floorplan check-route check-route-bad scan-sim clock-check equiv views-check views-check-bad selftest
+OWN_CHECKS = cells-final xcheck check-floorplan check-route check-route-bad scan-sim clock-check equiv views-check views-check-bad selftest directed directed-mutants
 ifneq ($(RELEASE),1.0)
 OWN_CHECKS += neighbour-check neighbour-check-bad unit-bench
 endif
@@ -186,7 +187,7 @@ signoff: $(SYNTH_DIR)/wels_rte.v
 # What CI runs
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
-	$(MAKE) synth cells xcheck selftest unit-bench
+	$(MAKE) synth cells xcheck selftest unit-bench directed directed-mutants
 	$(MAKE) layout finish check-floorplan
 	$(MAKE) early
 	$(MAKE) check-route check-route-bad

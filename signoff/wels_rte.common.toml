@@ -14,6 +14,14 @@ model = ["tb/models/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# Directed runs beside the block's bench
+# They read the status snapshot after core resets, share index banks between the credit walk and a
+# lookup walk, and fill the resend queue with reads held.
+[[extra_bench]]
+top = "wels_rte_directed_tb"
+files = ["tb/wels_tb_pkg.sv", "tb/wels_rte_directed_tb.sv"]
+plusargs = ["+test=snapshot_reset +seed=1", "+test=bank_share +seed=2", "+test=queue_depth +seed=3", "+test=queue_full +seed=4"]
+
 # Port drivers and loads
 [[timing.port]]
 name = "*"

@@ -1,0 +1,722 @@
+// Wels-RTE directed testbench
+
+`timescale 1ns/1ps
+
+module wels_rte_directed_tb;
+  import wels_tb_pkg::*;
+
+  // Clocks and resets
+  real core_period;
+  real reg_period;
+  real reg_phase;
+  int seed;
+  logic core_clk;
+  logic reg_clk;
+  logic core_rst_n;
+  logic reg_rst_n;
+  longint cycle;
+  longint cycle_limit;
+  int reg_edges;
+
+  // FC core
+  logic         fc_rx_valid;
+  logic         fc_rx_ready;
+  logic [127:0] fc_rx_data;
+  logic         fc_rx_sof;
+  logic         fc_rx_eof;
+  logic [3:0]   fc_rx_bytes;
+  logic [11:0]  fc_rx_len;
+  logic [6:0]   fc_rx_port;
+  logic         fc_credit_valid;
+  logic [6:0]   fc_credit_port;
+
+  // TCP engine
+  logic         tcp_tx_valid;
+  logic         tcp_tx_ready;
+  logic [127:0] tcp_tx_data;
+  logic         tcp_tx_sof;
+  logic         tcp_tx_eof;
+  logic [3:0]   tcp_tx_bytes;
+  logic [31:0]  tcp_tx_seq;
+  logic         tcp_tx_resend;
+  logic         tcp_tx_new_ok;
+  logic         tcp_ack_valid;
+  logic         tcp_ack_ready;
+  logic [31:0]  tcp_ack_cum;
+  logic [2:0]   tcp_ack_count;
+  logic [255:0] tcp_ack_sack;
+  logic         tcp_ack_rto;
+
+  // Frame store
+  logic [3:0]   fs_awid;
+  logic [31:0]  fs_awaddr;
+  logic [7:0]   fs_awlen;
+  logic [2:0]   fs_awsize;
+  logic [1:0]   fs_awburst;
+  logic         fs_awvalid;
+  logic         fs_awready;
+  logic [127:0] fs_wdata;
+  logic [15:0]  fs_wstrb;
+  logic         fs_wlast;
+  logic         fs_wvalid;
+  logic         fs_wready;
+  logic [3:0]   fs_bid;
+  logic [1:0]   fs_bresp;
+  logic         fs_bvalid;
+  logic         fs_bready;
+  logic [3:0]   fs_arid;
+  logic [31:0]  fs_araddr;
+  logic [7:0]   fs_arlen;
+  logic [2:0]   fs_arsize;
+  logic [1:0]   fs_arburst;
+  logic         fs_arvalid;
+  logic         fs_arready;
+  logic [3:0]   fs_rid;
+  logic [127:0] fs_rdata;
+  logic [1:0]   fs_rresp;
+  logic         fs_rlast;
+  logic         fs_rvalid;
+  logic         fs_rready;
+
+  // Register port and test pins
+  logic         cfg_req;
+  logic         cfg_ack;
+  logic         cfg_write;
+  logic [9:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic [31:0]  cfg_rdata;
+  logic [15:0]  scan_out;
+
+  wels_rte dut (
+    .core_clk(core_clk),
+    .reg_clk(reg_clk),
+    .core_rst_n(core_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out),
+    .fc_rx_valid(fc_rx_valid),
+    .fc_rx_ready(fc_rx_ready),
+    .fc_rx_data(fc_rx_data),
+    .fc_rx_sof(fc_rx_sof),
+    .fc_rx_eof(fc_rx_eof),
+    .fc_rx_bytes(fc_rx_bytes),
+    .fc_rx_len(fc_rx_len),
+    .fc_rx_port(fc_rx_port),
+    .fc_credit_valid(fc_credit_valid),
+    .fc_credit_port(fc_credit_port),
+    .tcp_tx_valid(tcp_tx_valid),
+    .tcp_tx_ready(tcp_tx_ready),
+    .tcp_tx_data(tcp_tx_data),
+    .tcp_tx_sof(tcp_tx_sof),
+    .tcp_tx_eof(tcp_tx_eof),
+    .tcp_tx_bytes(tcp_tx_bytes),
+    .tcp_tx_seq(tcp_tx_seq),
+    .tcp_tx_resend(tcp_tx_resend),
+    .tcp_tx_new_ok(tcp_tx_new_ok),
+    .tcp_ack_valid(tcp_ack_valid),
+    .tcp_ack_ready(tcp_ack_ready),
+    .tcp_ack_cum(tcp_ack_cum),
+    .tcp_ack_count(tcp_ack_count),
+    .tcp_ack_sack(tcp_ack_sack),
+    .tcp_ack_rto(tcp_ack_rto),
+    .fs_awid(fs_awid),
+    .fs_awaddr(fs_awaddr),
+    .fs_awlen(fs_awlen),
+    .fs_awsize(fs_awsize),
+    .fs_awburst(fs_awburst),
+    .fs_awvalid(fs_awvalid),
+    .fs_awready(fs_awready),
+    .fs_wdata(fs_wdata),
+    .fs_wstrb(fs_wstrb),
+    .fs_wlast(fs_wlast),
+    .fs_wvalid(fs_wvalid),
+    .fs_wready(fs_wready),
+    .fs_bid(fs_bid),
+    .fs_bresp(fs_bresp),
+    .fs_bvalid(fs_bvalid),
+    .fs_bready(fs_bready),
+    .fs_arid(fs_arid),
+    .fs_araddr(fs_araddr),
+    .fs_arlen(fs_arlen),
+    .fs_arsize(fs_arsize),
+    .fs_arburst(fs_arburst),
+    .fs_arvalid(fs_arvalid),
+    .fs_arready(fs_arready),
+    .fs_rid(fs_rid),
+    .fs_rdata(fs_rdata),
+    .fs_rresp(fs_rresp),
+    .fs_rlast(fs_rlast),
+    .fs_rvalid(fs_rvalid),
+    .fs_rready(fs_rready),
+    .cfg_req(cfg_req),
+    .cfg_ack(cfg_ack),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata)
+  );
+
+  // Every frame is 36 bytes, 64 on the wire, so frame f of the ring starts at ISN + 64 f
+  localparam int FRAME_LEN = 36;
+  localparam int WIRE = HEADER_BYTES + FRAME_LEN;
+
+  function automatic bit [31:0] seq_of(int f);
+    return 32'(WIRE * f);
+  endfunction
+
+  function automatic int frame_of_addr(bit [31:0] addr);
+    return int'(addr[24:12]);
+  endfunction
+
+  initial begin
+    core_clk = 0;
+    reg_clk = 0;
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    cycle = 0;
+    cycle_limit = 200000;
+    reg_edges = 0;
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  always @(posedge reg_clk)
+    reg_edges <= reg_rst_n ? reg_edges + 1 : 0;
+
+  // Watchdog
+  always @(posedge core_clk)
+    if (cycle > cycle_limit)
+      bench_fail($sformatf("watchdog: no end after %0d core cycles", cycle));
+
+  // Frame source
+  fc_frame frames_waiting[$];
+  fc_frame frame_now;
+  int beat_now;
+  int frames_accepted;
+
+  initial begin
+    fc_rx_valid = 0;
+    fc_rx_data = 0;
+    fc_rx_sof = 0;
+    fc_rx_eof = 0;
+    fc_rx_bytes = 0;
+    fc_rx_len = 0;
+    fc_rx_port = 0;
+    frame_now = null;
+    beat_now = 0;
+    frames_accepted = 0;
+  end
+
+  always @(posedge core_clk) begin
+    bit taken;
+    taken = fc_rx_valid && fc_rx_ready;
+    if (taken) begin
+      if (beat_now == frame_now.fc_beats() - 1) begin
+        frame_now = null;
+        frames_accepted++;
+      end else
+        beat_now++;
+    end
+    if (!core_rst_n) begin
+      frame_now = null;
+      fc_rx_valid <= 0;
+    end else if (!(fc_rx_valid && !taken)) begin
+      if (frame_now == null && frames_waiting.size() > 0) begin
+        frame_now = frames_waiting.pop_front();
+        beat_now = 0;
+      end
+      if (frame_now != null) begin
+        fc_rx_valid <= 1;
+        fc_rx_data <= frame_now.words[beat_now];
+        fc_rx_sof <= (beat_now == 0);
+        fc_rx_eof <= (beat_now == frame_now.fc_beats() - 1);
+        fc_rx_bytes <= 4'(frame_now.len % 16);
+        fc_rx_len <= 12'(frame_now.len);
+        fc_rx_port <= frame_now.port;
+      end else
+        fc_rx_valid <= 0;
+    end
+  end
+
+  task automatic send_frames(int count);
+    for (int i = 0; i < count; i++)
+      frames_waiting.push_back(make_frame(frames_accepted + frames_waiting.size(), FRAME_LEN, 7'(i % 128), 0,
+                                          SOF_I3, EOF_N));
+  endtask
+
+  // TCP engine: every beat taken, the window always open
+  int new_sent;
+  longint resend_cycle[$];
+  bit [31:0] resend_seq[$];
+
+  assign tcp_tx_ready = 1'b1;
+  assign tcp_tx_new_ok = 1'b1;
+
+  initial new_sent = 0;
+
+  always @(posedge core_clk)
+    if (core_rst_n && tcp_tx_valid && tcp_tx_ready && tcp_tx_sof) begin
+      if (tcp_tx_resend) begin
+        resend_cycle.push_back(cycle);
+        resend_seq.push_back(tcp_tx_seq);
+      end else
+        new_sent++;
+    end
+
+  // ACK descriptors, driven and sampled at the falling edge
+  initial begin
+    tcp_ack_valid = 0;
+    tcp_ack_cum = 0;
+    tcp_ack_count = 0;
+    tcp_ack_sack = 0;
+    tcp_ack_rto = 0;
+  end
+
+  // Offer one descriptor with blocks [left, right) and return the cycle of its acceptance
+  task automatic send_ack(bit [31:0] cum, bit [31:0] lefts[$], bit [31:0] rights[$], output longint accepted);
+    @(negedge core_clk);
+    tcp_ack_valid = 1;
+    tcp_ack_cum = cum;
+    tcp_ack_count = 3'(lefts.size());
+    tcp_ack_sack = 0;
+    tcp_ack_rto = 0;
+    foreach (lefts[k]) begin
+      tcp_ack_sack[64 * k +: 32] = lefts[k];
+      tcp_ack_sack[64 * k + 32 +: 32] = rights[k];
+    end
+    while (!tcp_ack_ready)
+      @(negedge core_clk);
+    accepted = cycle;
+    @(negedge core_clk);
+    tcp_ack_valid = 0;
+  endtask
+
+  // Credits
+  longint credit_cycle[$];
+
+  always @(posedge core_clk)
+    if (core_rst_n && fc_credit_valid)
+      credit_cycle.push_back(cycle);
+
+  // Frame store: writes answered after 2 cycles, reads after 6, the read address channel held on request
+  bit [127:0] store [bit [31:0]];
+  bit [31:0] aw_addr_queue[$];
+  bit [127:0] w_data_queue[$];
+  bit w_last_queue[$];
+  int w_beat;
+  longint b_due[$];
+  bit [31:0] r_addr_queue[$];
+  int r_beats_queue[$];
+  longint r_due_queue[$];
+  int r_beat;
+  bit ar_hold;
+  longint ar_cycle[$];
+  int ar_frame[$];
+
+  assign fs_awready = core_rst_n;
+  assign fs_wready = core_rst_n;
+  assign fs_arready = core_rst_n && !ar_hold;
+
+  initial begin
+    fs_bid = 0;
+    fs_bresp = 0;
+    fs_bvalid = 0;
+    fs_rid = 0;
+    fs_rdata = 0;
+    fs_rresp = 0;
+    fs_rlast = 0;
+    fs_rvalid = 0;
+    w_beat = 0;
+    r_beat = 0;
+    ar_hold = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      aw_addr_queue.delete();
+      w_data_queue.delete();
+      w_last_queue.delete();
+      b_due.delete();
+      r_addr_queue.delete();
+      r_beats_queue.delete();
+      r_due_queue.delete();
+      w_beat = 0;
+      r_beat = 0;
+      fs_bvalid <= 0;
+      fs_rvalid <= 0;
+    end else begin
+      // Take requests
+      if (fs_awvalid && fs_awready)
+        aw_addr_queue.push_back(fs_awaddr);
+      if (fs_wvalid && fs_wready) begin
+        w_data_queue.push_back(fs_wdata);
+        w_last_queue.push_back(fs_wlast);
+      end
+      if (fs_arvalid && fs_arready) begin
+        r_addr_queue.push_back(fs_araddr);
+        r_beats_queue.push_back(int'(fs_arlen) + 1);
+        r_due_queue.push_back(cycle + 6);
+        ar_cycle.push_back(cycle);
+        ar_frame.push_back(frame_of_addr(fs_araddr));
+      end
+      if (fs_bvalid && fs_bready)
+        void'(b_due.pop_front());
+      if (fs_rvalid && fs_rready) begin
+        r_beat++;
+        if (fs_rlast) begin
+          r_beat = 0;
+          void'(r_addr_queue.pop_front());
+          void'(r_beats_queue.pop_front());
+          void'(r_due_queue.pop_front());
+        end
+      end
+
+      // Store write beats once their address is known
+      while (aw_addr_queue.size() > 0 && w_data_queue.size() > 0) begin
+        store[aw_addr_queue[0] + 32'(16 * w_beat)] = w_data_queue.pop_front();
+        w_beat++;
+        if (w_last_queue.pop_front()) begin
+          w_beat = 0;
+          void'(aw_addr_queue.pop_front());
+          b_due.push_back(cycle + 2);
+        end
+      end
+
+      // Offer responses
+      fs_bvalid <= b_due.size() > 0 && b_due[0] <= cycle;
+      if (r_addr_queue.size() > 0 && r_due_queue[0] <= cycle) begin
+        bit [31:0] addr;
+        addr = r_addr_queue[0] + 32'(16 * r_beat);
+        fs_rvalid <= 1;
+        fs_rdata <= store.exists(addr) ? store[addr] : '0;
+        fs_rlast <= (r_beat == r_beats_queue[0] - 1);
+      end else
+        fs_rvalid <= 0;
+    end
+  end
+
+  // Register port, driven and sampled at the falling edge of reg_clk
+  initial begin
+    cfg_req = 0;
+    cfg_write = 0;
+    cfg_addr = 0;
+    cfg_wdata = 0;
+  end
+
+  // Read a register so that cfg_ack rises at the first reg_clk edge after not_before
+  task automatic read_reg_after(bit [9:0] addr, real not_before, output bit [31:0] data, output real ack_time);
+    @(negedge reg_clk);
+    while ($realtime + reg_period / 2.0 <= not_before || reg_edges < 3)
+      @(negedge reg_clk);
+    cfg_req = 1;
+    cfg_write = 0;
+    cfg_addr = addr;
+    ack_time = $realtime + reg_period / 2.0;
+    @(negedge reg_clk);
+    if (!cfg_ack)
+      bench_fail($sformatf("cfg_ack low one reg_clk cycle after a read of %h", addr));
+    data = cfg_rdata;
+    cfg_req = 0;
+    @(negedge reg_clk);
+  endtask
+
+  task automatic read_reg(bit [9:0] addr, output bit [31:0] data);
+    real unused;
+    read_reg_after(addr, 0.0, data, unused);
+  endtask
+
+  // Resets
+  task automatic power_on();
+    reg_rst_n = 0;
+    core_rst_n = 0;
+    repeat (6) @(posedge reg_clk);
+    #(reg_period / 4.0);
+    reg_rst_n = 1;
+    repeat (2) @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1;
+    wait_ready();
+  endtask
+
+  // Wait until the core has its configuration copy
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    while (!tcp_ack_ready) begin
+      @(negedge core_clk);
+      if (cycle - start > 2000)
+        bench_fail("tcp_ack_ready still low 2000 cycles after reset");
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // Wait until every queued frame has left as a new frame and been written
+  task automatic wait_sent(int total);
+    longint start;
+    start = cycle;
+    while (new_sent < total || b_due.size() > 0 || aw_addr_queue.size() > 0) begin
+      @(negedge core_clk);
+      if (cycle - start > 20000)
+        bench_fail($sformatf("only %0d of %0d new frames left on tcp_tx", new_sent, total));
+    end
+  endtask
+
+  task automatic note(string text);
+    $display("[%0d] %s", cycle, text);
+  endtask
+
+  bit [31:0] no_edges[$];
+
+  // Status snapshot after a core reset
+  // The status registers keep the last snapshot from before a core reset until the first one after
+  // it, at most 4 reg_clk plus 40 core_clk cycles after release. Each trial counts one frame, resets
+  // the core at another phase against reg_clk, and reads STAT_FRAMES_IN in the first reg_clk cycle
+  // past that bound, where the counter that the reset cleared must show.
+  task automatic test_snapshot_reset();
+    int trials;
+    trials = 24;
+    for (int t = 0; t < trials; t++) begin
+      bit [31:0] value;
+      real release_time;
+      real ack_time;
+      longint start;
+
+      // Count one frame and see it in the snapshot
+      send_frames(1);
+      wait_sent(1);
+      start = cycle;
+      do begin
+        read_reg(REG_STAT_FRAMES_IN, value);
+        if (cycle - start > 2000)
+          bench_fail($sformatf("trial %0d: STAT_FRAMES_IN reads %0d, not 1, 2000 cycles after the frame", t, value));
+      end while (value != 1);
+
+      // Reset the core, releasing it at a new phase
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 0;
+      repeat (5) @(posedge core_clk);
+      #(0.05 + real'((t * 613) % 3977) / 1000.0);
+      core_rst_n = 1;
+      release_time = $realtime;
+      new_sent = 0;
+
+      // Read in the first reg_clk cycle after the bound
+      read_reg_after(REG_STAT_FRAMES_IN, release_time + 4.0 * reg_period + 40.0 * core_period, value, ack_time);
+      if (value != 0)
+        bench_fail($sformatf("trial %0d: STAT_FRAMES_IN reads %0d %0.3f ns after core reset release, past the bound of 4 reg_clk plus 40 core_clk cycles (%0.3f ns); the snapshot from before the reset is still shown",
+                             t, value, ack_time - release_time, 4.0 * reg_period + 40.0 * core_period));
+      note($sformatf("snapshot_reset trial %0d: STAT_FRAMES_IN 0 at %0.3f ns after release", t, ack_time - release_time));
+      wait_ready();
+    end
+  endtask
+
+  // Credit walk beside a frame walk in other banks
+  // Frame f sits in bank f[4:1], and each bank serves the lookup, then a write, then a credit read.
+  // The credits of frames 0 to 35 of a trial read every bank, while a walk of frames 43 to 90 reads
+  // about eight banks ahead of them. The walk therefore cannot hold back a credit read, so the
+  // credits must come in the same cycles with and without the walk.
+  longint credit_offsets[2][$];
+
+  task automatic bank_trial(int base, bit walk, int lead);
+    longint accepted;
+    longint credit_start;
+    int credit_first;
+    int ar_first;
+    string name;
+    name = $sformatf("%s, lead %0d", walk ? "walk" : "still", lead);
+
+    // Open and walk the hole of frames 0 to 35 of the trial
+    send_frames(128);
+    wait_sent(base + 128);
+    wait_cycles(100);
+    ar_first = ar_frame.size();
+    send_ack(seq_of(base), '{seq_of(base + 36)}, '{seq_of(base + 43)}, accepted);
+    for (int i = 0; i < 4000 && ar_frame.size() < ar_first + 36; i++)
+      wait_cycles(1);
+    if (ar_frame.size() != ar_first + 36)
+      bench_fail($sformatf("bank_share %s: %0d reads for the 36 frames of the first hole", name, ar_frame.size() - ar_first));
+    wait_cycles(300);
+
+    // Open the hole of frames 43 to 90, or SACK over them
+    ar_first = ar_frame.size();
+    if (walk)
+      send_ack(seq_of(base), '{seq_of(base + 91)}, '{seq_of(base + 128)}, accepted);
+    else
+      send_ack(seq_of(base), '{seq_of(base + 43)}, '{seq_of(base + 128)}, accepted);
+
+    // Ack frames 0 to 35 a fixed number of cycles later
+    credit_first = credit_cycle.size();
+    while (cycle < accepted + lead - 1)
+      @(negedge core_clk);
+    send_ack(seq_of(base + 36), no_edges, no_edges, credit_start);
+    if (credit_start != accepted + lead)
+      bench_fail($sformatf("bank_share %s: cumulative ack accepted %0d cycles after the block", name, credit_start - accepted));
+    wait_cycles(400);
+    if (credit_cycle.size() != credit_first + 36)
+      bench_fail($sformatf("bank_share %s: %0d credits for the 36 acked frames", name, credit_cycle.size() - credit_first));
+    credit_offsets[walk].delete();
+    for (int i = credit_first; i < credit_first + 36; i++)
+      credit_offsets[walk].push_back(credit_cycle[i] - credit_start);
+
+    // The walk reads frames 43 to 90 in order
+    if (walk) begin
+      if (ar_frame.size() != ar_first + 48)
+        bench_fail($sformatf("bank_share %s: %0d reads for the 48 frames of the walked hole", name, ar_frame.size() - ar_first));
+      for (int i = 0; i < 48; i++)
+        if (ar_frame[ar_first + i] != (base + 43 + i) % RING_FRAMES)
+          bench_fail($sformatf("bank_share %s: read %0d of the walk is frame %0d, not %0d", name, i, ar_frame[ar_first + i], base + 43 + i));
+      note($sformatf("bank_share %s: reads of frames %0d to %0d from cycle %0d to %0d, cumulative ack at %0d",
+                     name, base + 43, base + 90, ar_cycle[ar_first], ar_cycle[ar_first + 47], credit_start));
+    end else if (ar_frame.size() != ar_first)
+      bench_fail($sformatf("bank_share %s: %0d reads where no hole was opened", name, ar_frame.size() - ar_first));
+
+    // Ack the rest of the trial
+    send_ack(seq_of(base + 128), no_edges, no_edges, accepted);
+    wait_cycles(600);
+    if (credit_cycle.size() != base + 128)
+      bench_fail($sformatf("bank_share %s: %0d credits after the trial, not %0d", name, credit_cycle.size(), base + 128));
+  endtask
+
+  // Compare a walk trial with a still one at two leads of the cumulative ack
+  task automatic test_bank_share();
+    int leads[12] = '{20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31};
+    foreach (leads[t]) begin
+      string line;
+      bank_trial(256 * t, 0, leads[t]);
+      bank_trial(256 * t + 128, 1, leads[t]);
+      line = "";
+      for (int i = 0; i < credit_offsets[1].size(); i++)
+        line = {line, $sformatf(" %0d/%0d", credit_offsets[0][i], credit_offsets[1][i])};
+      note($sformatf("bank_share lead %0d: credit cycles after the cumulative ack, without/with the walk:%s", leads[t], line));
+      for (int i = 0; i < credit_offsets[1].size(); i++)
+        if (credit_offsets[1][i] != credit_offsets[0][i])
+          bench_fail($sformatf("bank_share lead %0d: credit %0d came %0d cycles after the cumulative ack beside a walk in other banks, %0d cycles without it",
+                               leads[t], i, credit_offsets[1][i], credit_offsets[0][i]));
+    end
+  endtask
+
+  // Order of holes behind a filled resend queue
+  // With the read address channel held, hole A of span frames is walked into the resend queue.
+  // Then three descriptors open holes Z, X and Y, one frame each. The cumulative ack between X and
+  // Y frees the lowest scoreboard entry, so Y takes an entry below X. When every descriptor of A
+  // fits in the 256 of the queue, the lookup is idle and each new hole enters the queue within 13
+  // cycles, before the next descriptor, so the reads must come as Z, X, Y. When P and A fill the
+  // builder's eight frames, the queue's 256 and the lookup's buffer of three (267 descriptors), the
+  // lookup can take no hole, and the scoreboard offers the waiting holes lowest entry first once it
+  // can, so the reads must come as Z, Y, X.
+  task automatic queue_trial(string name, int span, bit fits);
+    longint accepted;
+    int hole_z;
+    int hole_x;
+    int hole_y;
+    int expect_frames[$];
+    int total;
+    string order;
+
+    order = fits ? "idle, so Z, X, Y" : "busy, so Z, then Y below X";
+    hole_z = span + 3;
+    hole_x = span + 5;
+    hole_y = span + 7;
+    total = span + 10;
+    ar_hold = 1;
+    send_frames(total);
+    wait_sent(total);
+    wait_cycles(50);
+
+    // Hole P of frame 0, then hole A of frames 2 to span + 1
+    send_ack(seq_of(0), '{seq_of(1)}, '{seq_of(2)}, accepted);
+    wait_cycles(100);
+    send_ack(seq_of(0), '{seq_of(span + 2)}, '{seq_of(span + 3)}, accepted);
+    wait_cycles(4 * span + 1000);
+    note($sformatf("%s: hole A of %0d frames walked with the read address channel held", name, span));
+
+    // Holes Z and X, the cumulative ack that removes P, then hole Y
+    send_ack(seq_of(0), '{seq_of(hole_z + 1)}, '{seq_of(hole_z + 2)}, accepted);
+    wait_cycles(40);
+    send_ack(seq_of(0), '{seq_of(hole_x + 1)}, '{seq_of(hole_x + 2)}, accepted);
+    wait_cycles(40);
+    send_ack(seq_of(2), no_edges, no_edges, accepted);
+    wait_cycles(40);
+    send_ack(seq_of(2), '{seq_of(hole_y + 1)}, '{seq_of(hole_y + 2)}, accepted);
+    wait_cycles(40);
+
+    // Release the reads and wait for them
+    ar_hold = 0;
+    expect_frames.push_back(0);
+    for (int f = 2; f < span + 2; f++)
+      expect_frames.push_back(f);
+    expect_frames.push_back(hole_z);
+    if (fits) begin
+      expect_frames.push_back(hole_x);
+      expect_frames.push_back(hole_y);
+    end else begin
+      expect_frames.push_back(hole_y);
+      expect_frames.push_back(hole_x);
+    end
+    for (int i = 0; i < 20 * total + 2000 && ar_frame.size() < expect_frames.size(); i++)
+      wait_cycles(1);
+    wait_cycles(200);
+    foreach (expect_frames[i]) begin
+      if (i >= ar_frame.size())
+        bench_fail($sformatf("%s: %0d reads, expected %0d", name, ar_frame.size(), expect_frames.size()));
+      if (ar_frame[i] != expect_frames[i])
+        bench_fail($sformatf("%s: read %0d is frame %0d, expected frame %0d (holes Z %0d, X %0d, Y %0d, lookup %s)",
+                             name, i, ar_frame[i], expect_frames[i], hole_z, hole_x, hole_y, order));
+    end
+    if (ar_frame.size() != expect_frames.size())
+      bench_fail($sformatf("%s: %0d reads, expected %0d", name, ar_frame.size(), expect_frames.size()));
+    note($sformatf("%s: %0d reads in order, last three frames %0d %0d %0d", name, ar_frame.size(),
+                   ar_frame[$ - 2], ar_frame[$ - 1], ar_frame[$]));
+  endtask
+
+  task automatic run(string name);
+    power_on();
+    case (name)
+      "snapshot_reset": test_snapshot_reset();
+      "bank_share": test_bank_share();
+      "queue_depth": queue_trial(name, 200, 1);
+      "queue_full": queue_trial(name, 266, 0);
+      default: bench_fail($sformatf("unknown test %s", name));
+    endcase
+    $display("%s: %0d frames, %0d resends, %0d credits, %0d cycles", name, frames_accepted, resend_seq.size(),
+             credit_cycle.size(), cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    real value;
+    string name;
+    core_period = 0.69;
+    reg_period = 4.0;
+    seed = 1;
+    if ($value$plusargs("period_ns=%f", value))
+      core_period = value;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if (!$value$plusargs("test=%s", name))
+      name = "snapshot_reset";
+    test_name = name;
+    void'($urandom(seed));
+    reg_phase = 0.1 + 3.8 * real'($urandom % 1000) / 1000.0;
+    crc_init();
+    $display("wels_rte_directed_tb: test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns (phase %0.3f ns)",
+             name, seed, core_period, reg_period, reg_phase);
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(reg_phase);
+        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+      end
+      run(name);
+    join_none
+  end
+
+endmodule
