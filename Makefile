@@ -22,6 +22,9 @@ TREE_GRT_SETUP_ARGS :=
 # Release 1.2's pins, and the place-and-route tool's own settings of release 1.3
 export FLOORPLAN_PINS := flow/pins_1_2.tcl
 export PNR_SETTINGS := tools/pnr_settings_1_3.tcl
+# The ECO's rerouting moved the latest sinks up to 8 ps later, so the tree's ECO aims that much lower
+export ECO_PORT_HIGH := 368
+export ECO_SINK_CAP := 370
 SIGNOFF_CONFIG := signoff/wels_rte_1_3.toml
 SIGNOFF_NAME := wels_rte-1.3
 VIEW_DIR ?= build/views_1.3

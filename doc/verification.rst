@@ -655,7 +655,61 @@ the scoreboard that had survived the earlier bench.
      - the split-piece phase, whose split of the highest hole in entry 23
        then never takes place
 
-These mutants survive.
+The directed testbench ``wels_rte_directed_tb`` runs beside the block's
+bench as an extra bench of the sign-off configuration, and catches four
+mutants that the block's bench let survive. It drives the ports with its own
+frame source, an always-ready TCP sink with an ACK driver, a frame store
+whose read address channel can be held, and a register driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 30 50
+
+   * - mutant
+     - draw
+     - change
+     - caught by
+   * - 94
+     - control
+     - the resend queue's count resets to 128
+     - ``queue_depth``. With reads held, a hole of 200 frames fits in the
+       256-entry queue, so the lookup is idle and three later one-frame
+       holes must be read in the order of their descriptors. The mutant
+       stalls the lookup, which then offers the lower scoreboard entry
+       first.
+   * - 99
+     - control
+     - the status snapshot handshake ends as soon as it starts
+     - ``snapshot_reset``. After each of 24 core resets at different phases,
+       ``STAT_FRAMES_IN`` is read in the first ``reg_clk`` cycle past 4
+       ``reg_clk`` plus 40 ``core_clk`` cycles after release and must be 0.
+   * - 100
+     - control
+     - every lookup request claims index bank 11
+     - ``bank_share``. The credits of 36 frames must come in the same cycles
+       with and without a lookup walk of frames eight banks away, at 12
+       leads of the cumulative ack.
+   * - 104
+     - control
+     - the resend queue takes a descriptor at 255 entries while another is
+       in its input register
+     - ``queue_full``. 267 descriptors fill the builder's 8 frames, the
+       queue's 256 and the lookup's buffer of three, so the lookup can take
+       no hole and the waiting holes must be read lowest entry first.
+
+``queue_full`` takes the builder's eight descriptors from the design,
+because the interface bounds the builder only to at most eight frames.
+
+``make directed`` runs the four runs at 0.69 and 0.666 ns in the simulator,
+and ``make directed-mutants`` makes each mutant by hand on a copy of the RTL
+(``tests/mutants/apply.sh``) and requires its run to fail. Mutant 100 is
+made as the check draws it, on the compare of bank 11 alone. ``make ci`` and
+``make own-checks`` run both. With the directed bench added, the mutation
+check caught 29 of 30 mutants over all modules and 20 of 20 in control
+logic, one more in control logic being proved equivalent (the run in
+*Wels-RTE run records*, directed bench).
+
+One mutant still survives the block's benches.
 
 .. list-table::
    :header-rows: 1
@@ -669,27 +723,8 @@ These mutants survive.
      - all
      - entry 24 ignores that the update before trimmed its start to
        ``snd_una``
-     - Shows at no port (below).
-   * - 94
-     - control
-     - the resend queue's count resets to 128
-     - The count drives only the queue's ready, so the queue refuses
-       descriptors at 128 instead of 256. That only stops the lookup sooner
-       while reads are held, and no port rule bounds that delay.
-   * - 99
-     - control
-     - the status snapshot handshake ends as soon as it starts
-     - Not analysed.
-   * - 100
-     - control
-     - every lookup request claims all 16 index banks
-     - Not analysed.
-   * - 104
-     - control
-     - the resend queue takes a descriptor at 255 entries while another is
-       in its input register
-     - Shows only when the lookup writes the queue in two consecutive
-       cycles with 255 entries queued. Not analysed further.
+     - Shows at the ports only as later resend cycles while the lookup is
+       busy, which no port rule bounds (below).
 
 With mutant 4, entry 24 loses the bypass from the trim by the cumulative
 ack. Its next classify then uses compares of the start from before the trim,
@@ -700,7 +735,13 @@ edge equal to the new ``snd_una``, a block that starts there keeps no left
 piece anyway, and a second trim writes the same start. The early request
 only adds frames that the ack has passed, and the resend builder skips those
 without a read. The ports therefore show the same resends, only at other
-times, in a case with contention, for which no latency bound applies.
+times, in a case with contention, for which no latency bound applies. The
+unchanged RTL also walks from the old start when the lookup frees two to
+four cycles earlier, before the trim applies, so no rule at the ports can
+tell the mutant from a design that applies the trim two cycles later. A
+test that caught it would have to fix the trim's exact cycle or compare
+against a recorded trace of the RTL, which would check the RTL against
+itself rather than against the specification.
 
 The bench of the block may not reach inside ``dut``, because the sign-off
 command forbids it and runs the same bench on netlists. The check that

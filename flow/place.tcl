@@ -5,27 +5,6 @@ source flow/setup.tcl
 source flow/scan.tcl
 set density 0.60
 
-# Keep a unit inside a box, where a release asks for it
-# PLACE_REGION gives the unit's instance prefix and the box in um; other cells may share the box.
-if {[info exists ::env(PLACE_REGION)]} {
-  lassign $::env(PLACE_REGION) unit x0 y0 x1 y1
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block ${unit}_region]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region ${unit}_group]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match "$unit.*" [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "Region ${unit}_region ($x0 $y0 $x1 $y1 um): $members instances"
-}
-
 # Place roughly, then stitch chains
 global_placement -skip_io -density $density
 scan::stitch_chains $flow_dir/scan_chains.txt
