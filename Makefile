@@ -22,6 +22,9 @@ TREE_GRT_SETUP_ARGS :=
 # Release 1.2's pins, and the place-and-route tool's own settings of release 1.3
 export FLOORPLAN_PINS := flow/pins_1_2.tcl
 export PNR_SETTINGS := tools/pnr_settings_1_3.tcl
+# Keep the transmit merge's port registers and their logic near the tcp_tx pins, but not its two
+# buffers, whose data come from the west
+export PLACE_REGION := merge_out 250 30 305.6 100 u_tx_merge.* -u_tx_merge.u_new_buffer.* -u_tx_merge.u_rs_buffer.*
 # The ECO's rerouting moved the latest sinks up to 8 ps later, so the tree's ECO aims that much lower
 export ECO_PORT_HIGH := 368
 export ECO_SINK_CAP := 370

@@ -5,6 +5,39 @@ source flow/setup.tcl
 source flow/scan.tcl
 set density 0.60
 
+# Keep some cells inside a box, where a release asks for it
+# PLACE_REGION gives the box's name and corners in um, then glob patterns of instance names; a
+# leading '-' takes matching cells back out. Other cells may share the box.
+if {[info exists ::env(PLACE_REGION)]} {
+  lassign $::env(PLACE_REGION) name x0 y0 x1 y1
+  set patterns [lrange $::env(PLACE_REGION) 5 end]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${name}_group]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inside 0
+    foreach pattern $patterns {
+      if {[string index $pattern 0] eq "-"} {
+        if {[string match [string range $pattern 1 end] [$inst getName]]} {
+          set inside 0
+        }
+      } elseif {[string match $pattern [$inst getName]]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "Region $name ($x0 $y0 $x1 $y1 um): $members instances"
+}
+
 # Place roughly, then stitch chains
 global_placement -skip_io -density $density
 scan::stitch_chains $flow_dir/scan_chains.txt
