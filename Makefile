@@ -24,6 +24,8 @@ export FLOORPLAN_PINS := flow/pins_1_2.tcl
 export PNR_SETTINGS := tools/pnr_settings_1_3.tcl
 # Keep the transmit merge's port registers and their logic near the tcp_tx pins, but not its two
 # buffers, whose data come from the west
+VIEW_FUNC_SDC := constraints/func_1_3.sdc
+NEIGHBOUR_BAD_DEF := build/flow/7_eco.def
 export PLACE_REGION := merge_out 250 30 305.6 100 u_tx_merge.* -u_tx_merge.u_new_buffer.* -u_tx_merge.u_rs_buffer.*
 # The ECO's rerouting moved the latest sinks up to 8 ps later, so the tree's ECO aims that much lower
 export ECO_PORT_HIGH := 368

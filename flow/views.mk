@@ -33,6 +33,18 @@ $(VIEW_DIR)/wels_rte_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
+# Write a grade's functional constraints out whole, since the 1.5 GHz grade's file reads the 1.45 GHz one
+VIEW_FUNC_SDC ?= constraints/func.sdc
+
+$(VIEW_WORK)/func_whole.sdc: $(VIEW_FUNC_SDC) constraints/func.sdc
+	mkdir -p $(VIEW_WORK)
+	sed '/^source constraints\/func.sdc$$/r constraints/func.sdc' $(VIEW_FUNC_SDC) | grep -v '^source constraints/func.sdc$$' > $@
+	! grep -n '^source constraints' $@
+
+$(VIEW_DIR)/wels_rte_func.sdc: $(VIEW_WORK)/func_whole.sdc
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
 # Write the abstract and both netlists
 $(VIEW_DIR)/wels_rte.lef $(VIEW_DIR)/wels_rte.v $(VIEW_DIR)/wels_rte_lvs.v &: $(VIEW_FINAL) flow/views.tcl
 	mkdir -p $(VIEW_WORK)
@@ -44,6 +56,10 @@ $(VIEW_DIR)/wels_rte.lef $(VIEW_DIR)/wels_rte.v $(VIEW_DIR)/wels_rte_lvs.v &: $(
 
 $(VIEW_WORK)/%_view.sdc: constraints/%.sdc
 	mkdir -p $(VIEW_WORK)
+	grep -v '^set_driving_cell ' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+$(VIEW_WORK)/func_view.sdc: $(VIEW_WORK)/func_whole.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	! grep -n 'set_driving_cell' $@
 
