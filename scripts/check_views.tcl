@@ -80,7 +80,7 @@ if {$side eq "model"} {
 }
 puts "check_views: $side side, $mode at $corner"
 
-# Keep the clocks, loads, case analysis and derates of the view SDC
+# Keep the period, clocks, loads, case analysis and derates of the view SDC
 # Port delays are replaced by zero on each port's own clock below, since the model's arcs count
 # from the clock port. Exceptions are dropped, so a port path into the other clock is timed as a
 # plain synchronous path on both sides. The model has no SRAM cells for their own derate to match.
@@ -88,7 +88,18 @@ set stream [open $sdc_file]
 set sdc_lines [split [read $stream] \n]
 close $stream
 set kept {}
+set in_period 0
 foreach line $sdc_lines {
+  if {[regexp {^if \{!\[info exists core_period_ps\]\} \{$} $line]} {
+    set in_period 1
+  }
+  if {$in_period || [regexp {^set core_period_ps } $line]} {
+    lappend kept $line
+    if {$line eq "\}"} {
+      set in_period 0
+    }
+    continue
+  }
   if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis|set_load|set_timing_derate) } $line]} {
     if {$side eq "model" && [string match "*get_lib_cells*" $line]} {
       continue
