@@ -1,6 +1,32 @@
 Wels-RTE releases
 =================
 
+Release 1.3, not released
+-------------------------
+
+Release 1.3 is to carry the 1.5 GHz grade (*Wels-RTE specification*, The
+1.5 GHz grade): a core period of 666 ps at SS, laid out by one straight flow
+from its own synthesis. Its configuration is ``signoff/wels_rte_1_3.toml``,
+with the same locked limits, the period, setup, hold, power and skew as
+goals, and a frozen table that holds ports, pins, pin order and outline to
+release 1.2's routed layout. ``make signoff RELEASE=1.3`` builds release
+1.2's layout for that comparison, then release 1.3's.
+
+Layout run 17 meets setup with 36.3 ps in hand at SS, and the sign-off
+command's parasitics, slack and clocks checks pass on it. Four rows stand in
+``signoff/pending``: hold at FF in both modes (+2.2 ps against +10.5 ps),
+the port registers' window and the latest sink in the own clock check, and
+one ``tcp_`` input at +3.1 ps from the neighbours' launch against +5 ps. No
+whole sign-off run, views or clean build of release 1.3 has been made.
+Release 1.2 stays the product.
+
+Before any change for the grade, the directed bench was added for the four
+control mutants that had survived release 1.2's bench (94, 99, 100 and 104),
+each seen to fail on its mutant (*Wels-RTE verification plan*, Mutation
+check). It runs with every release's sign-off as an extra bench. The clock
+and neighbour checks of releases 1.2 and 1.3 now read the sign-off command's
+parasitics of the final layout.
+
 Release 1.2
 -----------
 

@@ -26,7 +26,7 @@ Targets
      - target
    * - core clock ``core_clk``
      - 690 ps (1.45 GHz) at SS, 0.63 V, 100 C, with 5% OCV; hold also at FF;
-       uncertainty 20 ps setup, 10 ps hold
+       uncertainty 20 ps setup, 10 ps hold; 666 ps for the 1.5 GHz grade
    * - register clock ``reg_clk``
      - 4 ns, asynchronous to the core; uncertainty 100 ps setup, 10 ps hold
    * - modes
@@ -937,6 +937,39 @@ and wires that they loaded take 0.6 mW less; the bounded builder's tree
 costs 0.2 mW more. The hold buffers are halved, and their chains in
 registers' scan paths fall from 5,827 to 2,227 (``make hold-split`` on
 layout run 16 with sign-off run 13's parasitics).
+
+The 1.5 GHz grade
+-----------------
+
+The 1.5 GHz grade runs the same RTL at a core period of 666 ps at SS
+(``constraints/func_1_3.sdc``, which sets the period and reads the 1.45 GHz
+file). Uncertainties, derates, the register clock and scan shift stay. The
+port budgets stay absolute figures, since the neighbours' paths do not get
+faster, and the tree still brings the registers to the neighbours' 380 ps
+arrival, so the block's own share of each port path is 24 ps shorter.
+Release 1.3 is to carry the grade.
+
+Its layout is one straight flow from its own synthesis, with release 1.2's
+floorplan, macro placement and power grid. The pin placer put 1,056 of the
+1,136 pins elsewhere for the new netlist and cost 25 ps, so the floorplan
+reads release 1.2's pins from a pin file (``flow/pins_1_2.tcl``, generated
+from release 1.2's floorplan by ``scripts/pin_file.py``). The timing-driven
+placer puts the transmit merge next to its two buffers, whose data come from
+the west, 270 to 400 um from the ``tcp_tx`` pins, and ``tcp_tx_new_ok`` and
+``tcp_tx_ready`` then reach some 250 registers too late from the neighbours'
+launch. The merge's port registers and their logic, but not its buffers,
+are therefore placed in a region by those pins (250 to 305.6 um by 30 to
+100 um). The repair may swap pins and rebuild cones in this release, and it
+runs at a higher effort with settings kept in ``tools/``. The tree's ECO
+aims 8 ps lower in the port window (368 ps, sinks under 370 ps), because its
+rerouting moved the latest sinks that much later.
+
+With this flow setup closes at 666 ps with 36.3 ps in hand at SS (layout
+run 17). Hold at FF, the port window and one ``tcp_`` input's margin from the
+neighbours' launch still miss by a few picoseconds, because of the clock
+pads that the ECO stages give early port registers (*Wels-RTE runs*, layout
+run 17). Release 1.3 is not signed off, and release 1.2 at 1.45 GHz stays
+the product until it is.
 
 Timing exceptions
 -----------------

@@ -784,7 +784,12 @@ fail, and ``make selftest`` runs those.
        the inversion of the SDFH flops)
      - a small netlist whose chain 9 skips a flop
    * - ``clock-check``
-     - extracts the routed layout and reads the arrival at every flop and
+     - reads the sign-off command's parasitics of the final layout
+       (releases 1.2 and 1.3; a make rule runs its parasitics step first),
+       or extracts the routed layout (releases 1.0 and 1.1); with the
+       sign-off command's parasitics every net with a load must be
+       annotated and the reader must print no warning. It reads the
+       arrival at every flop and
        macro clock pin at SS and FF in both modes: insertion at most 380 ps,
        skew at most 60 ps, and at SS every port register between 350 and
        380 ps with a mean of at least 360 ps (``CLOCK_PORT_EARLIEST``,
@@ -796,16 +801,19 @@ fail, and ``make selftest`` runs those.
        and the slew on the tree where the constraints limit it (they set no
        clock-path limit, and the check says so)
      - a small layout with one flop behind twenty buffers; a small layout
-       whose port registers are clocked at 328 to 353 ps
+       whose port registers are clocked at 328 to 353 ps; parasitics of
+       another layout, and parasitics that are missing
    * - ``neighbour-check``
-     - extracts the routed layout and times every ``fc_``, ``tcp_`` and
+     - reads the same parasitics as ``clock-check`` and times every
+       ``fc_``, ``tcp_`` and
        ``fs_`` port from and to the neighbours' flops, clocked at 380 ps at
        SS and 241 ps at FF with the mode's derates and the specification's
        budgets: setup and hold of every input from that launch, of every
        output against that capture, non-negative or at least
        ``NEIGHBOUR_MIN_SLACK`` (5 ps for release 1.2); it prints the worst
        path of each interface, direction and check
-     - release 1.0's layout, whose ``tcp_`` and ``fs_`` inputs miss at SS
+     - release 1.0's layout, whose ``tcp_`` and ``fs_`` inputs miss at SS;
+       parasitics that are missing
    * - ``views-check``
      - each Liberty view's port timing against the block's own at the same
        corner and mode, within 2 ps, and the LEF abstract against the GDS

@@ -164,6 +164,17 @@ cells, taps and macros fill.
      - 0
      - 68.7%
 
+   * - 17 release 1.3: the 1.5 GHz grade by one straight flow (trial r)
+     - 7a24a56 (flow at e98f83b, pin file at 729b364)
+     - second ECO on the routed design
+     - +20.0 (+36.3 at sign-off); +2.6 from the neighbours' launch (+3.1
+       on sign-off's parasitics)
+     - 0
+     - +2.4 (+2.2 at sign-off)
+     - 206 edges at global route
+     - 0
+     - 69.4%
+
 Records
 -------
 
@@ -184,3 +195,5 @@ Records
    13_signoff_run12
    14_release_1_2_hold_eco
    15_signoff_run13
+   16_release_1_3_grade
+   17_signoff_run15
