@@ -32,6 +32,8 @@ export ECO_PORT_HIGH := 368
 export ECO_SINK_CAP := 370
 SIGNOFF_CONFIG := signoff/wels_rte_1_3.toml
 SIGNOFF_NAME := wels_rte-1.3
+# The layout's folder, for the sign-off command's parasitics of a stage
+SIGNOFF_FLOW_ARGS = -D flow=$(FLOW_DIR)
 VIEW_DIR ?= build/views_1.3
 # Release 1.3's sign-off compares its layout with release 1.2's, which the top takes in its place
 START_DB := build/flow/8_hold_eco.odb

@@ -20,7 +20,7 @@ CHECK_SPEF = $(if $(CHECK_SPEF_RUN),$(CHECK_SPEF_RUN)/parasitics/FF.spef)
 ifneq ($(CHECK_SPEF_RUN),)
 $(CHECK_SPEF_RUN)/parasitics/FF.spef: $(FLOW_DIR)/$(FINAL).def $(SIGNOFF_CONFIG)
 	rm -rf $(CHECK_SPEF_RUN)
-	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL) --only parasitics --out $(CHECK_SPEF_RUN) -j 4 \
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLOW_ARGS) -D layout=$(FINAL) --only parasitics --out $(CHECK_SPEF_RUN) -j 4 \
 	  2>&1 | tee $(CHECK_SPEF_RUN).log
 	test -s $(CHECK_SPEF_RUN)/parasitics/SS.spef -a -s $@
 endif

@@ -96,7 +96,7 @@ $(FLOW_DIR)/7_tree_eco.odb: flow/tree_eco.tcl flow/eco_procs.tcl constraints/nei
 HOLD_ECO_SIGNOFF = $(FLOW_DIR)/7_tree_eco_signoff
 $(HOLD_ECO_SIGNOFF)/parasitics/FF.spef: $(FLOW_DIR)/7_tree_eco.odb $(SIGNOFF_CONFIG)
 	rm -rf $(HOLD_ECO_SIGNOFF)
-	set -o pipefail; signoff run $(SIGNOFF_CONFIG) -D layout=7_tree_eco --only parasitics --out $(HOLD_ECO_SIGNOFF) -j 4 \
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLOW_ARGS) -D layout=7_tree_eco --only parasitics --out $(HOLD_ECO_SIGNOFF) -j 4 \
 	  2>&1 | tee $(FLOW_DIR)/7_tree_eco_signoff.log
 	test -s $(HOLD_ECO_SIGNOFF)/parasitics/SS.spef -a -s $@
 

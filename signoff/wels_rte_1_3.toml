@@ -10,11 +10,12 @@ patience = 3
 # The layout's last stage; the hold ECO reads sign-off's parasitics of the stage before it
 [vars]
 layout = "8_hold_eco"
+flow = "build/flow_1_3"
 
 [files]
 synth = "build/synth_1_3/wels_rte.v"
-def = "build/flow_1_3/$layout.def"
-gds = "build/flow_1_3/$layout.gds"
+def = "$flow/$layout.def"
+gds = "$flow/$layout.gds"
 
 # Modes at 666 ps
 [[mode]]
