@@ -13,11 +13,13 @@ release 1.2's routed layout. ``make signoff RELEASE=1.3`` builds release
 1.2's layout for that comparison, then release 1.3's.
 
 Layout run 17 meets setup with 36.3 ps in hand at SS, and the sign-off
-command's parasitics, slack and clocks checks pass on it. Four rows stand in
+command's parasitics, slack and clocks checks pass on it. Five rows stand in
 ``signoff/pending``: hold at FF in both modes (+2.2 ps against +10.5 ps),
 the port registers' window and the latest sink in the own clock check, and
-one ``tcp_`` input at +3.1 ps from the neighbours' launch against +5 ps. No
-whole sign-off run, views or clean build of release 1.3 has been made.
+one ``tcp_`` input at +3.1 ps from the neighbours' launch against +5 ps,
+and the slew at 149 clock gates' ``SE`` pins, whose scan-enable trees the
+straight flow does not yet repair. No views or clean build of release 1.3
+have been made.
 Release 1.2 stays the product.
 
 Before any change for the grade, the directed bench was added for the four

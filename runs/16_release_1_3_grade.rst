@@ -281,11 +281,18 @@ ECO stages:
 - ``tcp_ack_valid`` to ``ack_cum[9]`` misses the neighbours' margin by
   1.9 ps; the hold ECO's setup repair did not improve it.
 
+A whole sign-off run on this build (below) also failed the electrical check:
+149 clock gates' ``SE`` pins see up to 0.489 ns of slew at SS against
+0.32 ns. Release 1.0's ECO stage repairs the trees below ``scan_en`` and
+``test_mode`` with their case analysis lifted, because the repair leaves
+nets under case analysis alone; the straight flow has no such step yet.
+
 Release 1.3 is therefore not signed off. Release 1.2 stays the product.
 These rows stand in ``signoff/pending`` and the README. The next steps are
 to aim the tree at its routed offset, so that the port registers need few
-pads, to judge the pads on extracted wires, and to pad the input hold paths
-that keep setup in hand. Each can be judged with the hold ECO and the
+pads, to judge the pads on extracted wires, to pad the input hold paths
+that keep setup in hand, and to repair the scan-enable trees as release
+1.0's ECO stage does. Each can be judged with the hold ECO and the
 sign-off command's parasitics step alone.
 
 The sign-off command's parasitics, slack and clocks checks passed (3 of 3,
