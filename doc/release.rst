@@ -13,14 +13,15 @@ release 1.2's routed layout. ``make signoff RELEASE=1.3`` builds release
 1.2's layout for that comparison, then release 1.3's.
 
 Layout run 17 meets setup with 36.3 ps in hand at SS, and the sign-off
-command's parasitics, slack and clocks checks pass on it. Five rows stand in
-``signoff/pending``: hold at FF in both modes (+2.2 ps against +10.5 ps),
-the port registers' window and the latest sink in the own clock check, and
-one ``tcp_`` input at +3.1 ps from the neighbours' launch against +5 ps,
-and the slew at 149 clock gates' ``SE`` pins, whose scan-enable trees the
-straight flow does not yet repair. No views or clean build of release 1.3
-have been made.
-Release 1.2 stays the product.
+command's parasitics, slack and clocks checks pass on it. Sign-off run 16 on
+that build gave SIGNOFF FAIL. Seven rows stand in ``signoff/pending``: power
+at TT (155.52 mW against 154.8 mW), the record, which waits for a passing
+layout, hold at FF in both modes (+2.2 ps against +10.5 ps),
+the port registers' window and the latest sink in the own clock check, one
+``tcp_`` input at +3.1 ps from the neighbours' launch against +5 ps, and the
+slew at 149 clock gates' ``SE`` pins, whose scan-enable trees the straight
+flow does not yet repair. No views or clean build of release 1.3 have been
+made. Release 1.2 stays the product.
 
 Before any change for the grade, the directed bench was added for the four
 control mutants that had survived release 1.2's bench (94, 99, 100 and 104),

@@ -965,10 +965,11 @@ aims 8 ps lower in the port window (368 ps, sinks under 370 ps), because its
 rerouting moved the latest sinks that much later.
 
 With this flow setup closes at 666 ps with 36.3 ps in hand at SS (layout
-run 17). Hold at FF, the port window and one ``tcp_`` input's margin from the
-neighbours' launch still miss by a few picoseconds, because of the clock
-pads that the ECO stages give early port registers (*Wels-RTE runs*, layout
-run 17). Release 1.3 is not signed off, and release 1.2 at 1.45 GHz stays
+run 17). Hold at FF, the port window, one ``tcp_`` input's margin from the
+neighbours' launch and power (155.52 mW against 154.8 mW) still miss by a
+little, mostly because of the clock pads that the ECO stages give early port
+registers, and the scan-enable trees are not yet repaired (*Wels-RTE runs*,
+layout run 17). Release 1.3 is not signed off, and release 1.2 at 1.45 GHz stays
 the product until it is.
 
 Timing exceptions

@@ -295,7 +295,76 @@ that keep setup in hand, and to repair the scan-enable trees as release
 1.0's ECO stage does. Each can be judged with the hold ECO and the
 sign-off command's parasitics step alone.
 
-The sign-off command's parasitics, slack and clocks checks passed (3 of 3,
-every slack non-negative, clock latency 340.6 ps, clock slew 43.3 ps). Not
-run on release 1.3: its views, the view checks and the rest of its own
+Sign-off run 16
+---------------
+
+``signoff run signoff/wels_rte_1_3.toml -j 8`` on run 17's build (not a clean
+checkout, 02:07 to 03:18) gave SIGNOFF FAIL: 27 checks passed, and
+electrical, goals and record failed.
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 984 s
+         fail slew/func/SS: 149 pins over; worst u_hole_lookup.clockgate$_43/SE 0.4888 ns (at most 0.32)
+   PASS  frozen       4 of 4 items passed, 458 s
+   PASS  power        4 of 4 items passed, 2042 s
+   PASS  ir           2 of 2 items passed, 2953 s
+   PASS  mutants      2 of 2 items passed, 3990 s
+   FAIL  goals        9 of 12 items passed, 0 s
+         fail power_mw: 155.52 (at most 154.8)
+         fail hold_slack_func_FF_ns: 0.002192 (at least 0.0105)
+         fail hold_slack_shift_FF_ns: 0.002192 (at least 0.0105)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL wels_rte-1.3 (not signed off): 27 passed; failed: electrical, goals, record
+
+The frozen check held ports, pins, pin order and outline to release 1.2's
+routed layout. The period, setup at SS and skew (49.5 ps) met their goals;
+IR drop was 1.32%, the mutants 29 of 30 and 20 of 20, placed cells 108,741.
+Power at TT on the workload came to 155.52 mW against the goal of 154.8 mW,
+17.75 mW of it in the clock tree, against release 1.2's 15.28 mW (15.83 mW
+scaled to 666 ps); the 881 clock pads of the ECO stages account for most of
+the difference. The record check fails because no run of release 1.3 has
+been recorded. The electrical failure, the power and the record were added
+to ``signoff/pending`` after this run; the hold rows stood there already.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (sign-off run 15)
+     - release 1.3 (sign-off run 16)
+   * - core period
+     - 690 ps
+     - 666 ps
+   * - setup, func SS / TT / FF
+     - +13.3 / +124.7 / +172.3 ps
+     - +36.3 / +115.7 / +149.6 ps
+   * - setup, shift SS / TT / FF
+     - +222.4 / +417.9 / +526.3 ps
+     - +236.0 / +419.0 / +516.0 ps
+   * - hold, both modes, SS / TT / FF
+     - +29.9 / +19.4 / +12.0 ps
+     - +18.8 / +11.2 / +2.2 ps
+   * - synthesized cells, placed cells
+     - 87,042, 105,915
+     - 86,657, 108,741
+   * - power at TT, of it the clock tree
+     - 149.38 mW, 15.28 mW
+     - 155.52 mW, 17.75 mW
+   * - skew, IR drop
+     - 38.5 ps, 1.18%
+     - 49.5 ps, 1.32%
+
+Not run on release 1.3: its views, the view checks and the rest of its own
 checks, and a build from a clean checkout.
+
+One trial of the next steps ran after run 17 (trial u, from run 17's routed
+``6_tree_route``): the tree ECO with its sink cap at 374 ps and its window
+top at 370 ps, and the hold ECO with input paths padded where they keep
+30 ps of setup. Its chain buffer still did not fit (21 ps, to 390.6 ps), so
+848 port registers took pads. On the sign-off command's parasitics of its
+``8_hold_eco`` the neighbour check passed (``tcp_`` inputs +7.4 ps at SS),
+and the clock check read port registers at 352.6 to 378.5 ps (2 early, 9
+late) with 61.1 ps of skew. The hold ECO padded no input path, and hold at
+FF read +0.8 ps on the flow's timer. The trial's settings are not in the
+flow.
