@@ -22,14 +22,32 @@ TREE_GRT_SETUP_ARGS :=
 # Release 1.2's pins, and the place-and-route tool's own settings of release 1.3
 export FLOORPLAN_PINS := flow/pins_1_2.tcl
 export PNR_SETTINGS := tools/pnr_settings_1_3.tcl
-# Keep the transmit merge's port registers and their logic near the tcp_tx pins, but not its two
-# buffers, whose data come from the west
 VIEW_FUNC_SDC := constraints/func_1_3.sdc
 NEIGHBOUR_BAD_DEF := build/flow/7_eco.def
+# Keep the transmit merge's port registers and their logic near the tcp_tx pins, but not its two
+# buffers, whose data come from the west
 export PLACE_REGION := merge_out 250 30 305.6 100 u_tx_merge.* -u_tx_merge.u_new_buffer.* -u_tx_merge.u_rs_buffer.*
-# The ECO's rerouting moved the latest sinks up to 8 ps later, so the tree's ECO aims that much lower
-export ECO_PORT_HIGH := 368
+# The ECO's rerouting moved the latest sinks up to 8 ps later, so the tree's ECO aims that much lower;
+# its window top of 370 ps leaves the near-missing tcp_ captures room to be clocked later
+export ECO_PORT_HIGH := 370
 export ECO_SINK_CAP := 370
+# The tree's ECO delays whole leaves of port registers rather than each register, brings the earliest
+# SRAM clock pins within 50 ps of the latest sink, and repairs the scan-enable trees, which this
+# layout does not inherit from release 1.0
+export ECO_LEAF_DELAY := 1
+export ECO_MAX_SKEW := 50
+export ECO_SCAN_TREES := 1
+# The hold ECO brings port registers under 355 ps up by slower clock cells above them, or else by a
+# clock buffer that lands them between 357 and 368 ps, whose registers it repairs for hold with 10 ps
+# more uncertainty, since those buffers have no wires in the parasitics that it reads; it pads the
+# input paths that its repair leaves under 14.5 ps of hold at FF where setup at SS spares 30 ps
+export HOLD_ECO_LEAF_RESIZE := 1
+export HOLD_ECO_PORT_FLOOR := 355
+export HOLD_ECO_PORT_AIM := 357
+export HOLD_ECO_PORT_HIGH := 368
+export HOLD_ECO_PAD_HOLD := 10
+export HOLD_ECO_INPUT_SPARE := 30
+export HOLD_ECO_INPUT_MARGIN := 14.5
 SIGNOFF_CONFIG := signoff/wels_rte_1_3.toml
 SIGNOFF_NAME := wels_rte-1.3
 # The layout's folder, for the sign-off command's parasitics of a stage
@@ -177,10 +195,15 @@ ifeq ($(RELEASE),1.3)
 OWN_CHECKS += views-drop-in views-drop-in-bad
 endif
 
-# Release 1.3's sign-off and abstract compare with release 1.2's layout
+# Release 1.3's sign-off and abstract compare with release 1.2's layout, which is built without
+# release 1.3's settings in its environment
 ifeq ($(RELEASE),1.3)
+RELEASE_1_3_SETTINGS = SYNTH_SDC FLOORPLAN_PINS PNR_SETTINGS PLACE_REGION ECO_PORT_HIGH ECO_SINK_CAP \
+  ECO_LEAF_DELAY ECO_MAX_SKEW ECO_SCAN_TREES HOLD_ECO_LEAF_RESIZE HOLD_ECO_PORT_HIGH HOLD_ECO_PORT_FLOOR \
+  HOLD_ECO_PORT_AIM HOLD_ECO_PAD_HOLD HOLD_ECO_INPUT_SPARE HOLD_ECO_INPUT_MARGIN CLOCK_PORT_EARLIEST CLOCK_PORT_LATEST NEIGHBOUR_MIN_SLACK
+RELEASE_1_2_MAKE = env $(addprefix -u ,$(RELEASE_1_3_SETTINGS)) $(MAKE) RELEASE=1.2
 $(START_DB):
-	$(MAKE) RELEASE=1.2 layout
+	$(RELEASE_1_2_MAKE) layout
 endif
 own-checks: $(OWN_CHECKS)
 

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 set input_db 6_route.odb
 source flow/setup.tcl
+source flow/eco_procs.tcl
 set block [ord::get_db_block]
 
 # Read the sign-off parasitics, or extract them
@@ -137,47 +138,7 @@ read_constraints
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair the scan enable's tree on the routed wires
-# The repair leaves nets under case analysis alone, and only extraction shows the slew at the far SE
-# pins. So the trees below scan_en and test_mode are released, every other net is held, and long
-# wires in the trees are buffered too, because a plain repair left 500 ps of slew on one long branch.
-proc port_tree_nets {port} {
-  set block [ord::get_db_block]
-  set queue [list [[$block findBTerm $port] getNet]]
-  set nets {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-set tree_nets {}
-foreach port {scan_en test_mode} {
-  foreach net [port_tree_nets $port] {
-    dict set tree_nets [$net getName] 1
-  }
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {![dict exists $tree_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-    lappend held_nets [$net getName]
-  }
-}
-puts "Repairing [dict size $tree_nets] nets below scan_en and test_mode"
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_dont_touch [get_nets $held_nets]
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
-unset_dont_touch [get_nets $held_nets]
+repair_scan_trees
 read_constraints
 repair_timing -hold -hold_margin 8
 repair_timing -setup -setup_margin 20

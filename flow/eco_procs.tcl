@@ -128,8 +128,9 @@ proc route_changes {before drc_report} {
 # Pad the input paths that meet hold narrowly
 # Input paths that the timer reads under the constraints as they stand with less than the given hold
 # slack (at FF, the fast corner) get a BUFx2_ASAP7_75t_R ahead of the register, where their setup
-# slack spares setup_spare ps; buffer_name names the new cells.
-proc pad_input_hold {below setup_spare buffer_name} {
+# slack spares setup_spare ps; buffer_name names the new cells. With setup_corner, setup is read at that
+# corner alone.
+proc pad_input_hold {below setup_spare buffer_name {setup_corner ""}} {
   set input_hold_below $below
   set input_setup_spare $setup_spare
   set inputs [get_ports -filter "direction == input"]
@@ -144,7 +145,8 @@ proc pad_input_hold {below setup_spare buffer_name} {
       continue
     }
     set setup 1e9
-    foreach late [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+    set corner_args [expr {$setup_corner eq "" ? {} : [list -corner $setup_corner]}]
+    foreach late [find_timing_paths -to $pin -path_delay max -group_path_count 1 {*}$corner_args] {
       set setup [expr {min($setup, [get_property $late slack])}]
     }
     if {$setup >= $input_setup_spare} {
@@ -209,4 +211,53 @@ proc clock_captures_later {pad_below port_cap pad_delay gated_pad_delay launch_m
   puts [format "ECO: %d capture registers under %.0f ps of slack, %d clocked later, %d with no room under %.0f ps, %d whose launches can't spare it" \
     [dict size $candidates] $pad_below [dict size $sink_pads] $no_room $port_cap $no_launch]
   return [dict size $sink_pads]
+}
+
+# The nets of a port's tree: the port's net and those behind each buffer or inverter that it feeds
+proc port_tree_nets {port} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $port] getNet]]
+  set nets {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Repair the trees below scan_en and test_mode on the routed wires
+# The repair leaves nets under case analysis alone, and only extraction shows the slew at the far SE
+# pins. So the trees below scan_en and test_mode are released, every other net is held, and long
+# wires in the trees are buffered too, because a plain repair left 500 ps of slew on one long branch.
+# The caller reads the constraints again afterwards, which puts the case analysis back.
+proc repair_scan_trees {} {
+  set block [ord::get_db_block]
+  set tree_nets {}
+  foreach port {scan_en test_mode} {
+    foreach net [port_tree_nets $port] {
+      dict set tree_nets [$net getName] 1
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $tree_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+      lappend held_nets [$net getName]
+    }
+  }
+  puts "Repairing [dict size $tree_nets] nets below scan_en and test_mode"
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_dont_touch [get_nets $held_nets]
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
+  unset_dont_touch [get_nets $held_nets]
 }

@@ -60,7 +60,7 @@ $(FLOW_DIR)/5_grt.odb: flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SETUP)
 $(FLOW_DIR)/6_route.odb: flow/route.tcl $(FLOW_DIR)/5_grt.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/route.tcl,ROUTE_STEP=detailed)
 
-$(FLOW_DIR)/7_eco.odb: flow/eco.tcl $(FLOW_DIR)/6_route.odb $(FLOW_SETUP)
+$(FLOW_DIR)/7_eco.odb: flow/eco.tcl flow/eco_procs.tcl $(FLOW_DIR)/6_route.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/eco.tcl)
 
 # Release 1.1: the ECO on release 1.0's routed layout, from the neighbours' launch

@@ -209,6 +209,136 @@ if {$added ne "" && ($latest > $sink_cap || $port_latest > $port_high)} {
 puts [format "ECO: after the chain, sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
   $earliest $latest $port_earliest $port_latest $port_mean]
 
+# Delay the leaves that clock mostly port registers
+# Most early port registers sit ten or so to a leaf of the tree, a buffer or a clock gate that clocks
+# registers only, and at least half of them port registers. Such a leaf is delayed as a whole, by a
+# slower size or threshold of its buffer, or by a buffer ahead of it with the leaf in its own or a
+# slower threshold: one cell or none where a buffer for each register costs ten, in clock power too.
+# Of the choices, the one that leaves the fewest of its port registers under the window's low end is
+# kept, with every register under the window's top and the slew at their pins under leaf_slew ps; ties
+# go to the mean nearest the aim. The port registers that stay early get a buffer of their own below.
+if {[setting ECO_LEAF_DELAY 0]} {
+  set leaf_slew [setting ECO_LEAF_SLEW 60.0]
+  set leaf_resizes {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L
+    BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  set leaf_pads {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  proc leaf_score {sinks} {
+    global port_low port_high port_aim_leaf port_registers
+    set low 0
+    set sum 0.0
+    set top -1e9
+    set slew 0.0
+    foreach pin $sinks {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $port_low && [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        incr low
+      }
+      set sum [expr {$sum + $arrival}]
+      set top [expr {max($top, $arrival)}]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return [list $low [expr {abs($sum / [llength $sinks] - $port_aim_leaf)}] $top $slew]
+  }
+  set port_aim_leaf $port_mean_aim
+  set leaves {}
+  foreach name [dict keys $port_registers] {
+    set pin [get_pins $name/CLK]
+    if {[get_property $pin arrival_max_rise] >= $port_low} {
+      continue
+    }
+    set driver [net_driver [[[layout_inst $name] findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      dict set leaves [$driver getName] 1
+    }
+  }
+  set leaf_resized 0
+  set leaf_padded 0
+  foreach leaf_name [dict keys $leaves] {
+    set leaf [$block findInst $leaf_name]
+    set gate [string match ICG* [[$leaf getMaster] getName]]
+    set output [expr {$gate ? "GCLK" : "Y"}]
+    set input [expr {$gate ? "CLK" : "A"}]
+    set sinks {}
+    set ports 0
+    set registers_only 1
+    foreach iterm [[[$leaf findITerm $output] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set timer_name [string map {\\ ""} [[$iterm getInst] getName]]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set registers_only 0
+        continue
+      }
+      lappend sinks [get_pins $timer_name/CLK]
+      if {[dict exists $port_registers $timer_name]} {
+        incr ports
+      }
+    }
+    if {!$registers_only || 2 * $ports < [llength $sinks]} {
+      continue
+    }
+    set cell [get_cells [string map {\\ ""} $leaf_name]]
+    set kept [get_property $cell ref_name]
+    set best [concat [list resize $kept $kept] [leaf_score $sinks]]
+    foreach choice [expr {$gate ? {} : $leaf_resizes}] {
+      replace_cell $cell [get_lib_cells */$choice]
+      lassign [leaf_score $sinks] low distance top slew
+      if {$top <= $port_high - 1.0 && $slew <= $leaf_slew
+          && ($low < [lindex $best 3] || ($low == [lindex $best 3] && $distance < [lindex $best 4]))} {
+        set best [list resize $choice $choice $low $distance $top $slew]
+      }
+    }
+    replace_cell $cell [get_lib_cells */$kept]
+    set sizes [list $kept]
+    foreach {from to} {_SL$ _L _SL$ _R _L$ _R} {
+      if {[regsub $from $kept $to slower] && [lsearch -exact $dont_use_names $slower] < 0} {
+        lappend sizes $slower
+      }
+    }
+    lassign [$leaf getLocation] x y
+    set input_net [[$leaf findITerm $input] getNet]
+    foreach choice $leaf_pads {
+      set buffer [insert_buffer -net [get_nets [$input_net getName]] -load_pins [get_pins [get_full_name $cell]/$input] \
+        -buffer_cell $choice -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clk_leaf_pad -net_name clk_leaf_pad_net]
+      foreach size $sizes {
+        replace_cell $cell [get_lib_cells */$size]
+        lassign [leaf_score $sinks] low distance top slew
+        if {$top <= $port_high - 1.0 && $slew <= $leaf_slew
+            && ($low < [lindex $best 3] || ($low == [lindex $best 3] && $distance < [lindex $best 4]))} {
+          set best [list pad $choice $size $low $distance $top $slew]
+        }
+      }
+      replace_cell $cell [get_lib_cells */$kept]
+      set buffer_inst [layout_inst [instance_name $buffer]]
+      set pad_output [[$buffer_inst findITerm Y] getNet]
+      set leaf_input [$leaf findITerm $input]
+      $leaf_input disconnect
+      odb::dbInst_destroy $buffer_inst
+      $leaf_input connect $input_net
+      odb::dbNet_destroy $pad_output
+    }
+    lassign $best how choice size low distance top slew
+    puts [format "ECO: leaf %s of %d registers, %d port registers: %s %s, leaf %s; %d early, latest %.1f ps, slew %.1f ps" \
+      $leaf_name [llength $sinks] $ports $how $choice $size $low $top $slew]
+    if {$how eq "resize" && $choice ne $kept} {
+      replace_cell $cell [get_lib_cells */$choice]
+      incr leaf_resized
+    } elseif {$how eq "pad"} {
+      insert_buffer -net [get_nets [$input_net getName]] -load_pins [get_pins [get_full_name $cell]/$input] \
+        -buffer_cell $choice -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clk_leaf_pad -net_name clk_leaf_pad_net
+      replace_cell $cell [get_lib_cells */$size]
+      incr leaf_padded
+    }
+  }
+  lassign [arrivals] earliest latest port_earliest port_mean port_latest
+  puts [format "ECO: of %d leaves with early port registers, %d resized and %d on a buffer ahead; sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
+    [dict size $leaves] $leaf_resized $leaf_padded $earliest $latest $port_earliest $port_latest $port_mean]
+}
+
 # Give a port register that is still early a buffer of its own
 # Of a few buffer sizes, the first whose arrival lands between the floor and the window's top is kept;
 # where none does, the register is left as it is.
@@ -474,6 +604,12 @@ set_timing_derate -late 1.0
 lassign [arrivals] earliest latest port_earliest port_mean port_latest
 puts [format "ECO: %d of %d capture registers on a clock buffer of their own; sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
   $clocked_later [dict size $captures] $earliest $latest $port_earliest $port_latest $port_mean]
+
+# Repair the trees below scan_en and test_mode
+# A layout that was not built on release 1.0's repaired trees gets the same repair here.
+if {[setting ECO_SCAN_TREES 0]} {
+  repair_scan_trees
+}
 
 # Repair setup, hold and the inputs from the neighbours' launch on the routed wires
 # Sizing, buffering and cloning only: with pins kept in place no cone of logic is rebuilt. Hold is

@@ -141,7 +141,7 @@ endif
 ifeq ($(RELEASE),1.3)
 VIEW_REFERENCE_LEF := build/views/wels_rte.lef
 $(VIEW_REFERENCE_LEF): $(START_DB) flow/views.tcl
-	$(MAKE) RELEASE=1.2 $@
+	$(RELEASE_1_2_MAKE) $@
 endif
 
 .PHONY: views-drop-in views-drop-in-bad
