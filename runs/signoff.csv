@@ -37,6 +37,25 @@ wels_rte-1.2,setup_slack_ns,0.013313
 wels_rte-1.2,synth_cells,87042
 wels_rte-1.2,timed_endpoints,94896
 wels_rte-1.2,wire_length_um,1.17636e+06
+wels_rte-1.3,bench_first_read_cycles,18
+wels_rte-1.3,bench_first_resend_cycles,12
+wels_rte-1.3,bench_mixed_beats_per_cycle,0.9462
+wels_rte-1.3,bench_new_beats_per_cycle,0.9999
+wels_rte-1.3,bench_resend_beats_per_cycle,0.9998
+wels_rte-1.3,bench_sack_blocks_per_cycle,0.5
+wels_rte-1.3,cell_area_um2,17267.3
+wels_rte-1.3,core_area_um2,60963.1
+wels_rte-1.3,die_area_um2,63160.6
+wels_rte-1.3,excepted_endpoints,6514
+wels_rte-1.3,exceptions,14
+wels_rte-1.3,hold_slack_ns,0.0119
+wels_rte-1.3,max_delays_ns,9.666
+wels_rte-1.3,period_ns,0.666
+wels_rte-1.3,power_mw,154.169
+wels_rte-1.3,setup_slack_ns,0.036009
+wels_rte-1.3,synth_cells,86657
+wels_rte-1.3,timed_endpoints,94896
+wels_rte-1.3,wire_length_um,1.36431e+06
 wels_rte-eco,bench_first_read_cycles,18
 wels_rte-eco,bench_first_resend_cycles,12
 wels_rte-eco,bench_mixed_beats_per_cycle,0.9443
