@@ -180,7 +180,7 @@ foreach statement [split $text ";"] {
     # Note the buffers that the layout put in by their names: delay buffers in the clock tree and hold buffers
     if {[info exists instance]} {
         set bare [string trimleft $instance \\]
-        if {[regexp {^(clk_pad|clk_late|clk_delay)} $bare]} {
+        if {[regexp {^(clk_pad|clk_leaf_pad|clk_late|clk_delay)} $bare]} {
             dict incr roles "$module delay"
         } elseif {[string match hold* $bare]} {
             dict incr roles "$module hold"
@@ -292,7 +292,7 @@ if {[dict size $outside]} {
 
 # Count the delay and hold buffers of the top; CELLS_DELAY_MAX and CELLS_HOLD_MAX bound them
 set role_misses {}
-foreach {role title limit_name} {delay "delay buffers in the clock tree (clk_pad*, clk_late*, clk_delay*)" CELLS_DELAY_MAX
+foreach {role title limit_name} {delay "delay buffers in the clock tree (clk_pad*, clk_leaf_pad*, clk_late*, clk_delay*)" CELLS_DELAY_MAX
     hold "hold buffers (hold*)" CELLS_HOLD_MAX} {
     set count [expr {[dict exists $roles "$top $role"] ? [dict get $roles "$top $role"] : 0}]
     set bound ""
