@@ -1,7 +1,8 @@
 # Scan shift simulation
 
 SCAN_NETLIST ?= $(FLOW_DIR)/$(FINAL).v
-SCAN_CHAINS ?= build/flow/scan_chains.txt
+# The chain list of the layout whose netlist is shifted
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_DIR ?= build/scan_sim
 SCAN_BAD_DIR ?= build/scan_sim_bad
 SCAN_SEED ?= 1
