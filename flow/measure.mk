@@ -6,9 +6,9 @@ MEASURE_DIR = $(FLOW_DIR)/measure
 
 .PHONY: power-split hold-split
 
-power-split: $(FLOW_DIR)/$(FINAL).odb scripts/power_split.tcl
+power-split: $(FLOW_DIR)/$(FINAL).odb scripts/power_split.tcl $(FLOW_SDC)
 	mkdir -p $(MEASURE_DIR)
-	set -o pipefail; SPLIT_DEF=$(FLOW_DIR)/$(FINAL).def SPLIT_SPEF=$(MEASURE_RUN)/parasitics/TT.spef \
+	set -o pipefail; SPLIT_DEF=$(FLOW_DIR)/$(FINAL).def SPLIT_SPEF=$(MEASURE_RUN)/parasitics/TT.spef SPLIT_SDC=$(FLOW_SDC) \
 	  SPLIT_ACTIVITY=$(MEASURE_RUN)/activity/activity.tcl SPLIT_OUT=$(MEASURE_DIR)/power_split.tsv \
 	  NUM_CORES=$(FLOW_THREADS) $(PNR) -exit -no_splash scripts/power_split.tcl 2>&1 | tee $(MEASURE_DIR)/power_split.log \
 	  | grep -vE "^\[(WARNING|INFO)|^read "

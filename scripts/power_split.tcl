@@ -21,8 +21,14 @@ set block [ord::get_db_block]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # The functional mode's constraints with the tree built: clocks, loads and drivers
+# SPLIT_SDC names a grade's functional constraints; without it, the 1.45 GHz grade's are read.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set split_sdc constraints/func.sdc
+if {[info exists ::env(SPLIT_SDC)] && $::env(SPLIT_SDC) ne ""} {
+  set split_sdc $::env(SPLIT_SDC)
+}
+puts "Reading $split_sdc"
+read_sdc $split_sdc
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SPLIT_SPEF)] && $::env(SPLIT_SPEF) ne ""} {
@@ -82,7 +88,7 @@ proc tree_class {name master} {
   if {[string match ICG* $master]} {
     return "clock gates"
   }
-  if {[regexp {^(clk_pad|clk_late|clk_delay)} $name]} {
+  if {[regexp {^(clk_pad|clk_leaf_pad|clk_late|clk_delay)} $name]} {
     return "delay buffers"
   }
   if {[string match clkbuf_macro* $name]} {
