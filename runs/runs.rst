@@ -174,6 +174,17 @@ cells, taps and macros fill.
      - 206 edges at global route
      - 0
      - 69.4%
+   * - 18 release 1.3: ECO stages with whole-leaf delays, scan-enable trees
+       and input hold pads (trial z4, clean build of sign-off run 17)
+     - 7a24a56 (flow at 1e69efa)
+     - second ECO on the routed design
+     - +17.9 (+36.0 at sign-off); +6.6 from the neighbours' launch (+7.6
+       on sign-off's parasitics)
+     - 0
+     - +12.1 (+11.9 at sign-off)
+     - 206 edges at global route (run 17's)
+     - 0
+     - 69.3%
 
 Records
 -------
@@ -197,3 +208,5 @@ Records
    15_signoff_run13
    16_release_1_3_grade
    17_signoff_run15
+   18_release_1_3_eco_stages
+   19_signoff_run17
