@@ -241,6 +241,107 @@ engine for 267 ps on ``tcp_tx_new_ok`` and the frame store for 306 ps on
 ``fs_awready``; release 1.1 withdrew both. This is case C1 of *Wels-RTE
 design review*.
 
+Release 1.3, the 1.5 GHz grade
+------------------------------
+
+Release 1.3 runs the same RTL with ``core_clk`` at 666 ps (1.5 GHz) at SS,
+laid out by one straight flow from its own synthesis (*Wels-RTE
+specification*, The 1.5 GHz grade). The port budgets, the 380 ps arrival of
+your tree at SS and ``reg_clk`` stay as above, so a layout closed at 666 ps
+also serves the 1.45 GHz grade. The outline, ports, pins, pin order and pin
+shapes are release 1.2's: the sign-off command's frozen check holds them
+against release 1.2's routed layout, and ``make views-drop-in`` holds the
+LEF abstract to release 1.2's. The logic, placement, tree and routing are
+new. For the top, what changes is below; the figures are the own checks on
+the sign-off command's parasitics of the final layout (``8_hold_eco``) in
+the clean build of sign-off run 17, at SS and FF without derates for
+arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - SS
+     - ``core_clk``, 1,141 port registers
+     - 354.4
+     - 362.3
+     - 376.0
+   * - SS
+     - ``core_clk``, every flop and macro, skew 46.5 ps
+     - 329.5
+     - 347.2
+     - 376.0
+   * - SS
+     - ``reg_clk``, every flop (712)
+     - 140.7
+     - 143.5
+     - 153.7
+   * - FF
+     - ``core_clk``, 1,141 port registers
+     - 216.8
+     - 225.9
+     - 239.9
+   * - FF
+     - ``core_clk``, every flop and macro, skew 40.7 ps
+     - 201.0
+     - 216.2
+     - 241.7
+   * - FF
+     - ``reg_clk``, every flop (712)
+     - 82.1
+     - 85.5
+     - 96.8
+
+From and to your flops at 380 ps (SS) and 241 ps (FF), with the mode's
+derates (``make neighbour-check``), the worst slack of each interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - inputs, setup at SS
+     - outputs, setup at SS
+     - inputs, hold at FF
+     - outputs, hold at FF
+   * - ``fc_``
+     - +8.0 ps (``fc_rx_valid``)
+     - +46.9 ps
+     - +43.3 ps
+     - +13.4 ps (``fc_credit_port[3]``)
+   * - ``tcp_``
+     - +7.7 ps (``tcp_ack_valid``)
+     - +43.8 ps
+     - +44.1 ps
+     - +17.0 ps (``tcp_tx_data[75]``)
+   * - ``fs_``
+     - +7.6 ps (``fs_awready``)
+     - +48.0 ps
+     - +42.8 ps
+     - +12.3 ps (``fs_wdata[0]``)
+
+The ``fc_`` and ``fs_`` inputs keep less setup in hand than in release 1.2
+(+27.0 and +15.8 ps), because the block's share of each input path is 24 ps
+shorter; the ``tcp_`` inputs keep more (+5.5 ps in release 1.2), since the
+transmit merge's port side is placed by their pins.
+
+The block draws 154.17 mW at TT in the workload run at 666 ps (sign-off run
+17), against 149.4 mW at 690 ps in release 1.2; 16.42 mW of it is in the
+clock tree (``make power-split``), against 15.3 mW in release 1.2 (15.8 mW
+scaled to 666 ps). The sign-off command takes each SRAM at the specification's 2.5 mW and adds the power at
+its pins that its Liberty gives: 4.17 mW a macro at 666 ps (4.04 mW of it
+internal, 0.13 mW leakage; 4.03 mW at 690 ps), the same for each of the 18
+to within 1 uW, however often it is read or written. Against the
+specification's 2.5 mW, a macro thus draws 6.67 mW by this account, and the
+18 draw 120.0 mW of the block's 154.17 mW. The static IR drop, which the
+sign-off command computes with each macro at 2.5 mW, is 1.20% on VDD and 1.08% on
+VSS (sign-off run 18), against the 2% limit, as above (1.01% and 1.18% in
+release 1.2). Plan your grid
+for the macros' share by their Liberty if you take it at its word.
+
 Release 1.2
 -----------
 
@@ -441,8 +542,11 @@ Views
 
 ``make views`` writes the block's hand-off views into ``build/views``. They
 are made from the layout of the current flow, that is the final routed
-database of the release (``8_hold_eco.odb`` in the flow folder for release
-1.2, ``8_eco.odb`` for release 1.1 with ``RELEASE=1.1``, into
+database of the release (``8_hold_eco.odb`` in ``build/flow_1_3`` for
+release 1.3 with ``RELEASE=1.3``, into ``build/views_1.3``, whose
+functional SDC is the 666 ps file written out whole; ``8_hold_eco.odb`` in
+the flow folder for release 1.2, ``8_eco.odb`` for release 1.1 with
+``RELEASE=1.1``, into
 ``build/views_1.1``, and ``7_eco.odb`` for release 1.0 with ``RELEASE=1.0``,
 into ``build/views_1.0``)
 and the flow's merged GDS of that stage, and are written again when that
@@ -571,6 +675,17 @@ The figures below are from ``make views-check`` on the views of layout run
      - 2,176
      - 0.68
      - 0
+
+On release 1.3's views (``build/views_1.3``, sign-off run 17's make call)
+the functional models agree with the block within 0.90 ps (SS), 0.74 ps
+(TT) and 0.46 ps (FF) on 2,144 port slacks. The shift models agree within
+the same on 2,175 of 2,176 and miss on one: the hold of ``cfg_addr[2]``
+reads 5.75 ps (SS), 3.61 ps (TT) and 2.45 ps (FF) less in the model than in
+the block, over the 2 ps. The model is the pessimistic side: a top timed
+with it reads that input's hold in shift mode up to 5.75 ps smaller than
+the block has, and still 93.3 ps at SS and 25.4 ps at FF. The miss is open in
+``signoff/pending``, and its cause is not established (*Wels-RTE runs*,
+layout run 18). The abstract check passed on both releases.
 
 The abstract check passed on all 1,136 signal pins and both supply pins.
 ``make views-check-bad`` shows that both checks fail on bad inputs. Checked at

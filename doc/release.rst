@@ -1,34 +1,104 @@
 Wels-RTE releases
 =================
 
-Release 1.3, not released
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 is to carry the 1.5 GHz grade (*Wels-RTE specification*, The
-1.5 GHz grade): a core period of 666 ps at SS, laid out by one straight flow
-from its own synthesis. Its configuration is ``signoff/wels_rte_1_3.toml``,
-with the same locked limits, the period, setup, hold, power and skew as
-goals, and a frozen table that holds ports, pins, pin order and outline to
-release 1.2's routed layout. ``make signoff RELEASE=1.3`` builds release
-1.2's layout for that comparison, then release 1.3's.
+Release 1.3 of Wels-RTE is the commit that added this section; its design
+files are those of commit 1e69efa, which sign-off run 17 built. It carries
+the 1.5 GHz grade (*Wels-RTE specification*, The 1.5 GHz grade): release
+1.2's RTL at a core period of 666 ps at SS, laid out by one straight flow
+from its own synthesis, with release 1.2's floorplan, macro placement, pins
+and power grid. Its configuration is ``signoff/wels_rte_1_3.toml``, with the
+same locked limits, the period, setup, hold, power and skew as goals, and a
+frozen table that holds ports, pins, pin order and outline to release 1.2's
+routed layout. A layout closed at 666 ps also serves the 1.45 GHz grade, so
+release 1.3 takes release 1.2's place at the top.
 
-Layout run 17 meets setup with 36.3 ps in hand at SS, and the sign-off
-command's parasitics, slack and clocks checks pass on it. Sign-off run 16 on
-that build gave SIGNOFF FAIL. Seven rows stand in ``signoff/pending``: power
-at TT (155.52 mW against 154.8 mW), the record, which waits for a passing
-layout, hold at FF in both modes (+2.2 ps against +10.5 ps),
-the port registers' window and the latest sink in the own clock check, one
-``tcp_`` input at +3.1 ps from the neighbours' launch against +5 ps, and the
-slew at 149 clock gates' ``SE`` pins, whose scan-enable trees the straight
-flow does not yet repair. No views or clean build of release 1.3 have been
-made. Release 1.2 stays the product.
+.. list-table::
+   :header-rows: 1
 
-Before any change for the grade, the directed bench was added for the four
-control mutants that had survived release 1.2's bench (94, 99, 100 and 104),
-each seen to fail on its mutant (*Wels-RTE verification plan*, Mutation
-check). It runs with every release's sign-off as an extra bench. The clock
-and neighbour checks of releases 1.2 and 1.3 now read the sign-off command's
-parasitics of the final layout.
+   * - run
+     - commit
+     - command
+     - verdict
+   * - sign-off run 16
+     - flow at e98f83b (layout run 17)
+     - ``signoff run signoff/wels_rte_1_3.toml -j 8`` on a working build
+     - SIGNOFF FAIL: electrical (scan-enable slew), power (155.52 mW) and
+       hold at FF (+2.2 ps); the record
+   * - sign-off run 17
+     - 1e69efa
+     - ``make signoff RELEASE=1.3 SIGNOFF_ARGS="-j 8 --record"`` from a
+       clean checkout
+     - SIGNOFF PASS, 29 checks passed (layout run 18); every own check
+       passed but ``views-check`` on the shift views
+   * - sign-off run 18
+     - 1e69efa
+     - ``signoff run signoff/wels_rte_1_3.toml -j 8 --release`` on sign-off
+       run 17's build
+     - SIGNOFF PASS with the release bars: 30 checks passed, nothing
+       open, every recorded figure within 2% of ``runs/signoff.csv``
+
+The release commit differs from 1e69efa in documents, run records, the
+committed pictures and cell-list report, the recorded figures, the
+cell-list report's count of the tree's leaf buffers and the scan shift
+simulation's chain list (both own checks, run again on sign-off run 17's
+build, below). The runs are recorded in *Wels-RTE runs*: layout run 17 (the
+measurement at 666 ps, the plan and the flow's trials), sign-off run 16,
+layout run 18 (the ECO stages' trials) and sign-off runs 17 and 18.
+
+What changed
+~~~~~~~~~~~~
+
+- Synthesis reads ``constraints/func_1_3.sdc`` (666 ps); the RTL is release
+  1.2's, and release 1.2's synthesis is unchanged.
+- The floorplan reads release 1.2's pins from ``flow/pins_1_2.tcl``; the
+  transmit merge's port registers and their logic are placed in a region by
+  the ``tcp_tx`` pins; the repair may swap pins and rebuild cones, at a
+  higher effort.
+- The tree is built on release 1.3's own placement (``TREE_IN``), with its
+  delay at the root as in release 1.2.
+- ``flow/tree_eco.tcl`` delays whole leaves of port registers (121 leaves
+  changed, 39 registers on a clock buffer of their own, against 732 in
+  layout run 17), pads the SRAM clock pins more than 50 ps before the latest
+  sink, and repairs the trees below ``scan_en`` and ``test_mode`` with
+  release 1.0's procedure, now in ``flow/eco_procs.tcl``.
+- ``flow/hold_eco.tcl`` slows the clock cells above port registers under
+  355 ps on the sign-off command's parasitics, holds the registers of its
+  own clock buffers to 10 ps more hold uncertainty, and pads the input paths
+  that its repair leaves under 14.5 ps of hold at FF where setup at SS
+  spares 30 ps.
+- The clock and neighbour checks read the sign-off command's parasitics of
+  the final layout; ``make views-drop-in`` holds release 1.3's abstract to
+  release 1.2's; the directed bench runs with every release's sign-off.
+
+Closed in release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- The period: 666 ps with +36.0 ps of setup at SS (sign-off run 17).
+- Hold at FF +11.9 ps in both modes, against +2.2 ps in layout run 17.
+- The port registers at 354.4 to 376.0 ps (mean 362.3 ps), every sink by
+  376.0 ps, skew 46.5 ps, and every interface at least +7.6 ps from the
+  neighbours' launch, on the sign-off command's parasitics.
+- Power at TT on the workload 154.17 mW against the goal of 154.8 mW
+  (release 1.2's energy a cycle at 666 ps), with 165 clock pads in place of
+  895.
+- The slew on the scan-enable trees (electrical passes).
+- The mutants that survived release 1.2's bench: 94, 99, 100 and 104 are
+  caught by the directed bench; mutant 4 is caught by the scoreboard's unit
+  bench only (*Wels-RTE verification plan*, Mutation check).
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- ``views-check`` fails on the shift views: the model reads the hold of
+  ``cfg_addr[2]`` 5.75 ps (SS), 3.61 ps (TT) and 2.45 ps (FF) more
+  pessimistic than the block, over the check's 2 ps; the cause is not
+  established (``signoff/pending``; *Wels-RTE runs*, layout run 18).
+- The macros' power by their Liberty, 4.17 mW each at 666 ps, which the
+  sign-off command adds to the specification's 2.5 mW each; the IR drop
+  analysis takes the 2.5 mW (*Wels-RTE integration notes*, Release 1.3).
 
 Release 1.2
 -----------

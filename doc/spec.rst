@@ -12,7 +12,8 @@ from the frame store and resends them between new frames. A frame's buffer
 credit goes back to its source port once the cumulative ack has passed it.
 
 The block is one flat level on ASAP7, about 82,000 standard cells and 18 SRAM
-macros, signed off at 1.45 GHz on the yield-approved cell list. The ports,
+macros, signed off at 1.45 GHz and, from release 1.3, at 1.5 GHz on the
+yield-approved cell list. The ports,
 registers and their timing are in the Wels-RTE interface document, which you
 should read first. This document gives the design behind them.
 
@@ -947,7 +948,7 @@ file). Uncertainties, derates, the register clock and scan shift stay. The
 port budgets stay absolute figures, since the neighbours' paths do not get
 faster, and the tree still brings the registers to the neighbours' 380 ps
 arrival, so the block's own share of each port path is 24 ps shorter.
-Release 1.3 is to carry the grade.
+Release 1.3 carries the grade.
 
 Its layout is one straight flow from its own synthesis, with release 1.2's
 floorplan, macro placement and power grid. The pin placer put 1,056 of the
@@ -960,17 +961,37 @@ the west, 270 to 400 um from the ``tcp_tx`` pins, and ``tcp_tx_new_ok`` and
 launch. The merge's port registers and their logic, but not its buffers,
 are therefore placed in a region by those pins (250 to 305.6 um by 30 to
 100 um). The repair may swap pins and rebuild cones in this release, and it
-runs at a higher effort with settings kept in ``tools/``. The tree's ECO
-aims 8 ps lower in the port window (368 ps, sinks under 370 ps), because its
-rerouting moved the latest sinks that much later.
+runs at a higher effort with settings kept in ``tools/``.
 
-With this flow setup closes at 666 ps with 36.3 ps in hand at SS (layout
-run 17). Hold at FF, the port window, one ``tcp_`` input's margin from the
-neighbours' launch and power (155.52 mW against 154.8 mW) still miss by a
-little, mostly because of the clock pads that the ECO stages give early port
-registers, and the scan-enable trees are not yet repaired (*Wels-RTE runs*,
-layout run 17). Release 1.3 is not signed off, and release 1.2 at 1.45 GHz stays
-the product until it is.
+The tree's ECO keeps its port registers and sinks under 370 ps, 7 ps inside
+the window's top, since its rerouting moved the latest sinks up to 8 ps
+later. The routed tree reaches the port registers some 12 ps before the tree
+stage's estimate, and its latest sinks leave no room to delay the whole
+tree at its root, so the tree's ECO brings the early port registers into
+their window leaf by leaf: a leaf of the tree (a buffer or clock gate) that
+clocks registers only, at least half of them port registers, takes a slower
+size or threshold, or a buffer ahead of it. That costs one cell or none for
+some ten registers, where a clock buffer for each register, as release 1.2
+does for its few early ones, would cost some 700 cells and 1.5 mW in the
+clock tree. The tree's ECO also pads the SRAM clock pins that lie more than
+50 ps before the latest sink and repairs the trees below ``scan_en`` and
+``test_mode``, as release 1.0's ECO stage does. The hold ECO, on the
+sign-off command's parasitics, brings the port registers that routing left
+under 355 ps up by slower clock cells above them, which keeps the wires that
+those parasitics describe, and pads the input paths that its repair leaves
+under 14.5 ps of hold at FF where setup at SS spares 30 ps: the flow times
+the inputs from the neighbours' launch at the SS arrival at both corners, so
+the repair reads their setup at FF far too short and would leave their hold
+alone (*Wels-RTE runs*, layout run 18).
+
+With this flow setup closes at 666 ps with 36.0 ps in hand at SS, hold at FF
+keeps +11.9 ps, the block draws 154.17 mW at TT on the workload, and on the
+sign-off command's parasitics the port registers clock at 354.4 to
+376.0 ps, the skew is 46.5 ps and every interface keeps at least 7.6 ps from
+and to the neighbours' flops (layout run 18, sign-off run 17). Release 1.3
+is signed off; its shift views miss the own view check on one port, by
+which the model reads the hold of ``cfg_addr[2]`` up to 5.75 ps more
+pessimistic than the block (*Wels-RTE runs*, layout run 18).
 
 Timing exceptions
 -----------------

@@ -836,8 +836,9 @@ fail, and ``make selftest`` runs those.
      - a netlist with an unlisted cell and half its cells SLVT; release
        1.1's netlist against release 1.2's bounds (``cells-final-bad``)
    * - ``views-drop-in``
-     - for release 1.2, its LEF abstract against release 1.1's: size, and
-       every pin's direction, use and shapes
+     - for release 1.2, its LEF abstract against release 1.1's, and for
+       release 1.3 against release 1.2's: size, and every pin's direction,
+       use and shapes
      - an abstract with a wrong size, a renamed pin and a moved clock pin
    * - ``equiv``
      - the final netlist equal to the RTL with ``scan_en`` held at 0
@@ -892,3 +893,8 @@ These rules are checked loosely or not at all.
 - ``scan_out`` is not checked, and ``scan_en`` and ``test_mode`` stay low.
 - The SRAM models are the project's own functional models, so the runs show
   nothing about macro timing.
+- ``views-check`` fails on release 1.3's shift views: the hold of
+  ``cfg_addr[2]`` reads 5.75, 3.61 and 2.45 ps less in the model than in the
+  block at SS, TT and FF, over the check's 2 ps (*Wels-RTE runs*, layout
+  run 18). The model is the pessimistic side; the cause is not established,
+  and the miss stands in ``signoff/pending``.
