@@ -37,8 +37,9 @@ release 1.3 takes release 1.2's place at the top.
      - 1e69efa
      - ``signoff run signoff/wels_rte_1_3.toml -j 8 --release`` on sign-off
        run 17's build
-     - SIGNOFF PASS with the release bars: 30 checks passed, nothing
-       open, every recorded figure within 2% of ``runs/signoff.csv``
+     - SIGNOFF PASS with the release bars: 30 checks passed, none of
+       the command's items open, every recorded figure within 2% of
+       ``runs/signoff.csv``
 
 The release commit differs from 1e69efa in documents, run records, the
 committed pictures and cell-list report, the recorded figures, the

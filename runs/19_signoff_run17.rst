@@ -120,8 +120,9 @@ build (07:59 to 09:13):
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS wels_rte-1.3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-With the release bars nothing was open and every recorded figure lay within
-2% of ``runs/signoff.csv``. At a release the mutation check counts the
+With the release bars none of the command's items was open (its run read
+an empty ``signoff/pending``; the views row of the project's own was added
+after it) and every recorded figure lay within 2% of ``runs/signoff.csv``. At a release the mutation check counts the
 block's own bench alone, not the directed bench: 29 of 30 over all modules
 and 17 of 20 in control logic (85%, against 70%), with mutants 94, 100 and
 104 surviving that bench as they did in release 1.2. The same build gave
