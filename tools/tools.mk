@@ -9,6 +9,9 @@ EQCHECK ?= eqcheck
 # margin; the layout's release 1.2 stages take it through the environment
 HOLD_MISSED_ONLY_ARGS ?= -hold_missed_only
 
+# The timer settings of the hand-off views and their check; flow/views.mk passes them in VIEW_SETTINGS
+VIEW_SETTINGS ?= tools/view_settings.tcl
+
 DESIGN_JSON ?= design.json
 RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
