@@ -8,13 +8,15 @@ VIEW_MODES ?= func shift
 VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 VIEW_FINAL = $(FLOW_DIR)/$(FINAL).odb
+
+# The models and their check read the same timer settings (VIEW_SETTINGS, from the tools' include)
 VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wels_rte_$(mode)_$(corner).lib))
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wels_rte_$(corner).spef)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/wels_rte_$(mode).sdc)
 VIEW_FILES = $(VIEW_DIR)/wels_rte.gds $(VIEW_DIR)/wels_rte.lef $(VIEW_DIR)/wels_rte.v $(VIEW_DIR)/wels_rte_lvs.v \
   $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 
-VIEW_ENV = FLOW_DIR=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(FINAL).odb NUM_CORES=$(VIEW_THREADS)
+VIEW_ENV = FLOW_DIR=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(FINAL).odb NUM_CORES=$(VIEW_THREADS) VIEW_SETTINGS=$(VIEW_SETTINGS)
 
 .PHONY: views views-check views-check-bad
 
@@ -64,22 +66,22 @@ $(VIEW_WORK)/func_view.sdc: $(VIEW_WORK)/func_whole.sdc
 	! grep -n 'set_driving_cell' $@
 
 # Extract each corner and write its functional model, then the shift model from that SPEF
-$(VIEW_DIR)/wels_rte_%.spef $(VIEW_DIR)/wels_rte_func_%.lib: $(VIEW_FINAL) flow/views.tcl $(VIEW_WORK)/func_view.sdc
+$(VIEW_DIR)/wels_rte_%.spef $(VIEW_DIR)/wels_rte_func_%.lib: $(VIEW_FINAL) flow/views.tcl $(VIEW_WORK)/func_view.sdc $(VIEW_SETTINGS)
 	mkdir -p $(VIEW_WORK)
 	rm -f $(VIEW_DIR)/wels_rte_$*.spef
 	set -o pipefail; $(VIEW_ENV) VIEW_STEP=timing VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(VIEW_WORK)/func_view.sdc \
 	  $(PNR) -exit -no_splash flow/views.tcl 2>&1 | tee $(VIEW_WORK)/func_$*.log | grep '^views:'
 	test -f $(VIEW_DIR)/wels_rte_$*.spef -a -f $(VIEW_DIR)/wels_rte_func_$*.lib
 
-$(VIEW_DIR)/wels_rte_shift_%.lib: $(VIEW_DIR)/wels_rte_%.spef flow/views.tcl $(VIEW_WORK)/shift_view.sdc
+$(VIEW_DIR)/wels_rte_shift_%.lib: $(VIEW_DIR)/wels_rte_%.spef flow/views.tcl $(VIEW_WORK)/shift_view.sdc $(VIEW_SETTINGS)
 	set -o pipefail; $(VIEW_ENV) VIEW_STEP=timing VIEW_CORNER=$* VIEW_MODE=shift VIEW_SDC=$(VIEW_WORK)/shift_view.sdc \
 	  $(PNR) -exit -no_splash flow/views.tcl 2>&1 | tee $(VIEW_WORK)/shift_$*.log | grep '^views:'
 	test -f $@
 
 # Check each timing model against the flat block, and the abstract against the stream
-VIEW_CHECK = CHECK_DB=$(VIEW_FINAL) CHECK_NETLIST=$(VIEW_DIR)/wels_rte.v NUM_CORES=$(VIEW_THREADS)
+VIEW_CHECK = CHECK_DB=$(VIEW_FINAL) CHECK_NETLIST=$(VIEW_DIR)/wels_rte.v NUM_CORES=$(VIEW_THREADS) VIEW_SETTINGS=$(VIEW_SETTINGS)
 
-views-check: $(VIEW_FILES) $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/$(mode)_view.sdc) scripts/check_views.tcl scripts/check_lef_gds.py
+views-check: $(VIEW_FILES) $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/$(mode)_view.sdc) scripts/check_views.tcl scripts/check_lef_gds.py $(VIEW_SETTINGS)
 	mkdir -p $(VIEW_WORK)/check
 	status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  log=$(VIEW_WORK)/check/$${mode}_$$corner.log; \

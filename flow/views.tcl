@@ -157,6 +157,13 @@ set ::clock_tree_built 1
 puts "views: reading $::env(VIEW_SDC)"
 read_sdc $::env(VIEW_SDC)
 
+# Read the timer settings of the views
+# The model and the view check read the same settings, so that both time the block alike.
+if {[info exists ::env(VIEW_SETTINGS)] && $::env(VIEW_SETTINGS) ne ""} {
+  puts "views: reading $::env(VIEW_SETTINGS)"
+  source $::env(VIEW_SETTINGS)
+}
+
 # Write the timing model
 set name wels_rte_${mode}_[string tolower $corner]
 write_timing_model -library_name $name $view_dir/$name.lib

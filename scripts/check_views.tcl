@@ -80,6 +80,15 @@ if {$side eq "model"} {
 }
 puts "check_views: $side side, $mode at $corner"
 
+# Read the timer settings that the models were written with
+if {[info exists ::env(VIEW_SETTINGS)] && $::env(VIEW_SETTINGS) ne ""} {
+  if {![file readable $::env(VIEW_SETTINGS)]} {
+    give_up "can't read $::env(VIEW_SETTINGS)"
+  }
+  puts "check_views: reading $::env(VIEW_SETTINGS)"
+  source $::env(VIEW_SETTINGS)
+}
+
 # Keep the period, clocks, loads, case analysis and derates of the view SDC
 # Port delays are replaced by zero on each port's own clock below, since the model's arcs count
 # from the clock port. Exceptions are dropped, so a port path into the other clock is timed as a
