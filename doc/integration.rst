@@ -255,7 +255,8 @@ LEF abstract to release 1.2's. The logic, placement, tree and routing are
 new. For the top, what changes is below; the figures are the own checks on
 the sign-off command's parasitics of the final layout (``8_hold_eco``) in
 the clean build of sign-off run 17, at SS and FF without derates for
-arrivals.
+arrivals; sign-off run 19's clean build gave the same figures on the same
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +339,7 @@ to within 1 uW, however often it is read or written. Against the
 specification's 2.5 mW, a macro thus draws 6.67 mW by this account, and the
 18 draw 120.0 mW of the block's 154.17 mW. The static IR drop, which the
 sign-off command computes with each macro at 2.5 mW, is 1.20% on VDD and 1.08% on
-VSS (sign-off run 18), against the 2% limit, as above (1.01% and 1.18% in
+VSS (sign-off runs 18 and 20), against the 2% limit, as above (1.01% and 1.18% in
 release 1.2). Plan your grid
 for the macros' share by their Liberty if you take it at its word.
 
@@ -616,8 +617,16 @@ as black boxes.
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make views-check`` compares each timing model with the block's own timing
-at the same corner. The routed block is timed with its SPEF, and the model is
+``make views-check`` compares each timing model with the block's own timing at
+the same corner. The models and both sides of the check read the same timer
+settings (``VIEW_SETTINGS``, described in ``tools/README.rst``), which time
+the inputs of a gate one by one, as the sign-off timer does. With the router's
+default, which takes inputs that one signal reaches to switch together, the
+model writer judged that for each port alone and the flat block with all ports
+at once: release 1.3's first shift models read the hold of ``cfg_addr[2]`` up
+to 5.75 ps more pessimistic than the block, and ``cfg_ack``'s output path 6.7
+ps slower at SS than the sign-off timer reads it (*Wels-RTE runs*, View check
+of the shift model). The routed block is timed with its SPEF, and the model is
 timed in a small top whose ports connect straight to the block. Both sides get
 the clocks, uncertainty, case analysis, loads and derates of the mode's SDC,
 propagated clocks, and a delay of zero on every port against its own clock
@@ -635,7 +644,10 @@ supply pins must cover all M8 and M9 metal of the GDS and reach no further, and
 the obstructions must cover all M1 to M7 metal.
 
 The figures below are from ``make views-check`` on the views of layout run
-16 (release 1.2), in sign-off run 13's ``make signoff``.
+16 (release 1.2), in sign-off run 13's ``make signoff``, whose models were
+written with the router's default. A trial check of the same layout with the
+settings above gave the same largest differences (*Wels-RTE runs*, View
+check of the shift model).
 
 .. list-table::
    :header-rows: 1
@@ -676,16 +688,10 @@ The figures below are from ``make views-check`` on the views of layout run
      - 0.68
      - 0
 
-On release 1.3's views (``build/views_1.3``, sign-off run 17's make call)
-the functional models agree with the block within 0.90 ps (SS), 0.74 ps
-(TT) and 0.46 ps (FF) on 2,144 port slacks. The shift models agree within
-the same on 2,175 of 2,176 and miss on one: the hold of ``cfg_addr[2]``
-reads 5.75 ps (SS), 3.61 ps (TT) and 2.45 ps (FF) less in the model than in
-the block, over the 2 ps. The model is the pessimistic side: a top timed
-with it reads that input's hold in shift mode up to 5.75 ps smaller than
-the block has, and still 93.3 ps at SS and 25.4 ps at FF. The miss is open in
-``signoff/pending``, and its cause is not established (*Wels-RTE runs*,
-layout run 18). The abstract check passed on both releases.
+On release 1.3's views (``build/views_1.3``, sign-off run 19's make call)
+the models agree with the block within 0.90 ps (SS), 0.74 ps (TT) and
+0.46 ps (FF), on 2,144 port slacks in the functional mode and 2,176 in the
+shift mode. The abstract check passed on both releases.
 
 The abstract check passed on all 1,136 signal pins and both supply pins.
 ``make views-check-bad`` shows that both checks fail on bad inputs. Checked at

@@ -4,8 +4,12 @@ Wels-RTE releases
 Release 1.3
 -----------
 
-Release 1.3 of Wels-RTE is the commit that added this section; its design
-files are those of commit 1e69efa, which sign-off run 17 built. It carries
+Release 1.3 of Wels-RTE is the commit that gave this section its sign-off
+runs 19 and 20; its design files are those of commit 74fd9d0, which sign-off
+run 19 built from a clean checkout. The layout is layout run 18's, which
+sign-off run 17 first built from commit 1e69efa and run 19 rebuilt byte for
+byte; 74fd9d0 changes only how the hand-off timing models are written and
+checked. It carries
 the 1.5 GHz grade (*Wels-RTE specification*, The 1.5 GHz grade): release
 1.2's RTL at a core period of 666 ps at SS, laid out by one straight flow
 from its own synthesis, with release 1.2's floorplan, macro placement, pins
@@ -40,14 +44,30 @@ release 1.3 takes release 1.2's place at the top.
      - SIGNOFF PASS with the release bars: 30 checks passed, none of
        the command's items open, every recorded figure within 2% of
        ``runs/signoff.csv``
+   * - sign-off run 19
+     - 74fd9d0
+     - ``make signoff RELEASE=1.3 SIGNOFF_ARGS="-j 8 --record"`` from a
+       clean checkout
+     - SIGNOFF PASS, 29 checks passed (layout run 18 rebuilt byte for
+       byte); every own check passed, the make call exited 0
+   * - sign-off run 20
+     - 74fd9d0
+     - ``signoff run signoff/wels_rte_1_3.toml -j 8 --release`` on sign-off
+       run 19's build
+     - SIGNOFF PASS with the release bars: 30 checks passed, none of
+       the command's items open, every recorded figure within 2% of
+       ``runs/signoff.csv``
 
-The release commit differs from 1e69efa in documents, run records, the
+Commit 74fd9d0 differs from 1e69efa in documents, run records, the
 committed pictures and cell-list report, the recorded figures, the
 cell-list report's count of the tree's leaf buffers and the scan shift
-simulation's chain list (both own checks, run again on sign-off run 17's
-build, below). The runs are recorded in *Wels-RTE runs*: layout run 17 (the
-measurement at 666 ps, the plan and the flow's trials), sign-off run 16,
-layout run 18 (the ECO stages' trials) and sign-off runs 17 and 18.
+simulation's chain list (both own checks, which sign-off run 19 ran), and
+the timer settings of the views. The release commit differs from 74fd9d0 in
+documents, run records and the recorded figures of sign-off run 19. The runs
+are recorded in *Wels-RTE runs*: layout run 17 (the measurement at 666 ps,
+the plan and the flow's trials), sign-off run 16, layout run 18 (the ECO
+stages' trials), sign-off runs 17 and 18, the view check of the shift model,
+and sign-off runs 19 and 20.
 
 What changed
 ~~~~~~~~~~~~
@@ -73,11 +93,15 @@ What changed
 - The clock and neighbour checks read the sign-off command's parasitics of
   the final layout; ``make views-drop-in`` holds release 1.3's abstract to
   release 1.2's; the directed bench runs with every release's sign-off.
+- The timing models and the view check time the inputs of a gate one by
+  one, as the sign-off timer does (commit 74fd9d0; *Wels-RTE runs*, View
+  check of the shift model). Release 1.2's models, written again so, give
+  the same view check figures.
 
 Closed in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~
 
-- The period: 666 ps with +36.0 ps of setup at SS (sign-off run 17).
+- The period: 666 ps with +36.0 ps of setup at SS (sign-off runs 17 and 19).
 - Hold at FF +11.9 ps in both modes, against +2.2 ps in layout run 17.
 - The port registers at 354.4 to 376.0 ps (mean 362.3 ps), every sink by
   376.0 ps, skew 46.5 ps, and every interface at least +7.6 ps from the
@@ -89,14 +113,16 @@ Closed in release 1.3
 - The mutants that survived release 1.2's bench: 94, 99, 100 and 104 are
   caught by the directed bench; mutant 4 is caught by the scoreboard's unit
   bench only (*Wels-RTE verification plan*, Mutation check).
+- The view check of the shift models, which failed in sign-off run 17's make
+  call on the hold of ``cfg_addr[2]`` (the model 5.75 ps more pessimistic at
+  SS): every own check passed in sign-off run 19's make call, the views'
+  within 0.90 ps.
 
 Open in release 1.3
 ~~~~~~~~~~~~~~~~~~~
 
-- ``views-check`` fails on the shift views: the model reads the hold of
-  ``cfg_addr[2]`` 5.75 ps (SS), 3.61 ps (TT) and 2.45 ps (FF) more
-  pessimistic than the block, over the check's 2 ps; the cause is not
-  established (``signoff/pending``; *Wels-RTE runs*, layout run 18).
+Nothing is listed in ``signoff/pending``. Not misses but still open:
+
 - The macros' power by their Liberty, 4.17 mW each at 666 ps, which the
   sign-off command adds to the specification's 2.5 mW each; the IR drop
   analysis takes the 2.5 mW (*Wels-RTE integration notes*, Release 1.3).

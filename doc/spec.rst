@@ -988,10 +988,10 @@ With this flow setup closes at 666 ps with 36.0 ps in hand at SS, hold at FF
 keeps +11.9 ps, the block draws 154.17 mW at TT on the workload, and on the
 sign-off command's parasitics the port registers clock at 354.4 to
 376.0 ps, the skew is 46.5 ps and every interface keeps at least 7.6 ps from
-and to the neighbours' flops (layout run 18, sign-off run 17). Release 1.3
-is signed off; its shift views miss the own view check on one port, by
-which the model reads the hold of ``cfg_addr[2]`` up to 5.75 ps more
-pessimistic than the block (*Wels-RTE runs*, layout run 18).
+and to the neighbours' flops (layout run 18, sign-off runs 17 and 19).
+Release 1.3 is signed off, with every own check passing in sign-off run
+19's make call, the view check of its hand-off models included (*Wels-RTE
+runs*, Sign-off runs 19 and 20).
 
 Timing exceptions
 -----------------

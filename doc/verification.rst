@@ -816,8 +816,9 @@ fail, and ``make selftest`` runs those.
        parasitics that are missing
    * - ``views-check``
      - each Liberty view's port timing against the block's own at the same
-       corner and mode, within 2 ps, and the LEF abstract against the GDS
-       in size, pin names, layers and positions
+       corner and mode, within 2 ps, both timed with the views' timer
+       settings, and the LEF abstract against the GDS in size, pin names,
+       layers and positions
      - the slow view checked as the fast one; an abstract with a wrong
        size, a moved clock pin, a renamed pin and an M8 obstruction
    * - ``check-floorplan``
@@ -893,8 +894,7 @@ These rules are checked loosely or not at all.
 - ``scan_out`` is not checked, and ``scan_en`` and ``test_mode`` stay low.
 - The SRAM models are the project's own functional models, so the runs show
   nothing about macro timing.
-- ``views-check`` fails on release 1.3's shift views: the hold of
-  ``cfg_addr[2]`` reads 5.75, 3.61 and 2.45 ps less in the model than in the
-  block at SS, TT and FF, over the check's 2 ps (*Wels-RTE runs*, layout
-  run 18). The model is the pessimistic side; the cause is not established,
-  and the miss stands in ``signoff/pending``.
+- ``views-check`` holds the models to the flat block timed by the router's
+  timer with the models' own settings, not to the sign-off timer; the two
+  timers were compared on two port paths only (*Wels-RTE runs*, View check
+  of the shift model).

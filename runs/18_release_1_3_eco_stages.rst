@@ -184,6 +184,11 @@ is, and the miss is listed. Release 1.2's shift views passed with the same
 RTL (largest difference 1.04 ps), so the next step is to find what in
 release 1.3's ``reg_clk`` tree or ``cfg`` placement the model cannot carry.
 
+The cause was found after sign-off run 18, and lies in neither: the timer
+judged the inputs of one gate on the path to switch together in the model
+and not in the flat block (*View check of the shift model: inputs that
+switch together*).
+
 
 Result
 ------

@@ -210,3 +210,5 @@ Records
    17_signoff_run15
    18_release_1_3_eco_stages
    19_signoff_run17
+   20_views_joint_inputs
+   21_signoff_run19
