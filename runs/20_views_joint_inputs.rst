@@ -103,4 +103,8 @@ largest difference 1.04 ps (``scan_out[7]`` early at SS, as before the
 change); that trial did not check the abstract against the stream, since no
 GDS of release 1.2 was in the working build. ``views-check-bad`` on the
 release 1.3 trial still failed the slow model read as the fast one (2,137 of
-2,144 port slacks off by more than 2 ps).
+2,144 port slacks off by more than 2 ps). After sign-off run 20, the same
+trial on sign-off run 19's build checked the timing models of release 1.1
+(``8_eco``) and release 1.0 (``7_eco``) written with the setting: all six
+mode and corner pairs passed for each, the largest difference 0.88 ps
+(``scan_out[10]`` early at SS).
