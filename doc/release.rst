@@ -63,7 +63,8 @@ committed pictures and cell-list report, the recorded figures, the
 cell-list report's count of the tree's leaf buffers and the scan shift
 simulation's chain list (both own checks, which sign-off run 19 ran), and
 the timer settings of the views. The release commit differs from 74fd9d0 in
-documents, run records and the recorded figures of sign-off run 19. The runs
+documents and run records only; sign-off run 19 recorded the same figures
+as run 17, so ``runs/signoff.csv`` is unchanged. The runs
 are recorded in *Wels-RTE runs*: layout run 17 (the measurement at 666 ps,
 the plan and the flow's trials), sign-off run 16, layout run 18 (the ECO
 stages' trials), sign-off runs 17 and 18, the view check of the shift model,
