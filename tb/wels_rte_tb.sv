@@ -1742,6 +1742,8 @@ module wels_rte_tb;
     fc_frame f;
     fc_frame c0;
     bit [255:0] sack;
+    real resend_rate;
+    real rate;
     cycle_limit = cycle + 900000;
 
     note("new frames only: 600 frames, a quarter of 36 bytes, a quarter of 2,148, the rest uniform");
@@ -1769,8 +1771,36 @@ module wels_rte_tb;
       wait_frame_resent(model.frame(o + i), 1, 200000, "resend phase");
     span = u_tcp.last_resend_eof - u_tcp.first_resend_sof + 1;
     note($sformatf("%0d resend beats in %0d cycles", u_tcp.phase_resend_beats, span));
-    $display("FIGURE resend_beats_per_cycle %s", ratio(u_tcp.phase_resend_beats, span));
+    resend_rate = real'(u_tcp.phase_resend_beats) / real'(span);
     drain("resend phase", 100000);
+
+    // Resend minimum-size frames against the slowest reads
+    // The figure is the lowest of the three phases, since the rate must hold for every frame length
+    // at a read latency of 30 to 60 cycles.
+    for (int latency = 30; latency <= 60; latency += 30) begin
+      note($sformatf("resends only: 250 frames of 36 bytes of a 300-frame burst lost, reads answered after %0d cycles", latency));
+      u_store.r_latency_min = latency;
+      u_store.r_latency_max = latency;
+      u_tcp.ack_enable = 0;
+      o = ordinal_after(0);
+      for (int i = 25; i < 275; i++)
+        u_tcp.drop_new[o + i] = 1;
+      push_frames(300, 1);
+      wait_sent("short resend phase", 200000);
+      cycles(100);
+      u_tcp.measure_start();
+      u_tcp.ack_enable = 1;
+      for (int i = 25; i < 275; i++)
+        wait_frame_resent(model.frame(o + i), 1, 200000, "short resend phase");
+      span = u_tcp.last_resend_eof - u_tcp.first_resend_sof + 1;
+      rate = real'(u_tcp.phase_resend_beats) / real'(span);
+      note($sformatf("%0d resend beats in %0d cycles (%0.4f)", u_tcp.phase_resend_beats, span, rate));
+      if (rate < resend_rate)
+        resend_rate = rate;
+      drain("short resend phase", 100000);
+    end
+    u_store.set_fast();
+    $display("FIGURE resend_beats_per_cycle %0.4f", resend_rate);
 
     note("mixed: new frames with 2% losses, back-pressure and frame store latency");
     u_tcp.new_loss_permille = 20;
