@@ -55,6 +55,8 @@ module cfg_core (
     // Configuration copy
     wire        copy_send_sync;
     wire        copy_load;
+    reg  [1:0]  copy_idle;
+    reg         copy_armed;
 
     // Status snapshot
     reg  [5:0]  snap_hold_off;
@@ -89,7 +91,26 @@ module cfg_core (
         .q(copy_send_sync)
     );
 
-    assign copy_load = copy_send_sync & ~copy_taken;
+    // Answer an old offer after this reset without loading it
+    // An offer seen up at release was captured before release, or before the
+    // register block was reset, so the core asks for its copy only once the
+    // handshake has been idle for three cycles, long enough for an offer that
+    // was raised before release to have come through the synchronizer.
+    always @(posedge clk) begin
+        if (rst) begin
+            copy_idle <= 2'd0;
+            copy_armed <= 1'b0;
+        end else if (~copy_armed) begin
+            if (copy_send_sync | copy_taken)
+                copy_idle <= 2'd0;
+            else if (copy_idle == 2'd2)
+                copy_armed <= 1'b1;
+            else
+                copy_idle <= copy_idle + 2'd1;
+        end
+    end
+
+    assign copy_load = copy_send_sync & ~copy_taken & copy_armed;
 
     always @(posedge clk) begin
         if (rst)
@@ -100,6 +121,8 @@ module cfg_core (
 
     always @(posedge clk) begin
         if (rst)
+            copy_need <= 1'b0;
+        else if (~copy_armed & ~copy_send_sync & ~copy_taken & (copy_idle == 2'd2))
             copy_need <= 1'b1;
         else if (copy_load)
             copy_need <= 1'b0;

@@ -39,7 +39,7 @@ for number in "${numbers[@]}"; do
             edit "$dir/resend_queue.v" 92 "count <= 9'd0;" "count <= 9'd128;"
             ;;
         99)
-            edit "$dir/cfg_core.v" 234 "snap_send & snap_taken_sync;" "snap_send & 1'b1;"
+            edit "$dir/cfg_core.v" 257 "snap_send & snap_taken_sync;" "snap_send & 1'b1;"
             ;;
         100)
             # Yosys unrolls the banks, and the drawn mutant is the compare of bank 11
