@@ -8,8 +8,8 @@ module credit_return (
     input  wire [13:0]  new_count,
     input  wire [13:0]  write_done_count,
     input  wire [31:0]  snd_una,
-    input  wire [7:0]   busy_valid,
-    input  wire [103:0] busy_pos,
+    input  wire [31:0]  busy_valid,
+    input  wire [415:0] busy_pos,
 
     output reg          cr_req_valid,
     input  wire         cr_req_ready,
@@ -153,7 +153,7 @@ module credit_return (
 
     always @(*) begin
         head_busy = 1'b0;
-        for (slot = 0; slot < 8; slot = slot + 1) begin
+        for (slot = 0; slot < 32; slot = slot + 1) begin
             if (busy_valid[slot] && busy_pos[13*slot +: 13] == free_count[12:0])
                 head_busy = 1'b1;
         end

@@ -35,39 +35,43 @@ module resend_builder (
     output reg  [3:0]   rs_bytes,
     output reg  [31:0]  rs_seq,
 
-    output wire [7:0]   busy_valid,
-    output wire [103:0] busy_pos,
+    output wire [31:0]  busy_valid,
+    output wire [415:0] busy_pos,
 
     output reg          crc_err_resend_pulse,
     output reg          axi_r_err
 );
 
-    // Beats of read data that may be in flight
-    // A 16-beat burst waits for 16 free beats, so 80 beats keep one beat a
-    // cycle coming with up to 60 cycles of read latency.
-    localparam READ_BEATS = 7'd80;
+    // Frames from check to last read beat, and read beats in flight
+    // A frame keeps its slot through the check, its read latency and its
+    // beats, so 32 slots keep one beat a cycle coming for frames of 4 beats
+    // with up to 60 cycles of read latency. A 16-beat burst waits for 16 free
+    // beats, and 96 beats leave 80 in flight for any burst.
+    localparam SLOTS = 32;
+    localparam READ_BEATS = 7'd96;
 
     // EOFni delimiter as a little-endian word (0x49, 0x49, 0xB6, 0xB6)
     localparam EOF_NI = 32'hB6B64949;
 
     // Frames from check to last read beat, in descriptor order
-    reg  [7:0]   frame_valid;
-    reg  [12:0]  frame_pos [0:7];
-    reg  [31:0]  frame_seq [0:7];
-    reg  [7:0]   frame_last [0:7];
-    reg  [25:0]  frame_end [0:7];
-    reg  [1:0]   frame_words [0:7];
-    reg  [2:0]   alloc_ptr;
-    reg  [2:0]   issue_ptr;
-    wire [2:0]   read_ptr;
-    reg  [2:0]   read_order [0:7];
-    reg  [2:0]   order_wr;
-    reg  [2:0]   order_rd;
-    reg  [7:0]   frame_done;
-    reg  [2:0]   retire_ptr;
+    reg  [31:0]  frame_valid;
+    reg  [12:0]  frame_pos [0:31];
+    reg  [31:0]  frame_seq [0:31];
+    reg  [7:0]   frame_last [0:31];
+    reg  [25:0]  frame_end [0:31];
+    reg  [1:0]   frame_words [0:31];
+    reg  [4:0]   alloc_ptr;
+    wire [4:0]   alloc_next;
+    reg  [4:0]   issue_ptr;
+    wire [4:0]   read_ptr;
+    reg  [4:0]   read_order [0:31];
+    reg  [4:0]   order_wr;
+    reg  [4:0]   order_rd;
+    reg  [31:0]  frame_done;
+    reg  [4:0]   retire_ptr;
     wire         retire;
-    reg  [3:0]   frame_count;
-    reg  [3:0]   issue_count;
+    reg  [5:0]   frame_count;
+    reg  [5:0]   issue_count;
 
     // Descriptor check
     reg          check_valid;
@@ -89,6 +93,7 @@ module resend_builder (
     wire [25:0]  check_margin;
     wire         check_drop;
     wire         check_commit;
+    wire         check_room;
 
     // Read bursts
     reg  [3:0]   issue_burst;
@@ -156,7 +161,7 @@ module resend_builder (
 
     genvar slot;
     generate
-        for (slot = 0; slot < 8; slot = slot + 1) begin : busy
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : busy
             assign busy_pos[13*slot +: 13] = frame_pos[slot];
         end
     endgenerate
@@ -164,8 +169,12 @@ module resend_builder (
     // Take a descriptor into the check
     // Its slot is marked busy from the next cycle, before snd_una is first
     // sampled, so credit_return can never free a frame that is about to be read.
-    assign deq_ready = ~check_valid & ~frame_count[3];
+    // The next descriptor enters in the cycle that the check decides, in the
+    // slot after a committed frame, so one is taken every three cycles.
+    assign check_room = ~frame_count[5] & ~(check_commit & (&frame_count[4:0]));
+    assign deq_ready = (~check_valid | check_drop | check_commit) & check_room;
     assign deq_fire = deq_valid & deq_ready;
+    assign alloc_next = alloc_ptr + {4'd0, check_commit};
 
     always @(posedge clk) begin
         if (rst)
@@ -197,8 +206,8 @@ module resend_builder (
 
     always @(posedge clk) begin
         if (deq_fire) begin
-            frame_pos[alloc_ptr] <= deq_desc[56:44];
-            frame_seq[alloc_ptr] <= deq_desc[31:0];
+            frame_pos[alloc_next] <= deq_desc[56:44];
+            frame_seq[alloc_next] <= deq_desc[31:0];
         end
     end
 
@@ -250,26 +259,27 @@ module resend_builder (
 
     // Track the busy slots
     // A frame skipped at issue is never read, so its slot is freed at once.
+    // A descriptor taken as the one before is dropped reuses its slot
     always @(posedge clk) begin
         if (rst) begin
-            frame_valid <= 8'd0;
+            frame_valid <= 32'd0;
         end else begin
-            if (deq_fire)
-                frame_valid[alloc_ptr] <= 1'b1;
             if (check_drop)
                 frame_valid[alloc_ptr] <= 1'b0;
             if (issue_skip)
                 frame_valid[issue_ptr] <= 1'b0;
             if (read_done)
                 frame_valid[read_ptr] <= 1'b0;
+            if (deq_fire)
+                frame_valid[alloc_next] <= 1'b1;
         end
     end
 
     always @(posedge clk) begin
         if (rst)
-            alloc_ptr <= 3'd0;
+            alloc_ptr <= 5'd0;
         else if (check_commit)
-            alloc_ptr <= alloc_ptr + 3'd1;
+            alloc_ptr <= alloc_ptr + 5'd1;
     end
 
     // Retire frames in the order they were taken
@@ -277,7 +287,7 @@ module resend_builder (
     // entry is reused only once every older entry has finished too.
     always @(posedge clk) begin
         if (rst) begin
-            frame_done <= 8'd0;
+            frame_done <= 32'd0;
         end else begin
             if (issue_skip)
                 frame_done[issue_ptr] <= 1'b1;
@@ -292,16 +302,16 @@ module resend_builder (
 
     always @(posedge clk) begin
         if (rst)
-            retire_ptr <= 3'd0;
+            retire_ptr <= 5'd0;
         else if (retire)
-            retire_ptr <= retire_ptr + 3'd1;
+            retire_ptr <= retire_ptr + 5'd1;
     end
 
     always @(posedge clk) begin
         if (rst)
-            frame_count <= 4'd0;
+            frame_count <= 6'd0;
         else if (check_commit != retire)
-            frame_count <= check_commit ? frame_count + 4'd1 : frame_count - 4'd1;
+            frame_count <= check_commit ? frame_count + 6'd1 : frame_count - 6'd1;
     end
 
     // Issue read bursts
@@ -309,7 +319,7 @@ module resend_builder (
     assign issue_last = frame_last[issue_ptr];
     assign issue_final = issue_burst == issue_last[7:4];
     assign issue_beats = issue_final ? {1'b0, issue_last[3:0]} + 5'd1 : 5'd16;
-    assign issue_ready = ~fs_arvalid & (issue_count != 4'd0) & (outstanding <= READ_BEATS - 7'd16);
+    assign issue_ready = ~fs_arvalid & (issue_count != 6'd0) & (outstanding <= READ_BEATS - 7'd16);
 
     // Compare the ack again before the frame's first burst
     // A frame that the ack passed while it waited is skipped without a read.
@@ -346,16 +356,16 @@ module resend_builder (
 
     always @(posedge clk) begin
         if (rst)
-            issue_ptr <= 3'd0;
+            issue_ptr <= 5'd0;
         else if ((issue_go & issue_final) | issue_skip)
-            issue_ptr <= issue_ptr + 3'd1;
+            issue_ptr <= issue_ptr + 5'd1;
     end
 
     always @(posedge clk) begin
         if (rst)
-            issue_count <= 4'd0;
+            issue_count <= 6'd0;
         else if (check_commit != ((issue_go & issue_final) | issue_skip))
-            issue_count <= check_commit ? issue_count + 4'd1 : issue_count - 4'd1;
+            issue_count <= check_commit ? issue_count + 6'd1 : issue_count - 6'd1;
     end
 
     always @(posedge clk) begin
@@ -422,16 +432,16 @@ module resend_builder (
 
     always @(posedge clk) begin
         if (rst)
-            order_wr <= 3'd0;
+            order_wr <= 5'd0;
         else if (issue_go && issue_burst == 4'd0)
-            order_wr <= order_wr + 3'd1;
+            order_wr <= order_wr + 5'd1;
     end
 
     always @(posedge clk) begin
         if (rst)
-            order_rd <= 3'd0;
+            order_rd <= 5'd0;
         else if (read_done)
-            order_rd <= order_rd + 3'd1;
+            order_rd <= order_rd + 5'd1;
     end
 
     assign read_ptr = read_order[order_rd];

@@ -191,8 +191,8 @@ module wels_rte #(
     wire [63:0]  rq_deq_desc;
 
     // Reads in flight
-    wire [7:0]   busy_valid;
-    wire [103:0] busy_pos;
+    wire [31:0]  busy_valid;
+    wire [415:0] busy_pos;
 
     // Status events
     wire         frame_in_pulse;

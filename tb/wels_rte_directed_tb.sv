@@ -608,7 +608,7 @@ module wels_rte_directed_tb;
   // Y frees the lowest scoreboard entry, so Y takes an entry below X. When every descriptor of A
   // fits in the 256 of the queue, the lookup is idle and each new hole enters the queue within 13
   // cycles, before the next descriptor, so the reads must come as Z, X, Y. When P and A fill the
-  // builder's eight frames, the queue's 256 and the lookup's buffer of three (267 descriptors), the
+  // builder's 32 frames, the queue's 256 and the lookup's buffer of three (291 descriptors), the
   // lookup can take no hole, and the scoreboard offers the waiting holes lowest entry first once it
   // can, so the reads must come as Z, Y, X.
   task automatic queue_trial(string name, int span, bit fits);
@@ -682,7 +682,7 @@ module wels_rte_directed_tb;
       "snapshot_reset": test_snapshot_reset();
       "bank_share": test_bank_share();
       "queue_depth": queue_trial(name, 200, 1);
-      "queue_full": queue_trial(name, 266, 0);
+      "queue_full": queue_trial(name, 290, 0);
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
     $display("%s: %0d frames, %0d resends, %0d credits, %0d cycles", name, frames_accepted, resend_seq.size(),
