@@ -48,7 +48,7 @@ Clocks
 
 ``core_clk`` (690 ps, 1.45 GHz) and ``reg_clk`` (4 ns) are asynchronous in
 functional mode. The crossings between them assume that ``core_clk`` is more
-than three times as fast as ``reg_clk``.
+than three and at most sixteen times as fast as ``reg_clk``.
 
 The core tree reaches every flop and macro clock pin at most 380 ps after the
 ``core_clk`` pin at SS, with at most 60 ps of skew, which are the
@@ -400,21 +400,32 @@ of its domain is low.
    * - ``core_rst_n``
      - ``core_clk``
      - 4 cycles (2.76 ns)
-     - ``fs_bready`` and ``fs_rready`` on the third rising edge,
-       ``fc_rx_ready`` and ``tcp_ack_ready`` once the core holds its
+     - ``fs_bready`` and ``fs_rready`` first sampled high at the third rising
+       edge, ``fc_rx_ready`` and ``tcp_ack_ready`` once the core holds its
        configuration copy, at most 12 ``reg_clk`` cycles plus 8 ``core_clk``
        cycles later with the register block out of reset
    * - ``reg_rst_n``
      - ``reg_clk``
      - 4 cycles (16 ns)
-     - ``cfg_req`` answered from the third rising edge
+     - a ``cfg_req`` sampled high at the third rising edge is answered
+       (``cfg_ack`` in the next cycle)
 
 Each clock must run while its reset is held low for the minimum time. Drive
 each reset from a glitch-free source, because a shorter low pulse is outside
 the specification. The block bounds the path from each reset pin to one period
-of its clock. Because release passes the synchronizer, the reset needs no
-timing relation to its clock at the pin. The two resets can be
-asserted in any order and overlap in any way.
+of its clock. The two resets can be asserted in any order and overlap in any
+way.
+
+Release passes the synchronizer and needs no timing relation to the clock at
+the pin, but assertion does. ``core_rst_n`` clears ``fc_rx_ready``,
+``fc_credit_valid``, ``tcp_tx_valid``, ``tcp_ack_ready`` and every ``fs_``
+valid and ready, and ``reg_rst_n`` clears ``cfg_ack``, at once and without a
+clock edge. The FC core, the TCP engine and the register port's master stay
+out of reset, so their flops can catch such a handshake signal falling in
+flight and, for example, count a credit in one flop and not in another. Where
+the neighbours on a reset's clock stay out of reset, assert that reset from a
+flop on the same clock, and time the path from that flop through the block to
+the neighbours' flops.
 
 At power-up, start both clocks and assert both resets. Release ``core_rst_n``
 while ``reg_rst_n`` is still low, so that the core's first configuration copy
@@ -423,9 +434,8 @@ comes from registers that have been reset, and then release ``reg_rst_n``.
 A core reset alone empties the frame ring, the hole scoreboard, the resend
 queue and every pipeline. Frames in flight are lost, and no credit is returned
 for them. A register reset alone returns every register to its default while
-the core keeps running on its last configuration copy. Because every register
-write sends the whole configuration to the core, rewrite all configuration
-registers after such a reset.
+the core keeps running on its last configuration copy. How to rewrite the
+registers after it is given in *Wels-RTE interface*, Resets.
 
 Frame store at a core reset
 ---------------------------

@@ -79,19 +79,21 @@ first cycle after that.
      - first cycle in which ports can transfer
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - ``fs_bready`` and ``fs_rready`` on the third rising edge of
-       ``core_clk`` after release; ``fc_rx_ready`` and ``tcp_ack_ready`` once
-       the core holds a configuration copy (below)
+     - ``fs_bready`` and ``fs_rready`` are first sampled high at the third
+       rising edge of ``core_clk`` after release, ``fc_rx_ready`` and
+       ``tcp_ack_ready`` rise once the core holds a configuration copy
+       (below)
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - ``cfg_req`` is answered from the third rising edge of ``reg_clk`` after
-       release
+     - a ``cfg_req`` sampled high at the third rising edge of ``reg_clk``
+       after release is answered (``cfg_ack`` in the next cycle)
 
 Both resets can be asserted in any order and overlap in any way. Each clock
 must run during its reset's minimum low time. At power-up, ``reg_rst_n`` must
 already be low when ``core_rst_n`` is released, so that the core's first
 configuration copy comes from registers that have been reset. The crossings
-assume that ``core_clk`` is more than three times faster than ``reg_clk``.
+assume that ``core_clk`` is more than three and at most sixteen times as fast
+as ``reg_clk``.
 
 A reset of the core alone (``core_rst_n``) empties the frame ring, the hole
 scoreboard, the resend queue and every pipeline, and sets the next sequence
@@ -110,11 +112,13 @@ from the first cycle after the reset.
 A reset of the register block alone (``reg_rst_n``) returns every register to
 its default and ends any access in progress without ``cfg_ack``. The core keeps
 running on its last configuration copy, and nothing is sent to it until the
-next register write. Because every write sends the whole configuration, you
-must rewrite every configuration register after such a reset before the next
-write reaches the core. Status registers read their defaults until the next
-snapshot arrives, at most 12 ``reg_clk`` cycles plus 8 ``core_clk`` cycles
-after release.
+next register write. Because every write sends the whole configuration, the
+core runs on the default of each register not yet rewritten until the last
+rewrite reaches the core. Rewrite ``FS_BASE`` first. If no frame may carry a
+default, hold ``fc_rx`` idle until the last rewrite has reached the core
+(12 ``reg_clk`` plus 8 ``core_clk`` cycles after its ``cfg_ack``). Status
+registers read their defaults until the next snapshot arrives, at most 12
+``reg_clk`` cycles plus 8 ``core_clk`` cycles after release.
 
 Frames from the switching core (west)
 -------------------------------------
@@ -303,6 +307,8 @@ the core's 64-bit time (seconds in the upper half) in the cycle in which the
 frame's SOF beat was accepted on ``fc_rx``. The time advances by ``TS_INC``
 each core cycle, in units of 2^-32 s, and a write to ``TS_SEC`` sets the
 seconds and clears the fraction when the configuration copy reaches the core.
+The core's first copy after its reset also loads ``TS_SEC``, with the fraction
+cleared.
 
 Window rule for new frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,9 +327,13 @@ Order of resends and new frames
 At a frame boundary a waiting resend goes first. The merge counts the
 resends sent since the last new frame. When that count has reached
 ``MERGE_LIMIT`` (0 acting as 1), a new frame is waiting and ``tcp_tx_new_ok``
-allows it, the new frame goes next. A frame can start in the cycle after the
-previous frame's last beat was taken. The order of resends among themselves follows the
-order of their descriptors (below) and is otherwise free.
+allows it, the new frame goes next. For this rule a new frame waits at the
+latest 8 cycles after its SOF beat on ``fc_rx`` and its first ``fs_w`` beat
+have both been taken, and a resend at the latest 8 cycles after the first
+``fs_r`` beat of its frame. Before that, either order is allowed. A frame can
+start in the cycle after the previous frame's last beat was taken. The order
+of resends among themselves follows the order of their descriptors (below)
+and is otherwise free.
 
 ACK descriptors from the TCP engine (east)
 ------------------------------------------
@@ -377,24 +387,29 @@ descriptor is applied in this order:
    left edge of the window, SACKed data included, because a receiver may
    discard data that it has SACKed (RFC 2018, section 8).
 3. Otherwise the first ``tcp_ack_count`` blocks, in order of ``k``. A block
-   with ``snd_una <= left < right <= snd_nxt`` is applied and any other block is
-   dropped. A block beyond ``H`` (``left > H``) appends the hole ``[H, left)``.
-   A block overlapping holes removes the SACKed bytes from them, which can
-   remove, shorten or split a hole. ``H`` becomes ``right`` when that is higher.
+   with ``0 <= left - snd_una < right - snd_una <= snd_nxt - snd_una`` (32-bit
+   differences) is applied and any other block is dropped. A block beyond
+   ``H`` (``left > H``) appends the hole ``[H, left)``. A block overlapping
+   holes removes the SACKed bytes from them, which can remove, shorten or split
+   a hole. ``H`` becomes ``right`` when that is higher.
 
 A split that finds no free entry keeps the whole hole. An append that finds no
-free entry extends the highest hole to ``left`` and walks it again. Both
-resend more than needed and never lose a lost byte. A hole is walked once:
-each frame that holds a byte of it gets one resend descriptor. The pieces of a
-split keep the walk state of the hole they came from.
+free entry extends the highest hole to ``left`` and walks it again. The frames
+of ``[H, left)`` are then resent twice, by the first-resend lookup and in the
+extended hole, if the lookup takes that hole (First resend latency, below).
+Both cases resend more than needed and never lose a lost byte. Apart from
+them a hole is walked once, and each frame that holds a byte of it gets one
+resend descriptor. The pieces of a split keep the walk state of the hole
+they came from.
 
-A ``tcp_ack_count`` of 5 to 7 acts as 4. ``tcp_ack_ready`` is high when the
-scoreboard can take a descriptor. A
-descriptor with ``b`` blocks occupies the scoreboard for ``max(2, 2b)``
-cycles, so back-to-back four-block descriptors are accepted one every eight
-cycles (0.5 blocks a cycle). A timeout descriptor occupies it for the same
-time, although its blocks are ignored. The checks use ``snd_nxt`` as it is in
-the accepting cycle.
+A ``tcp_ack_count`` of 5 to 7 acts as 4. ``tcp_ack_ready`` is low only in
+reset, until the core holds its copy after the reset, and while a descriptor
+occupies the scoreboard. A descriptor with ``b`` blocks occupies the
+scoreboard for ``max(2, 2b)`` cycles, so back-to-back four-block descriptors
+are accepted one every eight cycles (0.5 blocks a cycle). A timeout
+descriptor occupies it for the same time, although its blocks are ignored.
+The checks use ``snd_nxt`` as it is in the accepting cycle (a frame whose
+last beat is taken in that cycle is not yet counted).
 
 First resend latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -485,8 +500,9 @@ A resend reads the frame's ``ceil((28 + length) / 16)`` beats with the same
 burst split. No read of a frame is issued before every write burst of that
 frame has its B response, so a read never returns the previous occupant of the
 slot. The resend builder checks the CRC of the frame it read again. If the
-frame's stored EOF is not EOFni and the CRC is wrong, the resend goes out with
-EOFni and ``STAT_CRC_ERR_RESEND`` counts it.
+frame's stored EOF is not EOFni (all four EOF bytes 0x49, 0x49, 0xB6, 0xB6)
+and the CRC is wrong, the resend goes out with EOFni and
+``STAT_CRC_ERR_RESEND`` counts it.
 
 Register port (north)
 ---------------------
@@ -622,12 +638,14 @@ Registers
      - ``STAT_SND_UNA``
      - RO
      - 0
-     - ``snd_una``
+     - ``snd_una``, 0 after a core reset until the core's copy arrives, then
+       ``ISN``
    * - 0x058
      - ``STAT_SND_NXT``
      - RO
      - 0
-     - ``snd_nxt``
+     - ``snd_nxt``, 0 after a core reset until the core's copy arrives, then
+       ``ISN``
    * - 0x05C
      - ``STAT_LIVE``
      - RO
@@ -641,7 +659,8 @@ Configuration and status crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The configuration registers (0x004 to 0x024) reach the core as one copy. After
-each write, and whenever the core asks for a copy after its own reset, the
+each write to one of them, and whenever the core asks for a copy after its
+own reset, the
 register block captures all of them at once and hands the copy over by a
 four-phase handshake through two-flop synchronizers. A write made while a copy
 is in flight is sent in a following copy. The core applies a copy in one cycle,

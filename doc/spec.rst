@@ -240,7 +240,9 @@ their valid bit.
 A block beyond ``H`` appends the hole between ``H`` and its left edge. When no
 entry is free, a split keeps the whole hole, and an append extends the highest
 hole up to the block's left edge and marks it to be walked again. The
-scoreboard then resends more than needed but never loses a hole. On a
+scoreboard then resends more than needed but never loses a hole. If the
+lookup has taken the appended range as the lowest new hole, the frames of
+that range are resent twice, by that lookup and in the extended hole. On a
 timeout every hole is replaced by one hole from ``snd_una`` to ``snd_nxt`` and
 ``H`` is set to ``snd_nxt``.
 
@@ -395,7 +397,7 @@ header, because TCP segments do not follow frame boundaries, and a receiver
 that already holds part of the header keeps its own bytes. A rebuilt header
 with a new time stamp would mix two time stamps there, so the header is never
 rebuilt. The builder checks the CRC of the frame it read back, and if it fails
-on a frame stored with a valid EOF, the resend goes out with EOFni.
+on a frame whose stored EOF is not EOFni, the resend goes out with EOFni.
 
 Transmit merge
 ~~~~~~~~~~~~~~
