@@ -64,7 +64,10 @@ module resend_builder (
     wire [4:0]   alloc_next;
     reg  [4:0]   issue_ptr;
     wire [4:0]   read_ptr;
+    reg  [31:0]  read_seq;
     reg  [4:0]   read_order [0:31];
+    reg  [7:0]   read_order_last [0:31];
+    reg  [1:0]   read_order_words [0:31];
     reg  [4:0]   order_wr;
     reg  [4:0]   order_rd;
     reg  [31:0]  frame_done;
@@ -99,7 +102,9 @@ module resend_builder (
     reg  [3:0]   issue_burst;
     reg  [6:0]   outstanding;
     wire [12:0]  issue_pos;
-    wire [7:0]   issue_last;
+    reg  [7:0]   issue_last;
+    reg  [25:0]  issue_end;
+    wire         issue_advance;
     wire         issue_final;
     wire [4:0]   issue_beats;
     wire         issue_go;
@@ -252,8 +257,10 @@ module resend_builder (
     assign check_drop = check_valid & ~check_first & ~check_second & check_passed;
     assign check_commit = check_valid & ~check_first & ~check_second & ~check_passed & check_written;
 
+    // Store the frame's end before the check decides, so that it is in its
+    // slot by the time the frame can be issued
     always @(posedge clk) begin
-        if (check_commit)
+        if (check_second)
             frame_end[alloc_ptr] <= check_end;
     end
 
@@ -316,14 +323,23 @@ module resend_builder (
 
     // Issue read bursts
     assign issue_pos = frame_pos[issue_ptr];
-    assign issue_last = frame_last[issue_ptr];
+    // Hold the next frame's size and end in flops
+    // They are taken from the slot that issue_ptr points to in the next cycle,
+    // so the late issue decision only picks one of two slots.
+    assign issue_advance = (issue_go & issue_final) | issue_skip;
+
+    always @(posedge clk) begin
+        issue_last <= issue_advance ? frame_last[issue_ptr + 5'd1] : frame_last[issue_ptr];
+        issue_end <= issue_advance ? frame_end[issue_ptr + 5'd1] : frame_end[issue_ptr];
+    end
+
     assign issue_final = issue_burst == issue_last[7:4];
     assign issue_beats = issue_final ? {1'b0, issue_last[3:0]} + 5'd1 : 5'd16;
     assign issue_ready = ~fs_arvalid & (issue_count != 6'd0) & (outstanding <= READ_BEATS - 7'd16);
 
     // Compare the ack again before the frame's first burst
     // A frame that the ack passed while it waited is skipped without a read.
-    assign issue_margin = una_seen - frame_end[issue_ptr];
+    assign issue_margin = una_seen - issue_end;
     assign issue_skip = issue_ready & (issue_burst == 4'd0) & ~issue_margin[25];
     assign issue_go = issue_ready & ~issue_skip;
 
@@ -357,14 +373,14 @@ module resend_builder (
     always @(posedge clk) begin
         if (rst)
             issue_ptr <= 5'd0;
-        else if ((issue_go & issue_final) | issue_skip)
+        else if (issue_advance)
             issue_ptr <= issue_ptr + 5'd1;
     end
 
     always @(posedge clk) begin
         if (rst)
             issue_count <= 6'd0;
-        else if (check_commit != ((issue_go & issue_final) | issue_skip))
+        else if (check_commit != issue_advance)
             issue_count <= check_commit ? issue_count + 6'd1 : issue_count - 6'd1;
     end
 
@@ -396,8 +412,8 @@ module resend_builder (
     end
 
     // Place the beat in its frame
-    assign read_last = frame_last[read_ptr];
-    assign read_words = frame_words[read_ptr];
+    assign read_last = read_order_last[order_rd];
+    assign read_words = read_order_words[order_rd];
     assign beat_sof = beat_index == 8'd0;
     assign beat_eof = beat_index == read_last;
     assign read_done = beat_valid & beat_eof;
@@ -425,9 +441,14 @@ module resend_builder (
 
     // Keep the order of the frames read
     // Skipped frames never enter it, so read beats always find their frame.
+    // Each entry also keeps its frame's size, so that a read beat finds it
+    // through one selection rather than two.
     always @(posedge clk) begin
-        if (issue_go && issue_burst == 4'd0)
+        if (issue_go && issue_burst == 4'd0) begin
             read_order[order_wr] <= issue_ptr;
+            read_order_last[order_wr] <= issue_last;
+            read_order_words[order_wr] <= frame_words[issue_ptr];
+        end
     end
 
     always @(posedge clk) begin
@@ -445,6 +466,11 @@ module resend_builder (
     end
 
     assign read_ptr = read_order[order_rd];
+
+    // Hold the sequence number of the frame whose first beat comes next
+    always @(posedge clk) begin
+        read_seq <= read_done ? frame_seq[read_order[order_rd + 5'd1]] : frame_seq[read_ptr];
+    end
 
     // Check the CRC again
     stream_crc u_crc (
@@ -490,7 +516,7 @@ module resend_builder (
     // frame has at least four beats.
     always @(posedge clk) begin
         if (beat_valid & beat_sof)
-            seq_queue[seq_wr] <= frame_seq[read_ptr];
+            seq_queue[seq_wr] <= read_seq;
     end
 
     always @(posedge clk) begin
