@@ -68,6 +68,7 @@ module resend_builder (
     reg  [4:0]   read_order [0:31];
     reg  [7:0]   read_order_last [0:31];
     reg  [1:0]   read_order_words [0:31];
+    reg  [31:0]  read_order_seq [0:31];
     reg  [4:0]   order_wr;
     reg  [4:0]   order_rd;
     reg  [31:0]  frame_done;
@@ -117,8 +118,8 @@ module resend_builder (
     reg  [127:0] beat_data;
     reg  [7:0]   beat_index;
     reg  [127:0] beat_masked;
-    wire [7:0]   read_last;
-    wire [1:0]   read_words;
+    reg  [7:0]   read_last;
+    reg  [1:0]   read_words;
     wire         beat_sof;
     wire         beat_eof;
     wire [1:0]   eof_word;
@@ -411,9 +412,17 @@ module resend_builder (
             axi_r_err <= fs_rvalid & fs_rready & (fs_rresp != 2'b00);
     end
 
+    // Hold the size of the frame being read in flops
+    // A frame's entry is written at its first burst, at least three cycles
+    // before its first beat lands, and the late read_done only picks the
+    // entry after the current one.
+    always @(posedge clk) begin
+        read_last <= read_done ? read_order_last[order_rd + 5'd1] : read_order_last[order_rd];
+        read_words <= read_done ? read_order_words[order_rd + 5'd1] : read_order_words[order_rd];
+        read_seq <= read_done ? read_order_seq[order_rd + 5'd1] : read_order_seq[order_rd];
+    end
+
     // Place the beat in its frame
-    assign read_last = read_order_last[order_rd];
-    assign read_words = read_order_words[order_rd];
     assign beat_sof = beat_index == 8'd0;
     assign beat_eof = beat_index == read_last;
     assign read_done = beat_valid & beat_eof;
@@ -441,13 +450,14 @@ module resend_builder (
 
     // Keep the order of the frames read
     // Skipped frames never enter it, so read beats always find their frame.
-    // Each entry also keeps its frame's size, so that a read beat finds it
-    // through one selection rather than two.
+    // Each entry also keeps its frame's size and sequence number, so that
+    // the read side finds them through one selection rather than two.
     always @(posedge clk) begin
         if (issue_go && issue_burst == 4'd0) begin
             read_order[order_wr] <= issue_ptr;
             read_order_last[order_wr] <= issue_last;
             read_order_words[order_wr] <= frame_words[issue_ptr];
+            read_order_seq[order_wr] <= frame_seq[issue_ptr];
         end
     end
 
@@ -467,10 +477,6 @@ module resend_builder (
 
     assign read_ptr = read_order[order_rd];
 
-    // Hold the sequence number of the frame whose first beat comes next
-    always @(posedge clk) begin
-        read_seq <= read_done ? frame_seq[read_order[order_rd + 5'd1]] : frame_seq[read_ptr];
-    end
 
     // Check the CRC again
     stream_crc u_crc (
