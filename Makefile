@@ -5,25 +5,25 @@ TOP := wels_rte
 BUILD := build
 THREADS ?= 8
 
-# Release: 1.3 is the 1.5 GHz grade, laid out by one straight flow from its own synthesis; 1.2 is a
-# new clock tree and routing on release 1.1's placement, 1.1 the engineering change on release 1.0's
-# routed layout, 1.0 that layout itself
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.3)
+# Release 1.4: the 1.5 GHz grade, laid out by one straight flow from its own synthesis
+# Releases 1.0 to 1.3 build at commit 03536a2, with the flow stages and sign-off configurations that
+# they need there.
+RELEASE := 1.4
+ifneq ($(RELEASE),1.4)
+$(error this tree builds release 1.4; releases 1.0 to 1.3 build at commit 03536a2)
+endif
 FINAL := 8_hold_eco
-FLOW_DIR ?= build/flow_1_3
-SYNTH_DIR ?= build/synth_1_3
-DESIGN_JSON := design_1_3.json
+FLOW_DIR ?= build/flow
+SYNTH_DIR ?= build/synth
+DESIGN_JSON := design.json
 export SYNTH_SDC := constraints/func_1_3.sdc
 FLOW_SDC := constraints/func_1_3.sdc
 FLOW_NETLIST := $(SYNTH_DIR)/wels_rte.v
 TREE_IN := 3_place.odb
-TREE_GRT_SETUP_ARGS :=
-# Release 1.2's pins, and the place-and-route tool's own settings of release 1.3
+# Release 1.2's pins, and the place-and-route tool's own settings of the 1.5 GHz grade
 export FLOORPLAN_PINS := flow/pins_1_2.tcl
 export PNR_SETTINGS := tools/pnr_settings_1_3.tcl
 VIEW_FUNC_SDC := constraints/func_1_3.sdc
-NEIGHBOUR_BAD_DEF := build/flow/7_eco.def
 # Keep the transmit merge's port registers and their logic near the tcp_tx pins, but not its two
 # buffers, whose data come from the west
 export PLACE_REGION := merge_out 250 30 305.6 100 u_tx_merge.* -u_tx_merge.u_new_buffer.* -u_tx_merge.u_rs_buffer.*
@@ -32,8 +32,7 @@ export PLACE_REGION := merge_out 250 30 305.6 100 u_tx_merge.* -u_tx_merge.u_new
 export ECO_PORT_HIGH := 370
 export ECO_SINK_CAP := 370
 # The tree's ECO delays whole leaves of port registers rather than each register, brings the earliest
-# SRAM clock pins within 50 ps of the latest sink, and repairs the scan-enable trees, which this
-# layout does not inherit from release 1.0
+# SRAM clock pins within 50 ps of the latest sink, and repairs the scan-enable trees
 export ECO_LEAF_DELAY := 1
 export ECO_MAX_SKEW := 50
 export ECO_SCAN_TREES := 1
@@ -48,51 +47,17 @@ export HOLD_ECO_PORT_HIGH := 368
 export HOLD_ECO_PAD_HOLD := 10
 export HOLD_ECO_INPUT_SPARE := 30
 export HOLD_ECO_INPUT_MARGIN := 14.5
-SIGNOFF_CONFIG := signoff/wels_rte_1_3.toml
-SIGNOFF_NAME := wels_rte-1.3
+SIGNOFF_CONFIG := signoff/wels_rte.toml
+SIGNOFF_NAME := wels_rte-1.4
 # The layout's folder, for the sign-off command's parasitics of a stage
 SIGNOFF_FLOW_ARGS = -D flow=$(FLOW_DIR)
-VIEW_DIR ?= build/views_1.3
-# Release 1.3's sign-off compares its layout with release 1.2's, which the top takes in its place
-START_DB := build/flow/8_hold_eco.odb
+VIEW_DIR ?= build/views
+# Port registers 3 ps inside the window, and 5 ps in hand from and to the neighbours' flops
 export CLOCK_PORT_EARLIEST := 353
 export CLOCK_PORT_LATEST := 377
 export NEIGHBOUR_MIN_SLACK := 5
-endif
-FLOW_DIR ?= build/flow
-# Releases 1.2 and 1.3 hold their clock and neighbour checks to sign-off's parasitics of the final layout
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+# The clock and neighbour checks read sign-off's parasitics of the final layout
 CHECK_SPEF_RUN ?= $(FLOW_DIR)/$(FINAL)_signoff
-endif
-DESIGN_JSON ?= design.json
-ifeq ($(RELEASE),1.3)
-else ifeq ($(RELEASE),1.2)
-FINAL := 8_hold_eco
-SIGNOFF_CONFIG := signoff/wels_rte_1_2.toml
-SIGNOFF_NAME := wels_rte-1.2
-# Release 1.2's sign-off compares its layout with release 1.1's
-START_DB := $(FLOW_DIR)/8_eco.odb
-# Release 1.2's targets: port registers 3 ps inside the window, and 5 ps in hand from and to the
-# neighbours' flops
-export CLOCK_PORT_EARLIEST := 353
-export CLOCK_PORT_LATEST := 377
-export NEIGHBOUR_MIN_SLACK := 5
-# and at most half of release 1.1's delay buffers (2,177) and hold buffers (11,119), by the cell report
-export CELLS_DELAY_MAX := 1088
-export CELLS_HOLD_MAX := 5559
-else ifeq ($(RELEASE),1.1)
-FINAL := 8_eco
-SIGNOFF_CONFIG := signoff/wels_rte_eco.toml
-SIGNOFF_NAME := wels_rte-eco
-VIEW_DIR ?= build/views_1.1
-else ifeq ($(RELEASE),1.0)
-FINAL := 7_eco
-SIGNOFF_CONFIG := signoff/wels_rte.toml
-SIGNOFF_NAME := wels_rte
-VIEW_DIR ?= build/views_1.0
-else
-$(error RELEASE is 1.3, 1.2, 1.1 or 1.0, not $(RELEASE))
-endif
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
@@ -115,7 +80,6 @@ help:
 	@echo "make views      hand-off views: GDS, LEF, Liberty, SPEF, netlist, SDC"
 	@echo "make own-checks the project's own checks on the finished layout"
 	@echo "make signoff    everything from a clean checkout, then the sign-off command"
-	@echo "                (RELEASE=1.1 or 1.0 for those releases' layouts and configurations)"
 	@echo "make power-split, hold-split"
 	@echo "                the final layout's power by part and its hold buffers by path, on a"
 	@echo "                sign-off run's activity and parasitics (MEASURE_RUN, its folder)"
@@ -126,7 +90,7 @@ build/cells/approved.txt build/cells/dont_use.txt &: scripts/cell_list.tcl
 	mkdir -p build/cells
 	tclsh scripts/cell_list.tcl list
 
-.PHONY: synth cells cells-final cells-bad cells-final-bad
+.PHONY: synth cells cells-final cells-bad
 
 synth: $(SYNTH_DIR)/wels_rte.v
 
@@ -149,12 +113,6 @@ include flow/measure.mk
 cells-final: $(FLOW_DIR)/$(FINAL).v build/cells/approved.txt
 	set -o pipefail; tclsh scripts/cell_list.tcl report $(FLOW_DIR)/$(FINAL).v | tee build/cells/final_report.txt
 
-# See the report fail on release 1.1's netlist, which has more delay and hold buffers than release 1.2 allows
-cells-final-bad: $(FLOW_DIR)/8_eco.v build/cells/approved.txt
-	! CELLS_DELAY_MAX=1088 CELLS_HOLD_MAX=5559 tclsh scripts/cell_list.tcl report $(FLOW_DIR)/8_eco.v > build/cells/final_bad_report.txt
-	grep "^FAIL: .*2177 delay buffers.*11119 hold buffers" build/cells/final_bad_report.txt
-	@echo "cell report failed on release 1.1's netlist against release 1.2's bounds, as it should"
-
 # Routed-layout gate
 .PHONY: check-route check-route-bad early ci model signoff own-checks views selftest layout
 
@@ -173,7 +131,7 @@ check-route-bad: $(FLOW_DIR)/$(FINAL).odb
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/wels_rte.toml --early $(FLOW_DIR)/3_place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early
 
 # Protocol models, outside CI
 model:
@@ -183,35 +141,16 @@ model:
 selftest: cells-bad xcheck-bad check-floorplan-bad scan-sim-bad clock-check-bad
 
 # The own checks on the finished layout
-# Release 1.1 adds the check from the neighbours' launch, which release 1.0's layout fails.
-OWN_CHECKS = cells-final xcheck check-floorplan check-route check-route-bad scan-sim clock-check equiv views-check views-check-bad selftest directed directed-mutants
-ifneq ($(RELEASE),1.0)
-OWN_CHECKS += neighbour-check neighbour-check-bad unit-bench
-endif
-ifeq ($(RELEASE),1.2)
-OWN_CHECKS += cells-final-bad views-drop-in views-drop-in-bad
-endif
-ifeq ($(RELEASE),1.3)
-OWN_CHECKS += views-drop-in views-drop-in-bad
-endif
-
-# Release 1.3's sign-off and abstract compare with release 1.2's layout, which is built without
-# release 1.3's settings in its environment
-ifeq ($(RELEASE),1.3)
-RELEASE_1_3_SETTINGS = SYNTH_SDC FLOORPLAN_PINS PNR_SETTINGS PLACE_REGION ECO_PORT_HIGH ECO_SINK_CAP \
-  ECO_LEAF_DELAY ECO_MAX_SKEW ECO_SCAN_TREES HOLD_ECO_LEAF_RESIZE HOLD_ECO_PORT_HIGH HOLD_ECO_PORT_FLOOR \
-  HOLD_ECO_PORT_AIM HOLD_ECO_PAD_HOLD HOLD_ECO_INPUT_SPARE HOLD_ECO_INPUT_MARGIN CLOCK_PORT_EARLIEST CLOCK_PORT_LATEST NEIGHBOUR_MIN_SLACK
-RELEASE_1_2_MAKE = env $(addprefix -u ,$(RELEASE_1_3_SETTINGS)) $(MAKE) RELEASE=1.2
-$(START_DB):
-	$(RELEASE_1_2_MAKE) layout
-endif
+OWN_CHECKS = cells-final xcheck check-floorplan check-route check-route-bad scan-sim clock-check equiv views-check \
+  views-check-bad selftest directed directed-mutants neighbour-check neighbour-check-bad unit-bench views-drop-in \
+  views-drop-in-bad
 own-checks: $(OWN_CHECKS)
 
 # Everything from a clean checkout to GDS, the own checks, then the sign-off command
 SIGNOFF_ARGS ?= -j 4
 # An own check that fails does not stop the sign-off command, but fails the target.
 signoff: $(SYNTH_DIR)/wels_rte.v
-	$(MAKE) layout finish views $(START_DB)
+	$(MAKE) layout finish views
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \

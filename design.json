@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.69,
-      "target_ns": 0.69
+      "period_ns": 0.666,
+      "target_ns": 0.666
     },
     {
       "port": "reg_clk",
@@ -94,7 +94,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1_3.sdc"
     ]
   },
   "goal": {

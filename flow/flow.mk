@@ -1,7 +1,7 @@
 # Layout flow
 
 FLOW_DIR ?= build/flow
-FINAL ?= 7_eco
+FINAL ?= 8_hold_eco
 FLOW_NETLIST ?= build/synth/wels_rte.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_DONT_USE ?= build/cells/dont_use.txt
@@ -14,17 +14,12 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) NEI
   DONT_USE_FILE=$(FLOW_DONT_USE) NUM_CORES=$(FLOW_THREADS)
 FLOW_SETUP = flow/setup.tcl $(FLOW_SDC) $(FLOW_NEIGHBOUR_SDC) $(FLOW_DONT_USE) $(PNR_SETTINGS)
 
-.PHONY: floorplan pdn place cts grt route finish eco eco-neighbour tree layout check-floorplan check-floorplan-bad
+.PHONY: floorplan pdn place tree finish layout check-floorplan check-floorplan-bad
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
-cts: $(FLOW_DIR)/4_cts.odb
-grt: $(FLOW_DIR)/5_grt.odb
-route: $(FLOW_DIR)/6_route.odb
 finish: $(FLOW_DIR)/$(FINAL).gds $(FLOW_DIR)/$(FINAL).png
-eco: $(FLOW_DIR)/7_eco.odb
-eco-neighbour: $(FLOW_DIR)/8_eco.odb
 tree: $(FLOW_DIR)/4_tree.odb
 layout: $(FLOW_DIR)/$(FINAL).odb
 
@@ -51,29 +46,12 @@ $(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_SETUP)
 $(FLOW_DIR)/3_place.odb: flow/place.tcl flow/scan.tcl $(FLOW_DIR)/2_pdn.odb $(FLOW_SETUP)
 	$(call flow_stage,flow/place.tcl)
 
-$(FLOW_DIR)/4_cts.odb: flow/cts.tcl flow/clock_macros.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SETUP)
-	$(call flow_stage,flow/cts.tcl)
-
-$(FLOW_DIR)/5_grt.odb: flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SETUP)
-	$(call flow_stage,flow/route.tcl,ROUTE_STEP=global)
-
-$(FLOW_DIR)/6_route.odb: flow/route.tcl $(FLOW_DIR)/5_grt.odb $(FLOW_SETUP)
-	$(call flow_stage,flow/route.tcl,ROUTE_STEP=detailed)
-
-$(FLOW_DIR)/7_eco.odb: flow/eco.tcl flow/eco_procs.tcl $(FLOW_DIR)/6_route.odb $(FLOW_SETUP)
-	$(call flow_stage,flow/eco.tcl)
-
-# Release 1.1: the ECO on release 1.0's routed layout, from the neighbours' launch
-$(FLOW_DIR)/8_eco.odb: flow/eco_neighbour.tcl flow/eco_procs.tcl $(FLOW_DIR)/7_eco.odb $(FLOW_SETUP)
-	$(call flow_stage,flow/eco_neighbour.tcl)
-
-# Release 1.2: a new clock tree with its latency at the root, on release 1.1's placement and logic,
-# then routing and an ECO stage of its own; no repair rebuilds a cone of logic
+# The clock tree with its latency at the root, routing and the ECO stages; no repair rebuilds a cone
+# of logic after the tree
 # Hold repair there pads only the ends that miss the margin: HOLD_MISSED_ONLY_ARGS, from the tools'
 # include, holds the option that asks the repair for that.
-# Release 1.3 lays out the same stages on its own placement (TREE_IN), and its repair may swap pins
-TREE_IN ?= 8_eco.odb
-TREE_GRT_SETUP_ARGS ?= -skip_pin_swap
+TREE_IN ?= 3_place.odb
+TREE_GRT_SETUP_ARGS ?=
 TREE_GRT_ENV = ROUTE_STEP=global ROUTE_IN=4_tree ROUTE_OUT=5_tree_grt ROUTE_GUIDE=5_tree_grt \
   ROUTE_HOLD_ARGS="$(HOLD_MISSED_ONLY_ARGS)" ROUTE_SETUP_ARGS="$(TREE_GRT_SETUP_ARGS)"
 TREE_ROUTE_ENV = ROUTE_STEP=detailed ROUTE_IN=5_tree_grt ROUTE_OUT=6_tree_route ROUTE_GUIDE=5_tree_grt

@@ -2,7 +2,6 @@
 
 NEIGHBOUR_DIR ?= build/neighbour
 NEIGHBOUR_DEF ?= $(FLOW_DIR)/$(FINAL).def
-NEIGHBOUR_BAD_DEF ?= $(FLOW_DIR)/7_eco.def
 NEIGHBOUR_CORNERS ?= SS FF
 NEIGHBOUR_FUNC_SDC ?= $(FLOW_SDC)
 NEIGHBOUR_THREADS ?= 4
@@ -24,19 +23,19 @@ neighbour-check: $(NEIGHBOUR_DEF) scripts/neighbour_launch.tcl $(NEIGHBOUR_FUNC_
 	  tail -1 $$log | grep -qx "NEIGHBOUR PASS" || status=1; \
 	done; exit $$status
 
-# See the check fail on release 1.0's layout, whose tcp_ and fs_ inputs miss from the neighbours' launch,
-# and on missing sign-off parasitics
-neighbour-check-bad: $(NEIGHBOUR_BAD_DEF) scripts/neighbour_launch.tcl constraints/func.sdc
+# See the check fail on the layout with 120 ps of setup uncertainty on the core clock, which the paths
+# from and to the neighbours cannot meet, and on missing sign-off parasitics
+neighbour-check-bad: $(NEIGHBOUR_DEF) scripts/neighbour_launch.tcl tests/cases/route_tight_clock.sdc $(CHECK_SPEF)
 	mkdir -p $(NEIGHBOUR_DIR)
-	! env -u NEIGHBOUR_SPEF NEIGHBOUR_DEF=$(NEIGHBOUR_BAD_DEF) NEIGHBOUR_FUNC_SDC=constraints/func.sdc NEIGHBOUR_CORNER=SS \
-	  NUM_CORES=$(NEIGHBOUR_THREADS) \
+	! NEIGHBOUR_DEF=$(NEIGHBOUR_DEF) NEIGHBOUR_FUNC_SDC=tests/cases/route_tight_clock.sdc NEIGHBOUR_CORNER=SS \
+	  NEIGHBOUR_SPEF=$(if $(CHECK_SPEF_RUN),$(CHECK_SPEF_RUN)/parasitics/SS.spef) NUM_CORES=$(NEIGHBOUR_THREADS) \
 	  $(PNR) -exit -no_splash scripts/neighbour_launch.tcl > $(NEIGHBOUR_DIR)/neighbour_bad.log 2>&1
 	grep -E "^SS +tcp_ +input +setup +-[0-9.]+ " $(NEIGHBOUR_DIR)/neighbour_bad.log
 	grep "^MISS: tcp_ input setup -" $(NEIGHBOUR_DIR)/neighbour_bad.log
 	grep "^NEIGHBOUR FAIL: " $(NEIGHBOUR_DIR)/neighbour_bad.log
-	@echo "neighbour_launch failed on release 1.0's layout, as it should"
+	@echo "neighbour_launch failed on the tightened clock, as it should"
 	rm -f $(NEIGHBOUR_DIR)/missing_SS.spef
-	! NEIGHBOUR_DEF=$(NEIGHBOUR_BAD_DEF) NEIGHBOUR_FUNC_SDC=constraints/func.sdc NEIGHBOUR_SPEF=$(NEIGHBOUR_DIR)/missing_SS.spef \
+	! NEIGHBOUR_DEF=$(NEIGHBOUR_DEF) NEIGHBOUR_FUNC_SDC=$(NEIGHBOUR_FUNC_SDC) NEIGHBOUR_SPEF=$(NEIGHBOUR_DIR)/missing_SS.spef \
 	  NEIGHBOUR_CORNER=SS NUM_CORES=$(NEIGHBOUR_THREADS) \
 	  $(PNR) -exit -no_splash scripts/neighbour_launch.tcl > $(NEIGHBOUR_DIR)/neighbour_bad_no_spef.log 2>&1
 	grep -x "NEIGHBOUR FAIL: can't read $(NEIGHBOUR_DIR)/missing_SS.spef" $(NEIGHBOUR_DIR)/neighbour_bad_no_spef.log

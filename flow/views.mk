@@ -133,18 +133,9 @@ views-check-bad: $(VIEW_DIR)/wels_rte_ff.spef $(VIEW_DIR)/wels_rte_func_ss.lib $
 	grep '^LEF_GDS FAIL' $(VIEW_BAD)/lef_gds.log
 	@echo "check_lef_gds failed on the bad abstract, as it should"
 
-# Hold the abstract to release 1.1's, which the top places: size, pins and pin shapes
-VIEW_REFERENCE_LEF ?= build/views_1.1/wels_rte.lef
-
-ifeq ($(RELEASE),1.2)
-$(VIEW_REFERENCE_LEF): $(FLOW_DIR)/8_eco.odb flow/views.tcl
-	$(MAKE) RELEASE=1.1 $@
-endif
-ifeq ($(RELEASE),1.3)
-VIEW_REFERENCE_LEF := build/views/wels_rte.lef
-$(VIEW_REFERENCE_LEF): $(START_DB) flow/views.tcl
-	$(RELEASE_1_2_MAKE) $@
-endif
+# Hold the abstract to release 1.3's, which the top places: size, pins and pin shapes
+# The reference holds the size and pins of release 1.3's abstract, which scripts/top_reference.py wrote.
+VIEW_REFERENCE_LEF ?= reference/release_1_3/wels_rte_pins.lef
 
 .PHONY: views-drop-in views-drop-in-bad
 
