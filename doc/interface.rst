@@ -492,8 +492,8 @@ valid bytes. The block may offer W beats before their AW transfer. Responses
 return in order because all transactions use one ID. A response other than
 OKAY is counted in ``STAT_AXI_ERR`` and otherwise treated as OKAY; ``fs_bid``,
 ``fs_rid`` and ``fs_rlast`` are not checked, since the block counts beats by
-burst. At most 64 write bursts wait for a response, and at most 8 frames and
-80 read beats are outstanding. A frame's writes count as answered when the
+burst. At most 64 write bursts wait for a response, and at most 32 frames and
+96 read beats are outstanding. A frame's writes count as answered when the
 response to its last burst arrives.
 
 A resend reads the frame's ``ceil((28 + length) / 16)`` beats with the same

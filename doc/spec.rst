@@ -386,10 +386,14 @@ frame that the ack passed while it waited is skipped without a read. Otherwise
 it waits until ``write_done_count`` has passed the frame,
 because AXI4 does not order a read behind a write whose response is
 outstanding, and a read issued earlier could return the slot's previous
-occupant. It then reads the frame's beats from its slot, with up to 8 frames
-or 64 beats outstanding, so that one beat a cycle is sustained against a read
-latency of 30 to 60 cycles. ``fs_rready`` follows the room on the resend
-stream, so no large read buffer is needed.
+occupant. It then reads the frame's beats from its slot. A frame keeps its
+slot from the check to its last read beat, and the builder holds 32 frames and
+96 read beats in flight, while a burst waits for 16 free beats. Frames of 4
+beats at a read latency of 60 cycles keep about 18 slots busy, so one beat a
+cycle is sustained against a read latency of 30 to 60 cycles. The check takes
+a descriptor every three cycles, faster than the shortest frame's four beats.
+``fs_rready`` follows the room on the resend stream, so no large read buffer is
+needed.
 
 The stored image is the encapsulated frame as first sent, header and time
 stamp included, and a resend sends it unchanged. A hole can start inside a
@@ -500,7 +504,11 @@ handshake of level signals, each through a two-flop synchronizer, and status
 comes back the same way. A four-phase handshake of levels, unlike a toggle,
 stays consistent when either side is reset alone: the side that was not reset
 sees the other's signals return to idle and completes or restarts its own
-phase.
+phase. After its own reset the core answers an offer that it sees up without
+loading it, since that copy was captured before release or before the
+register block was reset. It asks for its copy once the handshake has been
+idle for three cycles, long enough for an offer raised before release to have
+passed the synchronizer, and loads only the offer that follows.
 
 Each reset asserts asynchronously and deasserts through a two-flop
 synchronizer in its own domain. The synchronizer flops are the only flops with

@@ -461,9 +461,12 @@ last.
        6.
    * - ``resend_beats_per_cycle``
      - 0.99 min
-     - 0.9998
-     - 250 frames lost out of a 300-frame burst and resent from one SACK,
-       with ``fc_rx`` idle and the same frame store.
+     - 0.9921
+     - The lowest of three phases, each of 250 frames lost out of a
+       300-frame burst and resent from one SACK with ``fc_rx`` idle: frames
+       of mixed length with the same frame store (0.9998), then 36-byte
+       frames (4 beats each) with reads answered exactly 30 cycles after
+       each AR transfer (0.9921) and then 60 cycles (0.9921).
    * - ``mixed_beats_per_cycle``
      - none
      - 0.944
