@@ -118,3 +118,4 @@ equiv: $(EQ_NETLIST) $(RTL)
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
 include tools/scan_sim.mk
 include tools/directed_sim.mk
+include tools/reset_sim.mk
