@@ -64,6 +64,7 @@ BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIG
 MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.v tb/models/fakeram_256x64.v
 
 include tests/directed.mk
+include tests/reset.mk
 include tools/tools.mk
 
 .PHONY: all help
@@ -142,8 +143,8 @@ selftest: cells-bad xcheck-bad check-floorplan-bad scan-sim-bad clock-check-bad
 
 # The own checks on the finished layout
 OWN_CHECKS = cells-final xcheck check-floorplan check-route check-route-bad scan-sim clock-check equiv views-check \
-  views-check-bad selftest directed directed-mutants neighbour-check neighbour-check-bad unit-bench views-drop-in \
-  views-drop-in-bad
+  views-check-bad selftest directed directed-mutants reset-bench reset-bench-bad neighbour-check neighbour-check-bad \
+  unit-bench views-drop-in views-drop-in-bad
 own-checks: $(OWN_CHECKS)
 
 # Everything from a clean checkout to GDS, the own checks, then the sign-off command
@@ -159,7 +160,7 @@ signoff: $(SYNTH_DIR)/wels_rte.v
 # What CI runs
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
-	$(MAKE) synth cells xcheck selftest unit-bench directed directed-mutants
+	$(MAKE) synth cells xcheck selftest unit-bench directed directed-mutants reset-bench reset-bench-bad
 	$(MAKE) layout finish check-floorplan
 	$(MAKE) early
 	$(MAKE) check-route check-route-bad
