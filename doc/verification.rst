@@ -764,6 +764,185 @@ ends in ``UNIT PASS``. ``make ci`` and ``make own-checks`` (and so ``make
 signoff``) run it. In sign-off run 9's ``make signoff`` it passed at all
 eight seeds; it was not run on the mutant copy there.
 
+Reset bench
+-----------
+
+The reset testbench ``wels_rte_reset_tb`` checks the configuration copy
+across the two resets (*Wels-RTE interface*, Resets, and Configuration and
+status crossing). It drives the ports only, with the package of the block's
+bench for frames and the register map, its own frame source, an always-ready
+TCP sink with an ACK driver, a frame store that is reset with the core, and a
+register driver that keeps the register contents since the last register
+reset. Every frame is 36 bytes, 64 bytes on the wire and one write burst.
+
+Each reset is driven at its minimum length of four cycles of its own clock,
+except for the 100-cycle core resets of ``case_a`` and the power-up of
+``case_a`` and ``case_b``, which releases the register block first as the
+block's bench does. No reset edge falls within 10 ps of an edge of its own
+clock. At each release of ``core_rst_n`` the bench takes the registers as
+they are, the defaults while ``reg_rst_n`` is low, and holds every new frame
+after the release to them:
+
+- ``tcp_tx_seq`` of the first frame is ``ISN``, and each later frame follows
+  on by 64.
+- The header carries ``HDR_PROTO``, ``HDR_SPEC0``, ``HDR_SPEC1``,
+  ``HDR_FLAGS`` and the length with its complement, and its time stamp
+  seconds are ``TS_SEC``. Until the next register write, the fraction is at
+  most ``TS_INC`` times the cycles from the release to the SOF transfer,
+  plus two.
+- ``fs_awaddr`` lies under ``FS_BASE`` in consecutive slots.
+- The frame bytes are those accepted on ``fc_rx``.
+- ``fc_rx_ready`` and ``tcp_ack_ready`` are both high within the copy
+  bound of the block's bench, 2 + ceil(12 ``reg_clk`` / ``core_clk``) + 8 +
+  4 core cycles, counted from the core's release or from three ``reg_clk``
+  cycles after the register block's release, whichever is later. With
+  ``core_clk`` at 690 ps this is 84 cycles.
+- Where the register block was still in reset at the core's release,
+  neither port rises before two ``reg_clk`` cycles after the register
+  block's release, because no copy can come from the block before then.
+
+The bench also checks, at every edge from the third, that no valid, ready or
+acknowledge output of a domain is high while its reset is asserted or before
+its synchronizer releases, and it reads back every configuration register
+after each trial. A failed check prints its cycle and what was seen against
+what was expected, and the run goes on, so that one log shows every miss. A
+run ends with ``BENCH PASS``, or with a line that counts the failed checks.
+A watchdog ends it after 200,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it does
+   * - ``case_a``, seed 1
+     - After power-up, ``TS_SEC`` is written and reaches the core. The core
+       is then held in reset for 100 cycles while ``ISN`` = 0x12345678 and
+       ``FS_BASE`` = 0x4C000000 are written, both ``cfg_ack`` pulses inside
+       the reset. The first frame, offered from the release, must leave at
+       0x12345678 and be written under 0x4C000000. Two more frames follow
+       once the values have surely reached the core, and an ACK at the first
+       frame's start with a SACK block over the second must read the first
+       frame back from the address it was written to and resend its bytes
+       at its sequence number. Eight core resets of 100 cycles then each
+       take a write of ``HDR_SPEC1`` at another point of the reset, and the
+       two frames after each release must carry it. Last, an ``ISN`` write
+       must leave the sequence of the running core alone and apply at the
+       next core reset, across the 32-bit wrap.
+   * - ``case_b``, seed 2
+     - Twelve trials write ``HDR_SPEC0`` with a value other than 0 (in every
+       other trial after the core already holds that value) and assert both
+       resets together 0.05 to 0.6 ns after the ``reg_clk`` edge at which
+       ``cfg_ack`` is seen high, when the write's copy has just been offered.
+       The core reset must end before the next ``reg_clk`` edge. The first
+       frame must carry the register defaults, and ``HDR_SPEC0`` must read
+       0.
+   * - ``random_start``, seeds 3, 4 and 5
+     - The block starts from a random two-state state drawn from the seed,
+       with both resets asserted at time zero. ``core_rst_n`` is released
+       after four core cycles, before the first ``reg_clk`` edge, and
+       ``reg_rst_n`` at 16 ns. The first frames must carry the defaults, be
+       written under ``FS_BASE`` 0 and start at ``ISN`` 0. Then 28 trials
+       run seven arrangements in turn: the core reset alone, the core reset
+       alone with the write's ``cfg_ack`` inside it, the register reset
+       alone, both together, the core reset inside the register reset, the
+       core reset first with the register reset starting inside it, and the
+       register reset first with the core reset overlapping its end. Each
+       trial writes a random configuration register, and except in the
+       second arrangement its ``cfg_ack`` rises 0.05 to 12 ns before the
+       first reset is asserted.
+
+After the register reset alone, the core keeps its copy, and that copy may
+or may not hold the write made just before the reset, so the frames may
+carry either set. That write is never one of ``TS_SEC``, whose seconds
+would then be ambiguous. A write request raised inside the reset must go
+unanswered.
+
+The bench needs the simulator's two-state random start of ``wels_rte``
+alone for the ``random_start`` runs, and sets no state of the block itself.
+In Verilator, the same runs are built with ``--x-initial unique`` and the
+random-start runs get ``+verilator+rand+reset+2`` with the run's seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+   * - ``make reset-bench``
+     - the five runs in the simulator, a log each in ``build/reset``; it
+       passes only if every log ends in ``BENCH PASS``
+   * - ``make reset-bench-bad``
+     - ``case_a``, ``case_b`` and ``random_start`` (seed 3) with
+       ``rtl/cfg_core.v`` as of commit 03536a2, before the repair of the
+       core side of the copy, in ``build/reset/bad``; it passes only if each
+       run prints ``BENCH FAIL``
+   * - ``make reset-verilator``
+     - the five runs in Verilator, in ``build/reset/vl``
+
+``make ci`` and ``make own-checks`` run ``reset-bench`` and
+``reset-bench-bad``. ``reset-verilator`` is not part of CI, and the
+sign-off configuration does not list the reset bench.
+
+Before its repair, the core side of the copy loads whatever copy is on
+offer when its reset ends. That copy was captured at the start of the reset
+or before the register block was reset, so the first frames carry stale
+values. The repaired core side answers such an offer without loading it and
+asks for its copy only once the handshake has been idle for three cycles.
+Each run takes about a second in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - run
+     - cycles
+     - ``cfg_core.v`` of 03536a2
+     - repaired ``cfg_core.v``
+   * - ``case_a``
+     - 2,441
+     - 16 failed checks: the first frame at ``ISN`` 0 under ``FS_BASE`` 0,
+       its resend read from 0x4C000000, and the old ``HDR_SPEC1`` in six of
+       eight trials
+     - pass
+   * - ``case_b``
+     - 3,810
+     - 24 failed checks: in each of the 12 trials the ports rose before the
+       register block left reset, and the first frame carried the value
+       written instead of 0
+     - pass
+   * - ``random_start``, seed 3
+     - 9,284
+     - 9 failed checks in three trials with both resets together or the
+       core reset first: the ports rose before the register block left
+       reset, and the frames carried the ``TS_INC`` (seen in the fraction),
+       ``HDR_PROTO`` or ``HDR_FLAGS`` written just before, instead of the
+       defaults
+     - pass
+   * - ``random_start``, seeds 4 and 5
+     - 9,261
+     - not run by ``reset-bench-bad``, but both fail on that file, seed 4
+       already at power-up
+     - pass
+
+Seeds 1 to 20 of ``case_a`` and ``case_b`` and seeds 1 to 100 of
+``random_start`` were also run once in the simulator: all passed on the
+repaired file and all failed on the file of 03536a2.
+
+The reset bench does not cover these:
+
+- ``MERGE_LIMIT`` does not show in a frame, and ``TS_INC`` only through the
+  bound on the fraction.
+- No frame is in flight at a reset, and frames are of one length. Frames cut
+  by a reset are left to the block's bench.
+- A register reset that starts after the core's release but before its copy
+  has arrived is not run, since the first copy may then come from either
+  register set.
+- The status registers are not read. The directed bench's
+  ``snapshot_reset`` covers the snapshot after a core reset.
+- Only ``core_clk`` at 690 ps and ``reg_clk`` at 4 ns are run.
+- A register reset alone is judged only against the two copies that the
+  core may hold, and ``TS_SEC`` is not written before it.
+
 Checks on the netlist and the layout
 ------------------------------------
 
