@@ -17,7 +17,8 @@ reset-bench: $(RTL) $(MODEL_FILES) $(RESET_FILES)
 	done; exit $$status
 
 # The same bench on the configuration copy's core side before its repair, where every test must fail
-reset-bench-bad: $(RESET_BAD_DIR)/rtl/cfg_core.v $(RTL) $(MODEL_FILES) $(RESET_FILES)
+reset-bench-bad: $(RESET_BAD_CORE) $(RTL) $(MODEL_FILES) $(RESET_FILES)
+	mkdir -p $(RESET_BAD_DIR)
 	status=0; for run in $(RESET_BAD_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(RESET_BAD_DIR)/$$test.$$seed.log; start=; \
 	  case " $(RESET_RANDOM_TESTS) " in *" $$test "*) start="--two-state=random:$$seed --two-state-module $(TOP)";; esac; \
