@@ -873,8 +873,9 @@ random-start runs get ``+verilator+rand+reset+2`` with the run's seed.
        passes only if every log ends in ``BENCH PASS``
    * - ``make reset-bench-bad``
      - ``case_a``, ``case_b`` and ``random_start`` (seed 3) with
-       ``rtl/cfg_core.v`` as of commit 03536a2, before the repair of the
-       core side of the copy, in ``build/reset/bad``; it passes only if each
+       ``tests/cases/cfg_core_before_repair.v`` in place of
+       ``rtl/cfg_core.v``, the core side of the copy before its repair
+       (commit 03536a2), logs in ``build/reset/bad``; it passes only if each
        run prints ``BENCH FAIL``
    * - ``make reset-verilator``
      - the five runs in Verilator, in ``build/reset/vl``

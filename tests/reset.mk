@@ -10,15 +10,12 @@ RESET_PLUSARGS := +period_ns=0.69
 # Simulator options, such as a thread limit, from the command line
 RESET_SIM_ARGS ?=
 
-# The configuration copy's core side before its repair, on which every test must fail
-RESET_BAD_COMMIT := 03536a2
+# The configuration copy's core side before its repair (rtl/cfg_core.v of commit 03536a2), on which
+# every test must fail
 RESET_BAD_DIR := $(RESET_DIR)/bad
 RESET_BAD_RUNS := case_a:1 case_b:2 random_start:3
-RESET_BAD_RTL = $(patsubst rtl/cfg_core.v,$(RESET_BAD_DIR)/rtl/cfg_core.v,$(RTL))
-
-$(RESET_BAD_DIR)/rtl/cfg_core.v:
-	mkdir -p $(dir $@)
-	git show $(RESET_BAD_COMMIT):rtl/cfg_core.v > $@
+RESET_BAD_CORE := tests/cases/cfg_core_before_repair.v
+RESET_BAD_RTL = $(patsubst rtl/cfg_core.v,$(RESET_BAD_CORE),$(RTL))
 
 .PHONY: reset-verilator
 
