@@ -6,7 +6,7 @@ SIM ?= poppy
 EQCHECK ?= eqcheck
 
 # The place-and-route tool's option by which hold repair keeps nothing in hand at ends that meet the
-# margin; the layout's release 1.2 stages take it through the environment
+# margin; the layout's tree, routing and ECO stages take it through the environment
 HOLD_MISSED_ONLY_ARGS ?= -hold_missed_only
 
 # The timer settings of the hand-off views and their check; flow/views.mk passes them in VIEW_SETTINGS
