@@ -472,15 +472,18 @@ foreach leaf [dict keys $leaves] {
   }
   set kept [get_property $cell ref_name]
   set best {}
+
+  # Take the registers' slack on the leaf's own cell first, which need not be one of the choices
+  set start 1e9
+  foreach sink $sinks {
+    set start [expr {min($start, [register_slack $sink])}]
+  }
   foreach choice $leaf_cells {
     replace_cell $cell [get_lib_cells */$choice]
     set latest [expr {[latest_below $cell] / $late_derate}]
     set worst 1e9
     foreach sink $sinks {
       set worst [expr {min($worst, [register_slack $sink])}]
-    }
-    if {$choice eq $kept} {
-      set start $worst
     }
     if {$latest <= $port_high && ($best eq "" || $worst > [lindex $best 1])} {
       set best [list $choice $worst]
