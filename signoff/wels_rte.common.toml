@@ -16,11 +16,12 @@ model = ["tb/models/fakeram_256x64.v"]
 
 # Directed runs beside the block's bench
 # They read the status snapshot after core resets, share index banks between the credit walk and a
-# lookup walk, and fill the resend queue with reads held.
+# lookup walk, fill the resend queue with reads held, hold tcp_tx_seq through stalled resends and
+# hold credits behind late resend reads at ring positions past 2048.
 [[extra_bench]]
 top = "wels_rte_directed_tb"
 files = ["tb/wels_tb_pkg.sv", "tb/wels_rte_directed_tb.sv"]
-plusargs = ["+test=snapshot_reset +seed=1", "+test=bank_share +seed=2", "+test=queue_depth +seed=3", "+test=queue_full +seed=4"]
+plusargs = ["+test=snapshot_reset +seed=1", "+test=bank_share +seed=2", "+test=queue_depth +seed=3", "+test=queue_full +seed=4", "+test=seq_hold +seed=5", "+test=busy_credit +seed=6"]
 
 # Port drivers and loads
 [[timing.port]]

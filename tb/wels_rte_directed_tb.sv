@@ -247,15 +247,44 @@ module wels_rte_directed_tb;
                                           SOF_I3, EOF_N));
   endtask
 
-  // TCP engine: every beat taken, the window always open
+  // TCP engine: the window always open, beats taken unless a stall is set
   int new_sent;
   longint resend_cycle[$];
   bit [31:0] resend_seq[$];
+  int stall_percent;
+  int stall_longest;
+  int stall_left;
+  bit [31:0] stall_state;
 
-  assign tcp_tx_ready = 1'b1;
   assign tcp_tx_new_ok = 1'b1;
 
-  initial new_sent = 0;
+  initial begin
+    new_sent = 0;
+    tcp_tx_ready = 1;
+    stall_percent = 0;
+    stall_longest = 1;
+    stall_left = 0;
+  end
+
+  // Step the stall generator
+  // It keeps its own xorshift state, so that the stalls are the same in every simulator and do
+  // not move the frame contents drawn with $urandom.
+  function automatic int stall_draw(int range);
+    stall_state ^= stall_state << 13;
+    stall_state ^= stall_state >> 17;
+    stall_state ^= stall_state << 5;
+    return int'(stall_state % 32'(range));
+  endfunction
+
+  always @(posedge core_clk)
+    if (stall_left > 0) begin
+      stall_left--;
+      tcp_tx_ready <= 0;
+    end else if (stall_percent > 0 && stall_draw(100) < stall_percent) begin
+      stall_left = stall_draw(stall_longest);
+      tcp_tx_ready <= 0;
+    end else
+      tcp_tx_ready <= 1;
 
   always @(posedge core_clk)
     if (core_rst_n && tcp_tx_valid && tcp_tx_ready && tcp_tx_sof) begin
@@ -265,6 +294,65 @@ module wels_rte_directed_tb;
       end else
         new_sent++;
     end
+
+  // Sequence number on every beat of a frame
+  bit seq_watch;
+  bit seq_held;
+  bit seq_in_frame;
+  bit [31:0] seq_frame;
+  bit seq_frame_resend;
+  longint seq_beats;
+  longint seq_stalled;
+  int seq_new_frames;
+
+  initial begin
+    seq_watch = 0;
+    seq_new_frames = 0;
+    seq_held = 0;
+    seq_in_frame = 0;
+    seq_beats = 0;
+    seq_stalled = 0;
+  end
+
+  always @(posedge core_clk)
+    if (!core_rst_n) begin
+      seq_held = 0;
+      seq_in_frame = 0;
+      seq_new_frames = 0;
+    end else if (seq_watch && tcp_tx_valid) begin
+      if (tcp_tx_sof) begin
+        if (seq_held && tcp_tx_seq != seq_frame)
+          bench_fail($sformatf("tcp_tx_seq moved from %h to %h on a waiting SOF beat", seq_frame, tcp_tx_seq));
+        if (!tcp_tx_resend && tcp_tx_seq != seq_of(seq_new_frames))
+          bench_fail($sformatf("new frame %0d has tcp_tx_seq %h, expected %h", seq_new_frames, tcp_tx_seq,
+                               seq_of(seq_new_frames)));
+        if (!tcp_tx_resend && tcp_tx_ready)
+          seq_new_frames++;
+        seq_frame = tcp_tx_seq;
+        seq_frame_resend = tcp_tx_resend;
+        seq_in_frame = 1;
+      end else if (!seq_in_frame)
+        bench_fail("tcp_tx beat offered outside a frame");
+      else if (tcp_tx_seq != seq_frame) begin
+        string beat;
+        string kind;
+        string state;
+        beat = tcp_tx_eof ? "last" : "middle";
+        kind = seq_frame_resend ? "resent" : "new";
+        state = tcp_tx_ready ? "taken" : "waiting";
+        if (seq_held)
+          state = {state, ", held from the cycle before"};
+        bench_fail($sformatf("tcp_tx_seq %h on a %s beat of the %s frame at %h (%s)", tcp_tx_seq, beat, kind,
+                             seq_frame, state));
+      end
+      seq_beats++;
+      if (!tcp_tx_ready)
+        seq_stalled++;
+      seq_held = !tcp_tx_ready;
+      if (tcp_tx_ready && tcp_tx_eof)
+        seq_in_frame = 0;
+    end else
+      seq_held = 0;
 
   // ACK descriptors, driven and sampled at the falling edge
   initial begin
@@ -301,7 +389,7 @@ module wels_rte_directed_tb;
     if (core_rst_n && fc_credit_valid)
       credit_cycle.push_back(cycle);
 
-  // Frame store: writes answered after 2 cycles, reads after 6, the read address channel held on request
+  // Frame store: writes answered after 2 cycles, reads after r_delay, the read address channel held on request
   bit [127:0] store [bit [31:0]];
   bit [31:0] aw_addr_queue[$];
   bit [127:0] w_data_queue[$];
@@ -315,6 +403,9 @@ module wels_rte_directed_tb;
   bit ar_hold;
   longint ar_cycle[$];
   int ar_frame[$];
+  int r_delay;
+  longint r_done_cycle[$];
+  int r_done_frame[$];
 
   assign fs_awready = core_rst_n;
   assign fs_wready = core_rst_n;
@@ -332,6 +423,7 @@ module wels_rte_directed_tb;
     w_beat = 0;
     r_beat = 0;
     ar_hold = 0;
+    r_delay = 6;
   end
 
   always @(posedge core_clk) begin
@@ -358,7 +450,7 @@ module wels_rte_directed_tb;
       if (fs_arvalid && fs_arready) begin
         r_addr_queue.push_back(fs_araddr);
         r_beats_queue.push_back(int'(fs_arlen) + 1);
-        r_due_queue.push_back(cycle + 6);
+        r_due_queue.push_back(cycle + r_delay);
         ar_cycle.push_back(cycle);
         ar_frame.push_back(frame_of_addr(fs_araddr));
       end
@@ -368,6 +460,8 @@ module wels_rte_directed_tb;
         r_beat++;
         if (fs_rlast) begin
           r_beat = 0;
+          r_done_cycle.push_back(cycle);
+          r_done_frame.push_back(frame_of_addr(r_addr_queue[0]));
           void'(r_addr_queue.pop_front());
           void'(r_beats_queue.pop_front());
           void'(r_due_queue.pop_front());
@@ -676,6 +770,165 @@ module wels_rte_directed_tb;
                    ar_frame[$ - 2], ar_frame[$ - 1], ar_frame[$]));
   endtask
 
+  // Sequence number through stalled resends
+  // The interface gives tcp_tx_seq only with tcp_tx_sof, but the design holds the frame's number on
+  // every beat, and this run checks that in every cycle with tcp_tx_valid high. Each trial loses 64
+  // frames, which are read back to back while 32 new frames follow, with tcp_tx_ready low in the
+  // given share of cycles. The stalls fill the merge's resend buffer, so a resend's last beat waits
+  // in the builder while the next frame's first beat is already at the head of its FIFO.
+  task automatic seq_trial(int base, int percent, int longest);
+    longint accepted;
+    longint start;
+    int resend_first;
+    longint beats_first;
+    longint stalled_first;
+    string name;
+    name = $sformatf("stall %0d%%, up to %0d cycles", percent, longest);
+    stall_percent = percent;
+    stall_longest = longest;
+    beats_first = seq_beats;
+    stalled_first = seq_stalled;
+
+    // Send the trial's frames
+    send_frames(96);
+    wait_sent(base + 96);
+    wait_cycles(100);
+
+    // Lose frames base to base + 63, then offer 32 new frames
+    resend_first = resend_seq.size();
+    send_ack(seq_of(base), '{seq_of(base + 64)}, '{seq_of(base + 96)}, accepted);
+    send_frames(32);
+    start = cycle;
+    while (resend_seq.size() < resend_first + 64 || new_sent < base + 128) begin
+      wait_cycles(1);
+      if (cycle - start > 20000)
+        bench_fail($sformatf("seq_hold %s: %0d of 64 resends and %0d of 32 new frames after %0d cycles", name,
+                             resend_seq.size() - resend_first, new_sent - base - 96, cycle - start));
+    end
+    wait_sent(base + 128);
+    wait_cycles(200);
+
+    // Check the resends against the hole
+    if (resend_seq.size() != resend_first + 64)
+      bench_fail($sformatf("seq_hold %s: %0d resends for a hole of 64 frames", name, resend_seq.size() - resend_first));
+    for (int i = 0; i < 64; i++)
+      if (resend_seq[resend_first + i] != seq_of(base + i))
+        bench_fail($sformatf("seq_hold %s: resend %0d has tcp_tx_seq %h, expected %h (frame %0d)", name, i,
+                             resend_seq[resend_first + i], seq_of(base + i), base + i));
+
+    // Ack the trial
+    send_ack(seq_of(base + 128), no_edges, no_edges, accepted);
+    wait_cycles(400);
+    if (credit_cycle.size() != base + 128)
+      bench_fail($sformatf("seq_hold %s: %0d credits after the trial, not %0d", name, credit_cycle.size(), base + 128));
+    note($sformatf("seq_hold %s: 64 resends and 128 new frames, %0d beats checked, %0d of them waiting", name,
+                   seq_beats - beats_first, seq_stalled - stalled_first));
+  endtask
+
+  task automatic test_seq_hold();
+    int percents[5] = '{0, 25, 50, 75, 40};
+    int longest[5] = '{1, 1, 1, 1, 8};
+    stall_state = 32'h9E37_79B9 ^ 32'(seed);
+    seq_watch = 1;
+    foreach (percents[t])
+      seq_trial(128 * t, percents[t], longest[t]);
+    stall_percent = 0;
+  endtask
+
+  // Credit held behind a late resend read
+  // The frame at ring position base is lost and its one read is answered 200 cycles after the
+  // read address is taken. The cumulative ack passes the frame while the read is outstanding, so
+  // the credit must wait for the read's last beat.
+  task automatic busy_trial(int base);
+    longint accepted;
+    longint acked;
+    longint start;
+    longint read_end;
+    int ar_first;
+    int done_first;
+
+    // Send eight frames at positions base to base + 7
+    if (credit_cycle.size() != base)
+      bench_fail($sformatf("busy_credit: %0d credits before the trial at position %0d", credit_cycle.size(), base));
+    send_frames(8);
+    wait_sent(base + 8);
+    wait_cycles(50);
+
+    // Lose the first frame and answer its read late
+    r_delay = 200;
+    ar_first = ar_frame.size();
+    done_first = r_done_frame.size();
+    send_ack(seq_of(base), '{seq_of(base + 1)}, '{seq_of(base + 2)}, accepted);
+    start = cycle;
+    while (ar_frame.size() == ar_first) begin
+      wait_cycles(1);
+      if (cycle - start > 200)
+        bench_fail($sformatf("busy_credit: no read of frame %0d 200 cycles after its hole", base));
+    end
+    r_delay = 6;
+    if (ar_frame[ar_first] != base)
+      bench_fail($sformatf("busy_credit: read of frame %0d for the hole at frame %0d", ar_frame[ar_first], base));
+
+    // Ack all eight while the read is outstanding
+    wait_cycles(20);
+    send_ack(seq_of(base + 8), no_edges, no_edges, acked);
+    start = cycle;
+    while (r_done_frame.size() == done_first || credit_cycle.size() < base + 8) begin
+      wait_cycles(1);
+      if (cycle - start > 2000)
+        bench_fail($sformatf("busy_credit: %0d of 8 credits and %0d reads done 2000 cycles after the ack at position %0d",
+                             credit_cycle.size() - base, r_done_frame.size() - done_first, base));
+    end
+    read_end = r_done_cycle[done_first];
+    if (r_done_frame[done_first] != base)
+      bench_fail($sformatf("busy_credit: read of frame %0d done where frame %0d was expected", r_done_frame[done_first], base));
+    if (acked >= read_end)
+      bench_fail($sformatf("busy_credit: the read of frame %0d ended at cycle %0d, before the ack at %0d", base, read_end, acked));
+    if (credit_cycle[base] <= read_end)
+      bench_fail($sformatf("busy_credit: credit of frame %0d (position %h) at cycle %0d, %0d cycles after the cumulative ack and before the last read beat at %0d",
+                           base, 13'(base), credit_cycle[base], credit_cycle[base] - acked, read_end));
+    note($sformatf("busy_credit position %0d (%h): ack at %0d, last read beat at %0d, credit at %0d", base, 13'(base), acked,
+                   read_end, credit_cycle[base]));
+  endtask
+
+  // Send and ack frames until the ring's oldest frame is at the given position
+  task automatic advance_ring(int position);
+    longint accepted;
+    longint start;
+    while (frames_accepted + frames_waiting.size() < position) begin
+      int total;
+      int count;
+      total = frames_accepted + frames_waiting.size();
+      count = position - total < 512 ? position - total : 512;
+      send_frames(count);
+      wait_sent(total + count);
+      send_ack(seq_of(total + count), no_edges, no_edges, accepted);
+    end
+    start = cycle;
+    while (credit_cycle.size() < position) begin
+      wait_cycles(1);
+      if (cycle - start > 5000)
+        bench_fail($sformatf("busy_credit: %0d credits, not %0d, 5000 cycles after the last ack", credit_cycle.size(), position));
+    end
+    note($sformatf("busy_credit: ring advanced to position %0d", position));
+  endtask
+
+  // Run 32 trials in a row from each of three ring positions
+  // The credit walk finds a frame's read by comparing the ring position with each of the builder's
+  // 32 slots, which take descriptors in turn, so 32 one-frame trials put a late read in every slot.
+  // The ranges start at 40, 2100 and 6200, with bits 11 and 12 of the position clear, bit 11 set,
+  // and both set.
+  task automatic test_busy_credit();
+    int starts[3] = '{40, 2100, 6200};
+    foreach (starts[r]) begin
+      advance_ring(starts[r]);
+      for (int t = 0; t < 32; t++)
+        busy_trial(starts[r] + 8 * t);
+      note($sformatf("busy_credit: 32 trials from position %0d (%h) to %0d (%h)", starts[r], 13'(starts[r]),
+                     starts[r] + 255, 13'(starts[r] + 255)));
+    end
+  endtask
+
   task automatic run(string name);
     power_on();
     case (name)
@@ -683,6 +936,8 @@ module wels_rte_directed_tb;
       "bank_share": test_bank_share();
       "queue_depth": queue_trial(name, 200, 1);
       "queue_full": queue_trial(name, 290, 0);
+      "seq_hold": test_seq_hold();
+      "busy_credit": test_busy_credit();
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
     $display("%s: %0d frames, %0d resends, %0d credits, %0d cycles", name, frames_accepted, resend_seq.size(),

@@ -3,10 +3,10 @@
 DIRECTED_DIR ?= build/directed
 DIRECTED_TOP := wels_rte_directed_tb
 DIRECTED_FILES := tb/wels_tb_pkg.sv tb/wels_rte_directed_tb.sv
-DIRECTED_RUNS := snapshot_reset:1 bank_share:2 queue_depth:3 queue_full:4
+DIRECTED_RUNS := snapshot_reset:1 bank_share:2 queue_depth:3 queue_full:4 seq_hold:5 busy_credit:6
 DIRECTED_PERIODS := 0.69 0.666
 # Each mutant with the run that must fail on it
-DIRECTED_MUTANTS := 99:snapshot_reset 100:bank_share 94:queue_depth 104:queue_full
+DIRECTED_MUTANTS := 99:snapshot_reset 100:bank_share 94:queue_depth 104:queue_full 1:seq_hold 22:busy_credit
 # Simulator options, such as a thread limit, from the command line
 DIRECTED_SIM_ARGS ?=
 

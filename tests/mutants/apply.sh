@@ -7,7 +7,7 @@ set -euo pipefail
 out=${1:?usage: apply.sh OUT_DIR [NUMBER...]}
 shift
 numbers=("$@")
-[ ${#numbers[@]} -gt 0 ] || numbers=(4 94 99 100 104)
+[ ${#numbers[@]} -gt 0 ] || numbers=(1 4 22 94 99 100 104)
 
 # Change one line, and fail unless the line read as expected before and changed after
 edit() {
@@ -29,11 +29,19 @@ for number in "${numbers[@]}"; do
     mkdir -p "$dir"
     cp rtl/*.v "$dir/"
     case $number in
+        1)
+            # Only the load of rs_seq loses out_load, and seq_rd still advances on it
+            edit "$dir/resend_builder.v" 605 "if (out_load & head_sof)" "if (1'b1 & head_sof)"
+            ;;
         4)
             # Only entry 24 loses the bypass, so the entry takes its index as a parameter
             edit "$dir/hole_entry.v" 3 "module hole_entry (" "module hole_entry #(parameter INDEX = 0) ("
             edit "$dir/hole_entry.v" 91 "wire start_from_una = updated & ~loaded" "wire start_from_una = (INDEX == 24 ? 1'b0 : updated) & ~loaded"
             edit "$dir/hole_scoreboard.v" 635 "hole_entry u_entry (" "hole_entry #(.INDEX(e)) u_entry ("
+            ;;
+        22)
+            # Yosys unrolls the slots, and the drawn mutant clears bit 11 in the compare of slot 13
+            edit "$dir/credit_return.v" 157 "== free_count[12:0])" "== (slot == 13 ? {free_count[12], 1'b0, free_count[10:0]} : free_count[12:0]))"
             ;;
         94)
             edit "$dir/resend_queue.v" 92 "count <= 9'd0;" "count <= 9'd128;"
