@@ -659,10 +659,11 @@ the scoreboard that had survived the earlier bench.
        then never takes place
 
 The directed testbench ``wels_rte_directed_tb`` runs beside the block's
-bench as an extra bench of the sign-off configuration, and catches four
+bench as an extra bench of the sign-off configuration, and catches six
 mutants that the block's bench let survive. It drives the ports with its own
-frame source, an always-ready TCP sink with an ACK driver, a frame store
-whose read address channel can be held, and a register driver.
+frame source, a TCP sink with an ACK driver whose ``tcp_tx_ready`` can stall
+at random, a frame store whose read address channel can be held and whose
+reads can be answered late, and a register driver.
 
 .. list-table::
    :header-rows: 1
@@ -672,6 +673,26 @@ whose read address channel can be held, and a register driver.
      - draw
      - change
      - caught by
+   * - 1
+     - all
+     - the resend builder loads ``rs_seq`` whenever a first beat is at the
+       head of its FIFO, whether or not the beat is loaded
+     - ``seq_hold``. Five trials lose 64 frames each, which are read back to
+       back while 32 new frames follow, with ``tcp_tx_ready`` low in 0%,
+       25%, 50% and 75% of the cycles and in 40% of them in runs of up to 8
+       cycles. ``tcp_tx_seq`` must hold the frame's number in every cycle of
+       every beat. The mutant gives a waiting resend's last beat the next
+       frame's number.
+   * - 22
+     - all
+     - the credit walk compares the oldest frame's ring position with the
+       resend builder's slot 13 with bit 11 of the position cleared
+     - ``busy_credit``. In each trial a frame is lost, its read is answered
+       200 cycles after ``fs_ar``, and the cumulative ack passes it while
+       the read is outstanding. Its credit must come after the read's last
+       beat. 32 trials run in a row from ring positions 40, 2100 and 6200.
+       With the mutant, the credit of frame 2204, the one read through slot
+       13 above position 2047, comes 6 cycles after the ack.
    * - 94
      - control
      - the resend queue's count resets to 128
@@ -703,14 +724,43 @@ whose read address channel can be held, and a register driver.
 ``queue_full`` takes the builder's eight descriptors from the design,
 because the interface bounds the builder only to at most eight frames.
 
-``make directed`` runs the four runs at 0.69 and 0.666 ns in the simulator,
+``seq_hold`` checks more than the interface asks. *Wels-RTE interface*,
+Transmit stream to the TCP engine, makes ``tcp_tx_seq`` valid only with
+``tcp_tx_sof``, but the design holds the frame's number on every beat of new
+frames and resends, and the mutation check compares an output in every
+cycle, valid or not. The run therefore holds the design to what it does.
+It also checks that each resend carries the number of its frame in the
+order of the hole, and that new frames keep consecutive numbers. The stalls
+come from the bench's own generator, seeded by ``+seed``, so they are the
+same in every simulator.
+
+``busy_credit`` reaches positions 2100 and 6200 by sending and acking frames
+in groups of 512, because the ring fills from position 0 after reset. The
+credit walk compares the oldest frame's position with each of the builder's
+32 slots, and the builder takes descriptors into its slots in turn, so 32
+one-frame trials in a row place a late read in every slot. The ranges from
+40, 2100 and 6200 have bits 11 and 12 of the position clear, bit 11 set,
+and both set. On copies of the RTL with bit 11 cleared in the compare of
+any one slot, 0 to 31, the run fails in the range from 2100. A trial also
+fails if the read ends before the ack is taken, so a change of timing
+cannot make it pass without testing the rule.
+
+``make directed`` runs the six runs at 0.69 and 0.666 ns in the simulator,
 and ``make directed-mutants`` makes each mutant by hand on a copy of the RTL
 (``tests/mutants/apply.sh``) and requires its run to fail. Mutant 100 is
-made as the check draws it, on the compare of bank 11 alone. ``make ci`` and
+made as the check draws it, on the compare of bank 11 alone. Mutant 1
+changes only the load of ``rs_seq``, and mutant 22 only the compare of slot
+13 inside the credit walk's loop, as the check draws them. ``make ci`` and
 ``make own-checks`` run both. With the directed bench added, the mutation
 check caught 29 of 30 mutants over all modules and 20 of 20 in control
 logic, one more in control logic being proved equivalent (the run in
-*Wels-RTE run records*, directed bench).
+*Wels-RTE run records*, directed bench). After the resend builder came to
+hold the read frame's size and sequence number in flops, the draw held
+mutants 1 and 22, which the first four runs let survive, so the check caught
+28 of 30 over all modules. With ``seq_hold`` and ``busy_credit`` added, the
+check run alone (``signoff run signoff/wels_rte.toml --only mutants``)
+caught 29 of 30 (96.7%) and 20 of 20 (100%) again, one more in control logic
+being proved equivalent, and mutant 4 survived.
 
 One mutant still survives the block's benches.
 
