@@ -717,12 +717,15 @@ reads can be answered late, and a register driver.
      - control
      - the resend queue takes a descriptor at 255 entries while another is
        in its input register
-     - ``queue_full``. 267 descriptors fill the builder's 8 frames, the
+     - ``queue_full``. 291 descriptors fill the builder's 32 frames, the
        queue's 256 and the lookup's buffer of three, so the lookup can take
        no hole and the waiting holes must be read lowest entry first.
 
-``queue_full`` takes the builder's eight descriptors from the design,
-because the interface bounds the builder only to at most eight frames.
+``queue_full`` takes the builder's 32 frames from the design, because the
+interface bounds the builder only to at most 32 frames. Mutants 94, 99, 100
+and 104 keep the numbers of the draw in which they first survived, on the RTL
+before release 1.4; the draw on the present RTL numbers its mutants afresh,
+and mutants 1 and 22 are numbered by it.
 
 ``seq_hold`` checks more than the interface asks. *Wels-RTE interface*,
 Transmit stream to the TCP engine, makes ``tcp_tx_seq`` valid only with
