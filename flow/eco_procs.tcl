@@ -70,6 +70,57 @@ proc capture_registers {below} {
   return $registers
 }
 
+# Give a clock buffer a twin on its input net, which takes the farther half of its loads
+proc split_leaf {name} {
+  set block [ord::get_db_block]
+  set inst [layout_inst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  lassign [$inst getLocation] x y
+  set half [expr {[llength $loads] / 2}]
+  set first [lrange $loads 0 [expr {$half - 1}]]
+  set second [lrange $loads $half end]
+  set here [expr {$axis ? $y : $x}]
+  if {abs([lindex $first 0 $axis] - $here) <= abs([lindex $second end $axis] - $here)} {
+    set moved $second
+  } else {
+    set moved $first
+  }
+
+  # Place the twin at the middle of its loads; the legalization after the edits finds it a site
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+  }
+  set twin_name [string map {\\ "" [ _ ] _ . _} $name]_split
+  set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${twin_name}_net]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect $input
+  [$twin findITerm Y] connect $net
+  foreach load $moved {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "ECO: leaf $name split, [llength $moved] of [llength $loads] loads on $twin_name"
+}
+
 # Note each cell's master and place
 proc cell_places {} {
   set places {}
@@ -86,6 +137,7 @@ proc route_changes {before drc_report} {
   global flow_dir
   set block [ord::get_db_block]
   set changed 0
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
@@ -95,13 +147,14 @@ proc route_changes {before drc_report} {
       incr changed
     } else {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+
+  # Free only the cells locked here, so that cells locked before, such as the tap cells, stay locked
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   set touched {}
   foreach inst [$block getInsts] {

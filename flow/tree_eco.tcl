@@ -19,6 +19,7 @@ set hold_margin [setting ECO_HOLD_MARGIN 12]
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage tree-eco-before
+
 set before [cell_places]
 remove_fillers
 global_route -start_incremental
@@ -51,13 +52,15 @@ lassign [arrivals] earliest latest port_earliest port_mean port_latest
 puts [format "ECO: routed sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
   $earliest $latest $port_earliest $port_latest $port_mean]
 
+set leaf_cap [setting ECO_LEAF_CAP 371.0]
+set leaf_levels [setting ECO_LEAF_LEVELS 2]
+
 # Speed up the latest leaves
 # Routing reads some leaves later than the placement estimate that the tree was built on. Where a
 # sink lies over the leaf cap, the buffer or clock gate that drives its leaf, and then the one above
 # it, takes the size (in its own threshold, for a gate) that brings that leaf's latest sink earliest,
-# so that the chain has room to delay the whole tree.
-set leaf_cap [setting ECO_LEAF_CAP 371.0]
-set leaf_levels [setting ECO_LEAF_LEVELS 2]
+# so that the chain has room to delay the whole tree. A clock gate is judged by the latest sink below
+# the buffer that drives it, so that a larger gate cannot delay the other gates on that net.
 set buffer_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set gate_sizes {ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
@@ -105,6 +108,40 @@ proc size_choices {master} {
   }
   return {}
 }
+# Split the late leaf buffers that drive many loads
+# A leaf buffer above a sink over the leaf cap (through at most one clock gate) that drives at least
+# split_fanout clock gates and registers gets a twin of its own cell, on the same input net, which
+# takes the half of its loads that lie farther along their wider spread. Each buffer then drives half
+# the wire and pins, which brings its sinks earlier.
+set split_fanout [setting ECO_SPLIT_FANOUT 12]
+set split_names {}
+foreach pin [concat [all_registers -clock core_clk -clock_pins] $macro_pins] {
+  if {[get_property $pin arrival_max_rise] <= $leaf_cap} {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if {[llength $driver] == 1 && [string match ICG* [get_property $driver ref_name]]} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [clock_input $driver]] -filter "direction == output"]]
+  }
+  if {[llength $driver] != 1 || ![string match BUF* [get_property $driver ref_name]]} {
+    continue
+  }
+  set name [get_full_name $driver]
+  if {$name in $split_names} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [clock_output $driver]] -filter "direction == input"]
+  if {[llength $loads] >= $split_fanout} {
+    lappend split_names $name
+  }
+}
+foreach name $split_names {
+  split_leaf $name
+}
+lassign [arrivals] earliest latest port_earliest port_mean port_latest
+puts [format "ECO: %d leaf buffers split; sinks %.1f to %.1f ps, port registers %.1f to %.1f ps, mean %.1f ps" \
+  [llength $split_names] $earliest $latest $port_earliest $port_latest $port_mean]
+
 set resized 0
 foreach pin [concat [all_registers -clock core_clk -clock_pins] $macro_pins] {
   if {[get_property $pin arrival_max_rise] <= $leaf_cap} {
@@ -117,10 +154,17 @@ foreach pin [concat [all_registers -clock core_clk -clock_pins] $macro_pins] {
     if {![llength $choices]} {
       break
     }
-    set best [list $kept [latest_below $driver]]
+    set judged $driver
+    if {[string match ICG* $kept]} {
+      set above [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [clock_input $driver]] -filter "direction == output"]]
+      if {[llength $above] == 1 && [clock_output $above] ne ""} {
+        set judged $above
+      }
+    }
+    set best [list $kept [latest_below $judged]]
     foreach cell $choices {
       replace_cell $driver [get_lib_cells */$cell]
-      set latest [latest_below $driver]
+      set latest [latest_below $judged]
       if {$latest < [lindex $best 1] - 0.05} {
         set best [list $cell $latest]
       }
@@ -166,17 +210,25 @@ if {$port_mean < $port_mean_aim - 3.0 && $latest + $chain_room <= $sink_cap} {
 
 # Trim the root chain on the routed wires
 # Each chain buffer in turn takes the size and threshold that bring the port registers' mean nearest
-# its aim, with every sink under its cap and every port register under the window's top.
+# its aim, with every sink under its cap and every port register under the window's top. While the
+# latest sink lies over its cap, the buffer takes the cell that brings it earliest instead, and the
+# steps below delay the early port registers.
 set chain [get_cells -quiet clk_delay*]
 foreach buffer $chain {
   set kept [get_property $buffer ref_name]
-  set best [list $kept $port_mean]
+  lassign [arrivals] earliest latest port_earliest port_mean port_latest
+  set over_cap [expr {$latest > $sink_cap}]
+  set best [list $kept $port_mean $latest]
   foreach cell $trim_cells {
     replace_cell $buffer [get_lib_cells */$cell]
     lassign [arrivals] earliest latest port_earliest port_mean port_latest
-    if {$latest <= $sink_cap && $port_latest <= $port_high
+    if {$over_cap} {
+      if {$latest < [lindex $best 2] - 0.05} {
+        set best [list $cell $port_mean $latest]
+      }
+    } elseif {$latest <= $sink_cap && $port_latest <= $port_high
         && abs($port_mean - $port_mean_aim) < abs([lindex $best 1] - $port_mean_aim)} {
-      set best [list $cell $port_mean]
+      set best [list $cell $port_mean $latest]
     }
   }
   replace_cell $buffer [get_lib_cells */[lindex $best 0]]
