@@ -21,6 +21,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [[extra_bench]]
 top = "wels_rte_directed_tb"
 files = ["tb/wels_tb_pkg.sv", "tb/wels_rte_directed_tb.sv"]
+inc = ["tb"]
 plusargs = ["+test=snapshot_reset +seed=1", "+test=bank_share +seed=2", "+test=queue_depth +seed=3", "+test=queue_full +seed=4", "+test=seq_hold +seed=5", "+test=busy_credit +seed=6"]
 
 # Port drivers and loads

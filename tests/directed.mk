@@ -14,7 +14,7 @@ DIRECTED_SIM_ARGS ?=
 
 # The same runs in Verilator, as the sign-off command builds them
 VERILATOR ?= verilator
-DIRECTED_VL_ARGS := --binary --timing --top-module $(DIRECTED_TOP) -Wno-fatal --timescale 1ns/1ps -j 4
+DIRECTED_VL_ARGS := --binary --timing --top-module $(DIRECTED_TOP) -Wno-fatal --timescale 1ns/1ps -j 4 -Itb
 
 directed-verilator: $(RTL) $(MODEL_FILES) $(DIRECTED_FILES)
 	mkdir -p $(DIRECTED_DIR)/vl

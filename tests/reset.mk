@@ -21,7 +21,7 @@ RESET_BAD_RTL = $(patsubst rtl/cfg_core.v,$(RESET_BAD_CORE),$(RTL))
 
 # The same runs in Verilator; a random-start run draws every register from its seed
 VERILATOR ?= verilator
-RESET_VL_ARGS := --binary --timing --top-module $(RESET_TOP) -Wno-fatal --timescale 1ns/1ps -j 4 --x-initial unique
+RESET_VL_ARGS := --binary --timing --top-module $(RESET_TOP) -Wno-fatal --timescale 1ns/1ps -j 4 --x-initial unique -Itb
 
 reset-verilator: $(RTL) $(MODEL_FILES) $(RESET_FILES)
 	mkdir -p $(RESET_DIR)/vl
