@@ -5,49 +5,25 @@
 module wels_rte_directed_tb;
   import wels_tb_pkg::*;
 
-  // Clocks and resets
-  real core_period;
-  real reg_period;
-  real reg_phase;
-  int seed;
-  logic core_clk;
-  logic reg_clk;
-  logic core_rst_n;
-  logic reg_rst_n;
-  longint cycle;
-  longint cycle_limit;
-  int reg_edges;
-
   // Ports and the block
   `include "wels_rte_hookup.svh"
 
-  // Every frame is 36 bytes, 64 on the wire, so frame f of the ring starts at ISN + 64 f
-  localparam int FRAME_LEN = 36;
-  localparam int WIRE = HEADER_BYTES + FRAME_LEN;
+  // Clocks, frame source and idle inputs
+  `include "wels_rte_bench_common.svh"
 
+  // reg_clk first rises half a period after this phase, drawn from the seed
+  real reg_phase;
+
+  // Frame f of the ring starts at ISN + 64 f
   function automatic bit [31:0] seq_of(int f);
     return 32'(WIRE * f);
   endfunction
 
-  function automatic int frame_of_addr(bit [31:0] addr);
-    return int'(addr[24:12]);
-  endfunction
-
+  // Both resets high until the run's power-on
   initial begin
-    core_clk = 0;
-    reg_clk = 0;
     core_rst_n = 1;
     reg_rst_n = 1;
-    cycle = 0;
-    cycle_limit = 200000;
-    reg_edges = 0;
   end
-
-  always @(posedge core_clk)
-    cycle <= cycle + 1;
-
-  always @(posedge reg_clk)
-    reg_edges <= reg_rst_n ? reg_edges + 1 : 0;
 
   // Watchdog
   always @(posedge core_clk)
@@ -55,54 +31,15 @@ module wels_rte_directed_tb;
       bench_fail($sformatf("watchdog: no end after %0d core cycles", cycle));
 
   // Frame source
-  fc_frame frames_waiting[$];
-  fc_frame frame_now;
-  int beat_now;
   int frames_accepted;
 
-  initial begin
-    fc_rx_valid = 0;
-    fc_rx_data = 0;
-    fc_rx_sof = 0;
-    fc_rx_eof = 0;
-    fc_rx_bytes = 0;
-    fc_rx_len = 0;
-    fc_rx_port = 0;
-    frame_now = null;
-    beat_now = 0;
+  initial
     frames_accepted = 0;
-  end
 
-  always @(posedge core_clk) begin
-    bit taken;
-    taken = fc_rx_valid && fc_rx_ready;
-    if (taken) begin
-      if (beat_now == frame_now.fc_beats() - 1) begin
-        frame_now = null;
-        frames_accepted++;
-      end else
-        beat_now++;
-    end
-    if (!core_rst_n) begin
-      frame_now = null;
-      fc_rx_valid <= 0;
-    end else if (!(fc_rx_valid && !taken)) begin
-      if (frame_now == null && frames_waiting.size() > 0) begin
-        frame_now = frames_waiting.pop_front();
-        beat_now = 0;
-      end
-      if (frame_now != null) begin
-        fc_rx_valid <= 1;
-        fc_rx_data <= frame_now.words[beat_now];
-        fc_rx_sof <= (beat_now == 0);
-        fc_rx_eof <= (beat_now == frame_now.fc_beats() - 1);
-        fc_rx_bytes <= 4'(frame_now.len % 16);
-        fc_rx_len <= 12'(frame_now.len);
-        fc_rx_port <= frame_now.port;
-      end else
-        fc_rx_valid <= 0;
-    end
-  end
+  // Count each frame the block takes
+  function automatic void frame_taken(fc_frame frame);
+    frames_accepted++;
+  endfunction
 
   task automatic send_frames(int count);
     for (int i = 0; i < count; i++)
@@ -218,14 +155,6 @@ module wels_rte_directed_tb;
       seq_held = 0;
 
   // ACK descriptors, driven and sampled at the falling edge
-  initial begin
-    tcp_ack_valid = 0;
-    tcp_ack_cum = 0;
-    tcp_ack_count = 0;
-    tcp_ack_sack = 0;
-    tcp_ack_rto = 0;
-  end
-
   // Offer one descriptor with blocks [left, right) and return the cycle of its acceptance
   task automatic send_ack(bit [31:0] cum, bit [31:0] lefts[$], bit [31:0] rights[$], output longint accepted);
     @(negedge core_clk);
@@ -252,117 +181,10 @@ module wels_rte_directed_tb;
     if (core_rst_n && fc_credit_valid)
       credit_cycle.push_back(cycle);
 
-  // Frame store: writes answered after 2 cycles, reads after r_delay, the read address channel held on request
-  bit [127:0] store [bit [31:0]];
-  bit [31:0] aw_addr_queue[$];
-  bit [127:0] w_data_queue[$];
-  bit w_last_queue[$];
-  int w_beat;
-  longint b_due[$];
-  bit [31:0] r_addr_queue[$];
-  int r_beats_queue[$];
-  longint r_due_queue[$];
-  int r_beat;
-  bit ar_hold;
-  longint ar_cycle[$];
-  int ar_frame[$];
-  int r_delay;
-  longint r_done_cycle[$];
-  int r_done_frame[$];
-
-  assign fs_awready = core_rst_n;
-  assign fs_wready = core_rst_n;
-  assign fs_arready = core_rst_n && !ar_hold;
-
-  initial begin
-    fs_bid = 0;
-    fs_bresp = 0;
-    fs_bvalid = 0;
-    fs_rid = 0;
-    fs_rdata = 0;
-    fs_rresp = 0;
-    fs_rlast = 0;
-    fs_rvalid = 0;
-    w_beat = 0;
-    r_beat = 0;
-    ar_hold = 0;
-    r_delay = 6;
-  end
-
-  always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      aw_addr_queue.delete();
-      w_data_queue.delete();
-      w_last_queue.delete();
-      b_due.delete();
-      r_addr_queue.delete();
-      r_beats_queue.delete();
-      r_due_queue.delete();
-      w_beat = 0;
-      r_beat = 0;
-      fs_bvalid <= 0;
-      fs_rvalid <= 0;
-    end else begin
-      // Take requests
-      if (fs_awvalid && fs_awready)
-        aw_addr_queue.push_back(fs_awaddr);
-      if (fs_wvalid && fs_wready) begin
-        w_data_queue.push_back(fs_wdata);
-        w_last_queue.push_back(fs_wlast);
-      end
-      if (fs_arvalid && fs_arready) begin
-        r_addr_queue.push_back(fs_araddr);
-        r_beats_queue.push_back(int'(fs_arlen) + 1);
-        r_due_queue.push_back(cycle + r_delay);
-        ar_cycle.push_back(cycle);
-        ar_frame.push_back(frame_of_addr(fs_araddr));
-      end
-      if (fs_bvalid && fs_bready)
-        void'(b_due.pop_front());
-      if (fs_rvalid && fs_rready) begin
-        r_beat++;
-        if (fs_rlast) begin
-          r_beat = 0;
-          r_done_cycle.push_back(cycle);
-          r_done_frame.push_back(frame_of_addr(r_addr_queue[0]));
-          void'(r_addr_queue.pop_front());
-          void'(r_beats_queue.pop_front());
-          void'(r_due_queue.pop_front());
-        end
-      end
-
-      // Store write beats once their address is known
-      while (aw_addr_queue.size() > 0 && w_data_queue.size() > 0) begin
-        store[aw_addr_queue[0] + 32'(16 * w_beat)] = w_data_queue.pop_front();
-        w_beat++;
-        if (w_last_queue.pop_front()) begin
-          w_beat = 0;
-          void'(aw_addr_queue.pop_front());
-          b_due.push_back(cycle + 2);
-        end
-      end
-
-      // Offer responses
-      fs_bvalid <= b_due.size() > 0 && b_due[0] <= cycle;
-      if (r_addr_queue.size() > 0 && r_due_queue[0] <= cycle) begin
-        bit [31:0] addr;
-        addr = r_addr_queue[0] + 32'(16 * r_beat);
-        fs_rvalid <= 1;
-        fs_rdata <= store.exists(addr) ? store[addr] : '0;
-        fs_rlast <= (r_beat == r_beats_queue[0] - 1);
-      end else
-        fs_rvalid <= 0;
-    end
-  end
+  // Frame store
+  `include "wels_rte_store_model.svh"
 
   // Register port, driven and sampled at the falling edge of reg_clk
-  initial begin
-    cfg_req = 0;
-    cfg_write = 0;
-    cfg_addr = 0;
-    cfg_wdata = 0;
-  end
-
   // Read a register so that cfg_ack rises at the first reg_clk edge after not_before
   task automatic read_reg_after(bit [9:0] addr, real not_before, output bit [31:0] data, output real ack_time);
     @(negedge reg_clk);
@@ -409,15 +231,11 @@ module wels_rte_directed_tb;
     end
   endtask
 
-  task automatic wait_cycles(int count);
-    repeat (count) @(negedge core_clk);
-  endtask
-
   // Wait until every queued frame has left as a new frame and been written
   task automatic wait_sent(int total);
     longint start;
     start = cycle;
-    while (new_sent < total || b_due.size() > 0 || aw_addr_queue.size() > 0) begin
+    while (new_sent < total || b_due.size() > 0 || aw_queue.size() > 0) begin
       @(negedge core_clk);
       if (cycle - start > 20000)
         bench_fail($sformatf("only %0d of %0d new frames left on tcp_tx", new_sent, total));
@@ -810,30 +628,15 @@ module wels_rte_directed_tb;
   endtask
 
   initial begin
-    real value;
-    string name;
-    core_period = 0.69;
-    reg_period = 4.0;
-    seed = 1;
-    if ($value$plusargs("period_ns=%f", value))
-      core_period = value;
-    if ($value$plusargs("seed=%d", seed))
-      ;
-    if (!$value$plusargs("test=%s", name))
-      name = "snapshot_reset";
-    test_name = name;
-    void'($urandom(seed));
+    take_plusargs("snapshot_reset");
     reg_phase = 0.1 + 3.8 * real'($urandom % 1000) / 1000.0;
     crc_init();
     $display("wels_rte_directed_tb: test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns (phase %0.3f ns)",
-             name, seed, core_period, reg_period, reg_phase);
+             test_name, seed, core_period, reg_period, reg_phase);
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
-      begin
-        #(reg_phase);
-        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
-      end
-      run(name);
+      run_core_clock();
+      run_reg_clock(reg_phase + reg_period / 2.0);
+      run(test_name);
     join_none
   end
 

@@ -1,5 +1,11 @@
 // Wels-RTE ports and instance for the directed and reset testbenches
 
+  // Clocks and resets
+  logic         core_clk;
+  logic         reg_clk;
+  logic         core_rst_n;
+  logic         reg_rst_n;
+
   // FC core
   logic         fc_rx_valid;
   logic         fc_rx_ready;

@@ -5,52 +5,32 @@
 module wels_rte_reset_tb;
   import wels_tb_pkg::*;
 
-  // Clocks and resets
-  real core_period;
-  real reg_period;
-  real reg_first;
-  int seed;
-  logic core_clk;
-  logic reg_clk;
-  logic core_rst_n;
-  logic reg_rst_n;
-  longint cycle;
-  longint cycle_limit;
-  int core_edges;
-  int reg_edges;
-  int reg_total;
-  int failures;
-
   // Ports and the block
   `include "wels_rte_hookup.svh"
 
-  // Every frame is 36 bytes, 64 on the wire and one burst in the frame store
-  localparam int FRAME_LEN = 36;
-  localparam int WIRE = HEADER_BYTES + FRAME_LEN;
+  // Clocks, frame source and idle inputs
+  `include "wels_rte_bench_common.svh"
+
+  // First reg_clk rise, edge counts and failed checks
+  real reg_first;
+  int core_edges;
+  int reg_total;
+  int failures;
 
   // Both resets are asserted from time zero
   initial begin
-    core_clk = 0;
-    reg_clk = 0;
     core_rst_n = 0;
     reg_rst_n = 0;
-    cycle = 0;
-    cycle_limit = 200000;
     core_edges = 0;
-    reg_edges = 0;
     reg_total = 0;
     failures = 0;
   end
 
-  always @(posedge core_clk) begin
-    cycle <= cycle + 1;
+  always @(posedge core_clk)
     core_edges <= core_rst_n ? core_edges + 1 : 0;
-  end
 
-  always @(posedge reg_clk) begin
-    reg_edges <= reg_rst_n ? reg_edges + 1 : 0;
+  always @(posedge reg_clk)
     reg_total <= reg_total + 1;
-  end
 
   // Reporting
 
@@ -210,57 +190,15 @@ module wels_rte_reset_tb;
     end
 
   // Frame source
-
-  fc_frame frames_waiting[$];
-  fc_frame frame_now;
-  int beat_now;
   int serial;
 
-  initial begin
-    fc_rx_valid = 0;
-    fc_rx_data = 0;
-    fc_rx_sof = 0;
-    fc_rx_eof = 0;
-    fc_rx_bytes = 0;
-    fc_rx_len = 0;
-    fc_rx_port = 0;
-    frame_now = null;
-    beat_now = 0;
+  initial
     serial = 0;
-  end
 
-  always @(posedge core_clk) begin
-    bit taken;
-    taken = core_rst_n && fc_rx_valid && fc_rx_ready && frame_now != null;
-    if (taken) begin
-      if (beat_now == 0)
-        frame_now.sof_cycle = cycle;
-      if (beat_now == frame_now.fc_beats() - 1) begin
-        accepted.push_back(frame_now);
-        frame_now = null;
-      end else
-        beat_now++;
-    end
-    if (!core_rst_n) begin
-      frame_now = null;
-      fc_rx_valid <= 0;
-    end else if (!(fc_rx_valid && !taken)) begin
-      if (frame_now == null && frames_waiting.size() > 0) begin
-        frame_now = frames_waiting.pop_front();
-        beat_now = 0;
-      end
-      if (frame_now != null) begin
-        fc_rx_valid <= 1;
-        fc_rx_data <= frame_now.words[beat_now];
-        fc_rx_sof <= (beat_now == 0);
-        fc_rx_eof <= (beat_now == frame_now.fc_beats() - 1);
-        fc_rx_bytes <= 4'(frame_now.len % 16);
-        fc_rx_len <= 12'(frame_now.len);
-        fc_rx_port <= frame_now.port;
-      end else
-        fc_rx_valid <= 0;
-    end
-  end
+  // Keep each frame the block takes, until the next core reset
+  function automatic void frame_taken(fc_frame frame);
+    accepted.push_back(frame);
+  endfunction
 
   function automatic void send_frames(int count);
     for (int i = 0; i < count; i++) begin
@@ -404,14 +342,6 @@ module wels_rte_reset_tb;
     end
 
   // ACK descriptors, driven and sampled at the falling edge
-  initial begin
-    tcp_ack_valid = 0;
-    tcp_ack_cum = 0;
-    tcp_ack_count = 0;
-    tcp_ack_sack = 0;
-    tcp_ack_rto = 0;
-  end
-
   task automatic send_ack(bit [31:0] cum, int count, bit [31:0] left, bit [31:0] right);
     longint start;
     @(negedge core_clk);
@@ -435,35 +365,8 @@ module wels_rte_reset_tb;
     acked_to = cum;
   endtask
 
-  // Frame store: writes answered after 2 cycles, reads after 6, reset with the core
-
-  bit [127:0] store [bit [31:0]];
-  bit [31:0] aw_queue[$];
-  bit [127:0] w_data_queue[$];
-  bit w_last_queue[$];
-  int w_beat;
-  longint b_due[$];
-  bit [31:0] r_addr_queue[$];
-  int r_beats_queue[$];
-  longint r_due_queue[$];
-  int r_beat;
-
-  assign fs_awready = core_rst_n;
-  assign fs_wready = core_rst_n;
-  assign fs_arready = core_rst_n;
-
-  initial begin
-    fs_bid = 0;
-    fs_bresp = 0;
-    fs_bvalid = 0;
-    fs_rid = 0;
-    fs_rdata = 0;
-    fs_rresp = 0;
-    fs_rlast = 0;
-    fs_rvalid = 0;
-    w_beat = 0;
-    r_beat = 0;
-  end
+  // Frame store
+  `include "wels_rte_store_model.svh"
 
   // Check a frame store write address against the copy the core must hold
   function automatic void check_write_address(bit [31:0] addr, int index);
@@ -481,71 +384,16 @@ module wels_rte_reset_tb;
       fail($sformatf("write burst %0d after the core release: fs_awaddr %h, expected the start of a slot", index, addr));
   endfunction
 
-  always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      aw_queue.delete();
-      w_data_queue.delete();
-      w_last_queue.delete();
-      b_due.delete();
-      r_addr_queue.delete();
-      r_beats_queue.delete();
-      r_due_queue.delete();
-      w_beat = 0;
-      r_beat = 0;
-      fs_bvalid <= 0;
-      fs_rvalid <= 0;
-    end else begin
-      // Take requests
+  // Log and check each frame store transfer since the core's last release
+  always @(posedge core_clk)
+    if (core_rst_n) begin
       if (fs_awvalid && fs_awready) begin
-        aw_queue.push_back(fs_awaddr);
         aw_log.push_back(fs_awaddr);
         check_write_address(fs_awaddr, aw_log.size() - 1);
       end
-      if (fs_wvalid && fs_wready) begin
-        w_data_queue.push_back(fs_wdata);
-        w_last_queue.push_back(fs_wlast);
-      end
-      if (fs_arvalid && fs_arready) begin
-        r_addr_queue.push_back(fs_araddr);
-        r_beats_queue.push_back(int'(fs_arlen) + 1);
-        r_due_queue.push_back(cycle + 6);
+      if (fs_arvalid && fs_arready)
         ar_log.push_back(fs_araddr);
-      end
-      if (fs_bvalid && fs_bready)
-        void'(b_due.pop_front());
-      if (fs_rvalid && fs_rready) begin
-        r_beat++;
-        if (fs_rlast) begin
-          r_beat = 0;
-          void'(r_addr_queue.pop_front());
-          void'(r_beats_queue.pop_front());
-          void'(r_due_queue.pop_front());
-        end
-      end
-
-      // Store write beats once their address is known
-      while (aw_queue.size() > 0 && w_data_queue.size() > 0) begin
-        store[aw_queue[0] + 32'(16 * w_beat)] = w_data_queue.pop_front();
-        w_beat++;
-        if (w_last_queue.pop_front()) begin
-          w_beat = 0;
-          void'(aw_queue.pop_front());
-          b_due.push_back(cycle + 2);
-        end
-      end
-
-      // Offer responses
-      fs_bvalid <= b_due.size() > 0 && b_due[0] <= cycle;
-      if (r_addr_queue.size() > 0 && r_due_queue[0] <= cycle) begin
-        bit [31:0] addr;
-        addr = r_addr_queue[0] + 32'(16 * r_beat);
-        fs_rvalid <= 1;
-        fs_rdata <= store.exists(addr) ? store[addr] : '0;
-        fs_rlast <= (r_beat == r_beats_queue[0] - 1);
-      end else
-        fs_rvalid <= 0;
     end
-  end
 
   // Register port, driven and sampled at the falling edge of reg_clk
 
@@ -557,10 +405,6 @@ module wels_rte_reset_tb;
   bit [31:0] pending_data;
 
   initial begin
-    cfg_req = 0;
-    cfg_write = 0;
-    cfg_addr = 0;
-    cfg_wdata = 0;
     reg_busy = 0;
     ack_rise_time = 0.0;
     request_time = 0.0;
@@ -641,10 +485,6 @@ module wels_rte_reset_tb;
   endtask
 
   // Waits
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(negedge core_clk);
-  endtask
 
   // Expect fc_rx_ready and tcp_ack_ready within the copy time after the core and the register block
   // leave reset. The register block answers from its third edge, so its release counts three reg_clk
@@ -1140,37 +980,21 @@ module wels_rte_reset_tb;
   endtask
 
   initial begin
-    real value;
-    string name;
-    core_period = 0.69;
-    reg_period = 4.0;
-    seed = 1;
-    if ($value$plusargs("period_ns=%f", value))
-      core_period = value;
-    if ($value$plusargs("seed=%d", seed))
-      ;
-    if (!$value$plusargs("test=%s", name))
-      name = "case_a";
-    test_name = name;
-    void'($urandom(seed));
+    take_plusargs("case_a");
     crc_init();
 
     // The random start needs the core released before the first reg_clk edge
-    if (name == "random_start")
+    if (test_name == "random_start")
       reg_first = 4.0 * core_period + 0.3 + 0.8 * real'($urandom % 1000) / 1000.0;
     else
       reg_first = 0.1 + 3.8 * real'($urandom % 1000) / 1000.0;
     reg_first = real'(longint'(reg_first * 1000.0)) / 1000.0;
     $display("wels_rte_reset_tb: test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.3f ns (first edge %0.3f ns)",
-             name, seed, core_period, reg_period, reg_first);
+             test_name, seed, core_period, reg_period, reg_first);
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
-      begin
-        #(reg_first);
-        reg_clk = 1;
-        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
-      end
-      run(name);
+      run_core_clock();
+      run_reg_clock(reg_first);
+      run(test_name);
     join_none
   end
 
