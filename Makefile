@@ -39,13 +39,15 @@ export ECO_SCAN_TREES := 1
 # The hold ECO brings port registers under 355 ps up by slower clock cells above them, or else by a
 # clock buffer that lands them between 357 and 368 ps, whose registers it repairs for hold with 10 ps
 # more uncertainty, since those buffers have no wires in the parasitics that it reads; it pads the
-# input paths that its repair leaves under 14.5 ps of hold at FF where setup at SS spares 30 ps
+# input paths that its repair leaves under 14.5 ps of hold at FF where every path through the pad
+# keeps 8 ps of setup at SS, 1 ps over the neighbour margin, because sign-off's parasitics read these
+# paths up to 3.3 ps better than the flow's estimate of the pads' wires
 export HOLD_ECO_LEAF_RESIZE := 1
 export HOLD_ECO_PORT_FLOOR := 355
 export HOLD_ECO_PORT_AIM := 357
 export HOLD_ECO_PORT_HIGH := 368
 export HOLD_ECO_PAD_HOLD := 10
-export HOLD_ECO_INPUT_SPARE := 30
+export HOLD_ECO_INPUT_KEEP := 8
 export HOLD_ECO_INPUT_MARGIN := 14.5
 SIGNOFF_CONFIG := signoff/wels_rte.toml
 SIGNOFF_NAME := wels_rte-1.4

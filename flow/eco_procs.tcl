@@ -178,32 +178,40 @@ proc route_changes {before drc_report} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $flow_dir/$drc_report -verbose 1
 }
-# Pad the input paths that meet hold narrowly
-# Input paths that the timer reads under the constraints as they stand with less than the given hold
-# slack (at FF, the fast corner) get a BUFx2_ASAP7_75t_R ahead of the register, where their setup
-# slack spares setup_spare ps; buffer_name names the new cells. With setup_corner, setup is read at that
-# corner alone.
-proc pad_input_hold {below setup_spare buffer_name {setup_corner ""}} {
-  set input_hold_below $below
-  set input_setup_spare $setup_spare
+# Input paths under the given hold slack
+# The ends are the D pins of registers, with the slack that the timer reads under the constraints as
+# they stand, worst corner first (FF).
+proc short_input_holds {below} {
   set inputs [get_ports -filter "direction == input"]
-  set hold_pads {}
+  set ends {}
   foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max 1e6] {
-    if {[get_property $path slack] >= $input_hold_below} {
+    if {[get_property $path slack] >= $below} {
       continue
     }
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} {
       continue
     }
+    dict set ends [get_full_name $pin] [get_property $path slack]
+  }
+  return $ends
+}
+
+# Pad the input paths that meet hold narrowly
+# Input paths under the given hold slack at FF get a BUFx2_ASAP7_75t_R ahead of the register, where
+# their setup slack spares setup_spare ps; buffer_name names the new cells. With setup_corner, setup is
+# read at that corner alone.
+proc pad_input_hold {below setup_spare buffer_name {setup_corner ""}} {
+  set hold_pads {}
+  dict for {pin_name slack} [short_input_holds $below] {
     set setup 1e9
     set corner_args [expr {$setup_corner eq "" ? {} : [list -corner $setup_corner]}]
-    foreach late [find_timing_paths -to $pin -path_delay max -group_path_count 1 {*}$corner_args] {
+    foreach late [find_timing_paths -to [get_pins $pin_name] -path_delay max -group_path_count 1 {*}$corner_args] {
       set setup [expr {min($setup, [get_property $late slack])}]
     }
-    if {$setup >= $input_setup_spare} {
-      dict set hold_pads [get_full_name $pin] [get_property $path slack]
+    if {$setup >= $setup_spare} {
+      dict set hold_pads $pin_name $slack
     }
   }
   dict for {pin_name slack} $hold_pads {
@@ -213,7 +221,91 @@ proc pad_input_hold {below setup_spare buffer_name {setup_corner ""}} {
     insert_buffer -net $net -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
   }
-  puts "ECO: [dict size $hold_pads] input paths under $input_hold_below ps of hold at FF padded"
+  puts "ECO: [dict size $hold_pads] input paths under $below ps of hold at FF padded"
+}
+
+# Pad the input paths that meet hold narrowly, keeping setup
+# Each input path under the given hold slack at FF gets a buffer, named buffer_name, ahead of one input
+# pin of the path. The pins are tried from the register back towards the port and the cells in the
+# order given, and the first buffer that leaves every path through it setup_keep ps of setup slack at
+# SS stays. A pin nearer the port often carries only the early input, where the register's own pin
+# also takes a late one (fc_rx_sof and fc_rx_eof both reach u_ingest.u_rx_buffer.in_frame).
+proc pad_input_hold_kept {below setup_keep buffer_name cells} {
+  set hold_ends [short_input_holds $below]
+  set padded 0
+  dict for {end_name slack} $hold_ends {
+    set end_pin [get_pins $end_name]
+    # Take the path's pins from its input port on, since a launch at a reference pin's arrival lists
+    # that pin's clock path first, from the core_clk port.
+    set path_pins {}
+    foreach path [find_timing_paths -from [get_ports -filter "direction == input"] -to $end_pin -path_delay min \
+        -corner fast -group_path_count 1] {
+      set data 0
+      set start [get_full_name [get_property $path startpoint]]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_full_name $pin] eq $start} {
+          set data 1
+        } elseif {$data && [get_property $pin direction] eq "input"} {
+          set path_pins [linsert $path_pins 0 [get_full_name $pin]]
+        }
+      }
+    }
+    set kept ""
+    foreach pin_name $path_pins {
+      foreach cell $cells {
+        set buffer [pad_data_pin $pin_name $cell $buffer_name]
+        set setup 1e9
+        foreach late [find_timing_paths -through [get_pins [get_full_name $buffer]/Y] -path_delay max -corner slow \
+            -group_path_count 1] {
+          set setup [get_property $late slack]
+        }
+        if {$setup >= $setup_keep} {
+          set kept "$cell ahead of $pin_name"
+          break
+        }
+        unpad_data_pin $pin_name $buffer
+      }
+      if {$kept ne ""} {
+        break
+      }
+    }
+    if {$kept eq ""} {
+      puts [format "ECO: input path to %s at %.1f ps of hold: no buffer keeps %.1f ps of setup; left" \
+        $end_name $slack $setup_keep]
+      continue
+    }
+    incr padded
+    set hold $slack
+    foreach path [find_timing_paths -to $end_pin -path_delay min -corner fast -group_path_count 1] {
+      set hold [get_property $path slack]
+    }
+    puts [format "ECO: input path to %s from %.1f to %.1f ps of hold, %s" $end_name $slack $hold $kept]
+  }
+  puts "ECO: $padded of [dict size $hold_ends] input paths under $below ps of hold at FF padded"
+}
+
+# Put a buffer ahead of a data pin, and take it out again
+proc pad_data_pin {pin_name cell buffer_name} {
+  set inst [layout_inst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+  lassign [$inst getLocation] x y
+  return [insert_buffer -net [get_nets -of_objects [get_pins $pin_name]] -load_pins [get_pins $pin_name] \
+    -buffer_cell $cell -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name \
+    -net_name ${buffer_name}_net]
+}
+proc unpad_data_pin {pin_name buffer} {
+  if {[catch {get_full_name $buffer} buffer_name]} {
+    set buffer_name [$buffer getName]
+  }
+  set buffer_inst [layout_inst $buffer_name]
+  set source [[$buffer_inst findITerm A] getNet]
+  set output [[$buffer_inst findITerm Y] getNet]
+  set pin [get_pins $pin_name]
+  set load [[layout_inst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+  $load disconnect
+  odb::dbInst_destroy $buffer_inst
+  $load connect $source
+  odb::dbNet_destroy $output
 }
 
 # Clock the near-missing capture registers later, within the port registers' window

@@ -203,13 +203,13 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_
 # The flow times the inputs from the neighbours' launch at its SS arrival at both corners, so at FF it
 # reads their setup some 140 ps short, and the repair leaves their hold alone (fc_rx_eof to
 # u_ingest.u_rx_buffer.in_frame read 8 ps of setup at FF, against over 30 ps at SS). Input paths still
-# under input_margin ps of hold at FF get a buffer ahead of the register where setup at SS spares
-# input_spare ps. The input margin can stand over the repair's, since legalizing and routing the
-# stage's cells and sign-off's extraction of the new wires took up to 1.7 ps more from these paths.
-set input_spare [setting HOLD_ECO_INPUT_SPARE 0]
+# under input_margin ps of hold at FF get a buffer where every path through it keeps input_keep ps of
+# setup at SS. The input margin can stand over the repair's, since legalizing and routing the stage's
+# cells and sign-off's extraction of the new wires took up to 1.7 ps more from these paths.
+set input_keep [setting HOLD_ECO_INPUT_KEEP 0]
 set input_margin [setting HOLD_ECO_INPUT_MARGIN $hold_margin]
-if {$input_spare > 0} {
-  pad_input_hold $input_margin $input_spare hold_input slow
+if {$input_keep > 0} {
+  pad_input_hold_kept $input_margin $input_keep hold_input {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 }
 if {$pad_hold > 0 && [llength $padded_pins]} {
   unset_clock_uncertainty -hold $padded_pins
