@@ -91,12 +91,15 @@ named as in the verification document.
      - A core-only reset after two configuration writes left the core on its
        defaults while the registers held programmed values.
      - medium
-     - The core asks for a fresh copy when it leaves its own reset, and its
-       ports stay not ready until the copy has arrived. The crossing is a
-       four-phase handshake of levels, which a reset of either side alone
-       cannot desynchronize.
+     - The core asks for a fresh copy once it has left its own reset and
+       seen the handshake idle for three cycles, answers an offer that was
+       up at its release without loading it, and keeps its ports not ready
+       until the copy has arrived. The crossing is a four-phase handshake of
+       levels, which a reset of either side alone cannot desynchronize.
      - Bench run ``test=resets`` (core reset after 0, 1 and 2 writes, access
-       in the first cycle after release).
+       in the first cycle after release); the reset bench's ``case_a``,
+       ``case_b`` and ``random_start`` runs, which fail on the copy before
+       its repair.
    * - R10
      - With synchronous resets, ``fc_rx_ready`` stayed high until the next
        edge after the reset fell, and gated registers never saw the reset.

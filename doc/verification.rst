@@ -469,7 +469,7 @@ last.
        each AR transfer (0.9921) and then 60 cycles (0.9921).
    * - ``mixed_beats_per_cycle``
      - none
-     - 0.944
+     - 0.9454
      - 600 new frames with 2% losses, 95% ready cycles and frame store
        latency, counted while new frames still flow.
    * - ``sack_blocks_per_cycle``
@@ -506,15 +506,14 @@ bench prints ``first_resend_cycles`` as ``first_read_cycles`` less 6. No
 other cycle is left out or corrected. The 6 cycles rest on the stated
 latency, which the bench cannot see, so a design whose queue and builder were
 faster than stated would make the figure optimistic. The figures above are
-from the sign-off bench run at commit 265dd70, and the run on commit dc198dd
-gave the same values.
+those of the sign-off command's bench in sign-off run 22 (commit e1de912).
 
 Results
 -------
 
 All twelve runs pass on the RTL at full size, in Verilator and in the team's
-simulator. The table is from the sign-off run on commit dc198dd. Cycles are
-``core_clk`` cycles.
+simulator. The table is from the sign-off command's bench in sign-off run 22
+(commit e1de912). Cycles are ``core_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -526,62 +525,62 @@ simulator. The table is from the sign-off run on commit dc198dd. Cycles are
      - resends
      - credits
    * - ``workload``
-     - 158,426
-     - 2,087
-     - 290
-     - 2,087
+     - 162,489
+     - 2,687
+     - 799
+     - 2,687
    * - ``frames``
      - 12,829
      - 293
      - 5
      - 293
    * - ``ring``
-     - 152,011
+     - 151,250
      - 25,701
-     - 32
+     - 35
      - 25,701
    * - ``far_ack``
-     - 2,545,367
+     - 2,545,375
      - 18,704
      - 2
      - 18,704
    * - ``losses``
-     - 40,424
+     - 41,280
      - 1,019
-     - 755
+     - 870
      - 1,019
    * - ``timeout``
-     - 13,229
+     - 12,554
      - 856
-     - 43
+     - 47
      - 856
    * - ``window``
-     - 42,661
+     - 43,280
      - 576
      - 62
      - 576
    * - ``resets``
-     - 74,248
-     - 2,303
+     - 77,548
+     - 2,306
      - 18
-     - 2,245
+     - 2,247
    * - ``stress`` (seed 9)
-     - 88,094
+     - 97,293
      - 899
-     - 49
-     - 898
+     - 34
+     - 897
    * - ``stress`` (seed 10)
-     - 86,989
+     - 92,058
      - 899
-     - 37
+     - 34
      - 899
    * - ``stress`` (seed 11)
-     - 93,243
+     - 100,603
      - 899
-     - 49
+     - 45
      - 897
    * - ``models``
-     - 111,496
+     - 102,960
      - 12,104
      - 341
      - 12,104
