@@ -241,6 +241,104 @@ engine for 267 ps on ``tcp_tx_new_ok`` and the frame store for 306 ps on
 ``fs_awready``; release 1.1 withdrew both. This is case C1 of *Wels-RTE
 design review*.
 
+Release 1.4
+-----------
+
+Release 1.4 is the RTL with the configuration copy after a core reset and
+the resend builder's 32 frames repaired, at 666 ps, laid out anew by release
+1.3's straight flow. The port budgets, the 380 ps arrival of your tree at SS
+and ``reg_clk`` stay as above. The outline, ports, pins, pin order and pin
+shapes are release 1.3's: the sign-off command's frozen check holds them
+against release 1.3's routed layout, and ``make views-drop-in`` holds the
+LEF abstract to release 1.3's, so the block drops into a top built for
+release 1.3. The logic, placement, tree and routing are new. For the top,
+what changes is below. The figures are the own checks on the sign-off
+command's parasitics of the final layout (``8_hold_eco``) in sign-off run
+22's build, at SS and FF without derates for arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - SS
+     - ``core_clk``, 1,141 port registers
+     - 353.2
+     - 364.6
+     - 376.5
+   * - SS
+     - ``core_clk``, every flop and macro, skew 52.1 ps
+     - 324.4
+     - 343.0
+     - 376.5
+   * - SS
+     - ``reg_clk``, every flop (712)
+     - 119.7
+     - 130.1
+     - 134.5
+   * - FF
+     - ``core_clk``, 1,141 port registers
+     - 225.8
+     - 236.3
+     - 251.3
+   * - FF
+     - ``core_clk``, every flop and macro, skew 45.9 ps
+     - 205.5
+     - 221.7
+     - 251.3
+   * - FF
+     - ``reg_clk``, every flop (712)
+     - 73.1
+     - 80.9
+     - 84.2
+
+The port registers' mean at SS is 2.3 ps later than in release 1.3 and
+their earliest 1.2 ps earlier. ``reg_clk`` arrives 13 to 19 ps earlier at SS
+than in release 1.3.
+
+From and to your flops at 380 ps (SS) and 241 ps (FF), with the mode's
+derates (``make neighbour-check``), the worst slack of each interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - inputs, setup at SS
+     - outputs, setup at SS
+     - inputs, hold at FF
+     - outputs, hold at FF
+   * - ``fc_``
+     - +5.4 ps (``fc_rx_sof``)
+     - +56.6 ps
+     - +40.4 ps
+     - +15.7 ps (``fc_credit_port[0]``)
+   * - ``tcp_``
+     - +7.3 ps (``tcp_ack_valid``)
+     - +61.7 ps
+     - +40.7 ps
+     - +19.0 ps (``tcp_tx_data[80]``)
+   * - ``fs_``
+     - +12.5 ps (``fs_awready``)
+     - +42.0 ps
+     - +39.9 ps
+     - +12.4 ps (``fs_wdata[101]``)
+
+The ``fc_`` inputs keep 0.4 ps over the release's 5 ps target, at the
+``u_ingest.u_rx_buffer`` clock gates that ``fc_rx_sof`` enables, against
++8.0 ps in release 1.3. If your FC core launches later than 380 ps at SS,
+time these paths again.
+
+The block draws 155.48 mW at TT in the workload run at 666 ps (sign-off run
+22), against 154.17 mW in release 1.3; 17.54 mW of it is in the clock tree
+(``make power-split``), against 16.42 mW. The macros' share is as in
+release 1.3 below (120.0 mW by their Liberty and the specification's 2.5 mW
+each). The static IR drop, which the sign-off command computes with each
+macro at 2.5 mW, is 0.92% on VDD and 1.17% on VSS (sign-off run 22), against
+the 2% limit.
+
 Release 1.3, the 1.5 GHz grade
 ------------------------------
 
@@ -552,16 +650,11 @@ Views
 -----
 
 ``make views`` writes the block's hand-off views into ``build/views``. They
-are made from the layout of the current flow, that is the final routed
-database of the release (``8_hold_eco.odb`` in ``build/flow_1_3`` for
-release 1.3 with ``RELEASE=1.3``, into ``build/views_1.3``, whose
-functional SDC is the 666 ps file written out whole; ``8_hold_eco.odb`` in
-the flow folder for release 1.2, ``8_eco.odb`` for release 1.1 with
-``RELEASE=1.1``, into
-``build/views_1.1``, and ``7_eco.odb`` for release 1.0 with ``RELEASE=1.0``,
-into ``build/views_1.0``)
-and the flow's merged GDS of that stage, and are written again when that
-database, the mode constraints or ``flow/views.tcl`` change. You can point ``FLOW_DIR`` and ``VIEW_DIR`` at
+are made from the final routed database of release 1.4 (``8_hold_eco.odb``
+in ``build/flow``) and the flow's merged GDS of that stage, and are written
+again when that database, the mode constraints or ``flow/views.tcl`` change.
+The functional SDC is the 666 ps file written out whole. You can point
+``FLOW_DIR`` and ``VIEW_DIR`` at
 other folders. Every router step runs on 4 threads, one session at a time.
 
 .. list-table::
@@ -653,11 +746,8 @@ pin and a label on it, each pin must lie on its interface's edge below M8, the
 supply pins must cover all M8 and M9 metal of the GDS and reach no further, and
 the obstructions must cover all M1 to M7 metal.
 
-The figures below are from ``make views-check`` on the views of layout run
-16 (release 1.2), in sign-off run 13's ``make signoff``, whose models were
-written with the router's default. A trial check of the same layout with the
-settings above gave the same largest differences (*Wels-RTE runs*, View
-check of the shift model).
+The figures below are from ``make views-check`` on release 1.4's views, in
+sign-off run 22's build.
 
 .. list-table::
    :header-rows: 1
@@ -670,43 +760,42 @@ check of the shift model).
    * - func
      - SS
      - 2,144
-     - 1.04
+     - 0.85
      - 0
    * - func
      - TT
      - 2,144
-     - 0.78
+     - 0.80
      - 0
    * - func
      - FF
      - 2,144
-     - 0.68
+     - 0.45
      - 0
    * - shift
      - SS
      - 2,176
-     - 1.04
+     - 0.85
      - 0
    * - shift
      - TT
      - 2,176
-     - 0.71
+     - 0.70
      - 0
    * - shift
      - FF
      - 2,176
-     - 0.68
+     - 0.45
      - 0
 
-On release 1.3's views (``build/views_1.3``, sign-off run 19's make call)
-the models agree with the block within 0.90 ps (SS), 0.74 ps (TT) and
-0.46 ps (FF), on 2,144 port slacks in the functional mode and 2,176 in the
-shift mode. The abstract check passed on both releases.
+On release 1.3's views (sign-off run 19's make call) the models agreed with
+the block within 0.90 ps (SS), 0.74 ps (TT) and 0.46 ps (FF).
 
 The abstract check passed on all 1,136 signal pins and both supply pins.
 ``make views-check-bad`` shows that both checks fail on bad inputs. Checked at
 FF, the SS functional model (which stands for a fast model written with both
-corners loaded) missed on 2,142 port slacks by up to 470 ps. The abstract in
+corners loaded) missed on 2,041 port slacks by up to 355 ps on sign-off run
+22's views. The abstract in
 ``tests/cases/views_bad.lef`` fails on its size, a moved and a renamed pin, a
 pin on the wrong edge, missing M8 supply pins and an M8 obstruction.
 
@@ -718,10 +807,8 @@ The following were not checked:
 * the models in a real top, with its own clock tree and drivers.
 
 ``make own-checks``, and so ``make signoff``, runs ``make views-check`` and
-``make views-check-bad``. For release 1.2 it also runs ``make views-drop-in``,
-which holds the LEF abstract to release 1.1's (built from ``8_eco.odb`` into
-``build/views_1.1``): the same size, the same pins with the same direction,
-use and shapes. On sign-off run 13's views it found all 1,138 pins alike, and
-``make views-drop-in-bad`` shows it fail on the bad abstract above. Release
-1.1's LEF abstract is byte for byte release 1.0's, since that change kept the
-ports, pins and outline.
+``make views-check-bad``. It also runs ``make views-drop-in``, which holds
+the LEF abstract to release 1.3's (``reference/release_1_3``): the same
+size, the same pins with the same direction, use and shapes. On sign-off run
+22's views it found all 1,138 pins alike, and ``make views-drop-in-bad``
+shows it fail on the bad abstract above.

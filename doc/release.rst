@@ -1,6 +1,112 @@
 Wels-RTE releases
 =================
 
+Release 1.4
+-----------
+
+Release 1.4 of Wels-RTE is the commit that gave this section its sign-off
+run 22; its design files are those of commit e1de912, whose build sign-off
+run 22 judged. It carries the 1.5 GHz grade of the RTL with two repairs,
+laid out by release 1.3's straight flow from its own synthesis at 666 ps,
+with release 1.2's floorplan, macro placement, pins and power grid. Its
+configuration is ``signoff/wels_rte.toml``, with the same locked limits and
+goals as release 1.3 and a frozen table that holds ports, pins, pin order
+and outline to release 1.3's routed layout. Release 1.3's layout, rebuilt at
+commit 03536a2 byte for byte, gave the reference in ``reference/release_1_3``
+(*Wels-RTE runs*, Layout run 19). This tree builds release 1.4 alone; the
+sections below for releases 1.0 to 1.3 describe those releases as they were
+built, and their configurations, layout stages and make targets are at
+commit 03536a2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - verdict
+   * - sign-off run 21
+     - 812ad36 (layout run 19, trial d)
+     - ``signoff run signoff/wels_rte.toml -j 6 --record`` on a working
+       build
+     - stopped after 19 checks had passed: hold at FF +8.6 ps against the
+       goal of +10.5 ps, and the own neighbour check at +3.0 ps on the
+       ``tcp_`` inputs
+   * - sign-off run 22
+     - e1de912 (layout run 19, trial e)
+     - ``signoff run signoff/wels_rte.toml -j 6 --record`` on the build of
+       ``make layout finish views``
+     - SIGNOFF FAIL: 28 checks passed, and the goals check failed on
+       power alone (155.48 mW against 154.8 mW); every own check passed
+
+The release commit differs from e1de912 in documents, run records, the
+committed pictures, the cell-list report and the recorded figures only. The
+runs are recorded in *Wels-RTE runs*: layout run 19 (the trials of the
+repaired RTL and of the ECO stages) and sign-off runs 21 and 22.
+
+What changed
+~~~~~~~~~~~~
+
+- ``rtl/cfg_core.v``: after its reset the core answers an offer that it
+  sees up without loading it, asks for its copy only once the handshake has
+  been idle for three cycles, and loads only the offer that follows.
+- ``rtl/resend_builder.v``: 32 frames and 96 read beats from the check to
+  the last read beat, and the next descriptor taken in the cycle that the
+  check decides, one every three cycles. The frame being read and the next
+  frame to issue keep their size, end and sequence number in flops chosen
+  one frame ahead. ``rtl/credit_return.v`` and ``rtl/wels_rte.v`` widen the
+  busy slots to 32.
+- The reset bench (``tb/wels_rte_reset_tb.sv``) runs cases A and B and both
+  resets at their minimum lengths from random start states, and fails on
+  the configuration copy before its repair. The directed bench adds
+  ``seq_hold`` and ``busy_credit``. Both benches share their ports, frame
+  store model and frame source.
+- The tree ECO splits late leaf buffers of 12 loads or more, judges a clock
+  gate by the latest sink below the buffer that drives it, and trims the
+  root chain while a sink lies over the cap. Both ECO stages unlock only the
+  cells they locked, so the tap cells stay where the floorplan put them.
+- The hold ECO pads each input path under 14.5 ps of hold at FF at the pin
+  nearest the register, and with the slowest BUFx2, that keeps 8 ps of setup
+  at SS on every path through the pad.
+- ``make ci`` builds and checks release 1.4's layout and runs the early
+  sign-off on its configuration. Releases 1.0 to 1.3, their configurations
+  and the ECO stages that release 1.4 does not run left the build.
+
+Closed in release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+- The configuration copy after a core reset, or at power-up: the reset
+  bench's five runs pass, and its three runs on the copy before the repair
+  fail.
+- The resend rate with 4-beat frames: 0.9921 beats a cycle at 30 and at
+  60 cycles of read latency (0.7587 and 0.4448 before), the lowest of the
+  workload's three resend phases.
+- CI gates release 1.4's layout, through the hold ECO, and its early
+  sign-off reads release 1.4's configuration.
+
+Open in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is not signed off. ``signoff/pending`` lists two rows:
+
+- ``wels_rte:goals:power_mw``: 155.48 mW at TT on the workload, 0.68 mW over
+  the release's own goal of 154.8 mW (release 1.2's energy a cycle at
+  666 ps). The clock tree draws 17.5 mW, 1.1 mW more than release 1.3's,
+  with 2,679 clock gates on ``core_clk`` against 2,199. No power recovery has
+  been tried on the routed layout.
+- ``ci:minutes``: ``make ci`` took 65 minutes on 8 threads from a clean
+  clone, over the 30-minute aim, since it runs the product's whole flow at
+  full size.
+
+Not misses but still open:
+
+- The macros' power by their Liberty, 4.17 mW each at 666 ps, which the
+  sign-off command adds to the specification's 2.5 mW each; the IR drop
+  analysis takes the 2.5 mW (*Wels-RTE integration notes*, Release 1.3).
+- The ``fc_`` inputs keep 5.4 ps from the neighbours' launch at SS, 0.4 ps
+  over the release's target, and the earliest port register clocks 0.2 ps
+  inside its window.
+
 Release 1.3
 -----------
 

@@ -989,19 +989,21 @@ clock tree. The tree's ECO also pads the SRAM clock pins that lie more than
 sign-off command's parasitics, brings the port registers that routing left
 under 355 ps up by slower clock cells above them, which keeps the wires that
 those parasitics describe, and pads the input paths that its repair leaves
-under 14.5 ps of hold at FF where setup at SS spares 30 ps: the flow times
-the inputs from the neighbours' launch at the SS arrival at both corners, so
-the repair reads their setup at FF far too short and would leave their hold
-alone (*Wels-RTE runs*, layout run 18).
+under 14.5 ps of hold at FF, each with the slowest BUFx2 at the pin nearest
+the register that keeps 8 ps of setup at SS on every path through it. The
+flow times the inputs from the neighbours' launch at the SS arrival at both
+corners, so the repair reads their setup at FF far too short and would leave
+their hold alone (*Wels-RTE runs*, layout runs 18 and 19).
 
-With this flow setup closes at 666 ps with 36.0 ps in hand at SS, hold at FF
-keeps +11.9 ps, the block draws 154.17 mW at TT on the workload, and on the
-sign-off command's parasitics the port registers clock at 354.4 to
-376.0 ps, the skew is 46.5 ps and every interface keeps at least 7.6 ps from
-and to the neighbours' flops (layout run 18, sign-off runs 17 and 19).
-Release 1.3 is signed off, with every own check passing in sign-off run
-19's make call, the view check of its hand-off models included (*Wels-RTE
-runs*, Sign-off runs 19 and 20).
+With this flow release 1.3 closed at 666 ps with 36.0 ps of setup in hand at
+SS and +11.9 ps of hold at FF (layout run 18, sign-off runs 17 and 19).
+Release 1.4, the same flow on the repaired RTL, closes with +21.9 ps at SS
+and +12.0 ps at FF, draws 155.48 mW at TT on the workload, and on the
+sign-off command's parasitics clocks its port registers at 353.2 to
+376.5 ps, with a skew of 52.1 ps and every interface at least 5.4 ps from
+and to the neighbours' flops (layout run 19, sign-off run 22). Its power is
+0.68 mW over the release's goal of 154.8 mW, so release 1.4 is not signed
+off (*Wels-RTE runs*, Sign-off runs 21 and 22).
 
 Timing exceptions
 -----------------

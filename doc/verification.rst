@@ -594,20 +594,21 @@ descriptor that the cumulative ack had passed while it waited, where
 AR. The builder now compares the ack again before a frame's first burst and
 skips a passed frame without a read, and the reused-slot phase passes.
 
-The sign-off command reports that the twelve runs took 57 s together in
-Verilator, 39 s of it in ``far_ack``, whose 40 MB take 2.5 million cycles.
+The sign-off command reports that the twelve runs took 66 s together in
+Verilator in sign-off run 22. In an earlier run 39 s of 57 s went to
+``far_ack``, whose 40 MB take 2.5 million cycles.
 That is over the 40 s that the sign-off command asks for, which makes its
 gate-level and mutation checks slow. ``far_ack`` took about as long before
 the full-scoreboard phases were added, and the ``losses`` run grew from
-30,665 to 40,424 cycles with them.
+30,665 to 40,424 cycles with them (41,280 on release 1.4's RTL).
 
 Mutation check
 --------------
 
 The sign-off command's mutation check draws 30 mutants over all modules and
-20 more in control logic, and requires 26 and 14 of them to be caught. The
-run ``signoff run signoff/wels_rte.toml --only bench,coverage,mutants`` on
-commit dc198dd gave these results.
+20 more in control logic, and requires 26 and 14 of them to be caught.
+Sign-off run 22 (commit e1de912), with the directed bench as its extra
+bench, gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -617,21 +618,21 @@ commit dc198dd gave these results.
      - result
      - limit
    * - mutants over all modules
-     - 29 of 30 caught
+     - 29 of 30 caught (27 by the block's bench alone)
      - 26
    * - mutants in control logic
-     - 16 of 20 caught
+     - 20 of 20 caught (17 by the block's bench alone)
      - 14
    * - line coverage
-     - 99.4% (1,863 of 1,874)
+     - 99.6% (1,888 of 1,896)
      - 90%
    * - branch coverage
-     - 98.7% (996 of 1,009)
+     - 99.0% (1,016 of 1,026)
      - 90%
 
-One more mutant in control logic was proved equivalent and replaced. The run
-took 14 minutes on four threads: 157 s for the bench, 182 s for coverage and
-844 s for the mutants.
+One more mutant in control logic was proved equivalent and replaced. In
+sign-off run 22 the bench ended 342 s, coverage 606 s and the mutation
+check 7,319 s after the run's start, beside the other checks on 6 threads.
 
 The full-scoreboard phases of the ``losses`` run catch the three mutants in
 the scoreboard that had survived the earlier bench.

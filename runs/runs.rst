@@ -185,6 +185,17 @@ cells, taps and macros fill.
      - 206 edges at global route (run 17's)
      - 0
      - 69.3%
+   * - 19 release 1.4: the repaired RTL by release 1.3's flow, with the
+       hold ECO's new input pads (trial e, build of sign-off run 22)
+     - ef27c76 (flow at e1de912)
+     - second ECO on the routed design
+     - +2.1 (+21.9 at sign-off); +5.4 from the neighbours' launch on
+       sign-off's parasitics
+     - 0
+     - +11.6 (+12.0 at sign-off)
+     - 152 edges at global route
+     - 0
+     - 72.7%
 
 Records
 -------
@@ -212,3 +223,5 @@ Records
    19_signoff_run17
    20_views_joint_inputs
    21_signoff_run19
+   22_release_1_4_layout
+   23_signoff_run21

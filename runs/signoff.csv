@@ -56,6 +56,25 @@ wels_rte-1.3,setup_slack_ns,0.036009
 wels_rte-1.3,synth_cells,86657
 wels_rte-1.3,timed_endpoints,94896
 wels_rte-1.3,wire_length_um,1.36431e+06
+wels_rte-1.4,bench_first_read_cycles,18
+wels_rte-1.4,bench_first_resend_cycles,12
+wels_rte-1.4,bench_mixed_beats_per_cycle,0.9454
+wels_rte-1.4,bench_new_beats_per_cycle,0.9999
+wels_rte-1.4,bench_resend_beats_per_cycle,0.9921
+wels_rte-1.4,bench_sack_blocks_per_cycle,0.5
+wels_rte-1.4,cell_area_um2,19323.7
+wels_rte-1.4,core_area_um2,60963.1
+wels_rte-1.4,die_area_um2,63160.6
+wels_rte-1.4,excepted_endpoints,6774
+wels_rte-1.4,exceptions,14
+wels_rte-1.4,hold_slack_ns,0.01202
+wels_rte-1.4,max_delays_ns,9.666
+wels_rte-1.4,period_ns,0.666
+wels_rte-1.4,power_mw,155.481
+wels_rte-1.4,setup_slack_ns,0.021858
+wels_rte-1.4,synth_cells,94805
+wels_rte-1.4,timed_endpoints,110116
+wels_rte-1.4,wire_length_um,1.32386e+06
 wels_rte-eco,bench_first_read_cycles,18
 wels_rte-eco,bench_first_resend_cycles,12
 wels_rte-eco,bench_mixed_beats_per_cycle,0.9443
